@@ -480,7 +480,9 @@ later.
 The loop stops issuing lookups when the prediction queue or the tags would not
 have room for the blocks already in the loop, so a macro output is never held.
 It restarts from its last two block addresses in the same way as after a
-redirect. While it is stopped, the ten macros' clock is gated off.
+redirect. The checkpoint tag for the restart is latched once the loop has
+drained, so the checkpoint read does not follow the loop while it runs. While
+the loop is stopped and no update trains, the ten macros' clock is gated off.
 
 Throughput
 ~~~~~~~~~~
@@ -655,13 +657,24 @@ Clock gates are ``ICG`` cells behind ``bpu_clock_gate``, one level deep, with
 their test enable on ``scan_en``. They sit on the prediction queue entries,
 the checkpoints, the update queue entries, the training registers, the event
 counters, the region table, the port registers and the AHB and configuration
-registers. The loop registers and the clocks of the ten macros share one gate
-whose enable is registered one cycle ahead of the loop's stop decision, so it
-is off the loop's timing path. Operand isolation holds the inputs of the
-training adders while no update trains.
+registers. The loop registers and the clocks of the ten macros have a gate
+each:
+
+==================  ==========  ===============================================
+gate                clocks      enabled for
+==================  ==========  ===============================================
+``u_loop_gate``     936 flops   lookup, restore, restart, redirect, table clear
+``u_macro_gate``    18 pins     the same, and while the training engine is busy
+==================  ==========  ===============================================
+
+The training engine reads and writes only the macros, so the loop registers
+stay stopped while it runs alone. Both enables are registered one cycle ahead
+of the loop's stop decision, so neither gate is on the loop's timing path.
+Operand isolation holds the inputs of the training adders while no update
+trains.
 
 In the idle window (no redirect, no update, no AHB transfer, fetch not ready
-after the queue fills) only the loop gate's enable logic, the reset
+after the queue fills) only the enable logic of the two gates, the reset
 synchronizers and the crossing flops see a clock.
 
 Sizes and margins
@@ -759,7 +772,8 @@ Clock tree and power grid
 The core clock enters in the middle of the west edge. The tree above the
 clock gates is balanced against the trees below them, gates whose sinks come
 early get a delay buffer at their clock input, and each macro's clock pins get
-a leaf of their own, fed from a node above the flops' leaf level. Insertion delay must be at most 350 ps and skew at most 80 ps at
+a leaf of their own below the macro gate, which is fed from a node of the tree
+above the gates. Insertion delay must be at most 350 ps and skew at most 80 ps at
 the slow corner. The fabric clock has a small tree of its own in the west.
 
 The grid has M1 and M2 rails under vertical M9 straps (0.8 um wide, 5.4 um

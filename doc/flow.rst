@@ -192,19 +192,26 @@ default estimate is about 2.7 times M5's resistance. The steps are:
 
 #. The free flops of each clock are put behind BUFx4 branch buffers, 40 flops
    to a buffer, so that every sink is one gate or one buffer below its root.
-#. The 18 macro clock pins are taken off the loop gate's net.
+#. The 18 macro clock pins are taken off the macro gate's net, and the macro
+   gate's clock input off the root. With no sinks left, the gate would
+   otherwise be built in at the flops' leaf level.
 #. ``clock_tree_synthesis`` builds the tree from each root without naming
    the gated nets, so it traces them itself and allows for their trees when
    it builds the one above. Leaf clusters hold up to 30 sinks within 60 um.
    The buffers are BUFx4, BUFx8 and BUFx12 in SLVT.
-#. Each macro gets a BUFx12 leaf beside its clock pins, fed from the loop
-   gate's tree node above the leaf level whose arrival, plus about 65 ps,
-   comes nearest the mean flop arrival.
+#. Each macro gets a BUFx12 leaf beside its clock pins. The leaves of each
+   macro group hang on a BUFx12 group buffer at the group's inner leaf
+   column, and the macro gate is placed between the two group buffers and
+   upsized to ICGx4 (an ICGx1 gives about 230 ps of slew there). Its clock
+   input is joined to the node of the tree above the gates whose
+   arrival, plus the measured delay from the node to the macro pins, comes
+   nearest the mean flop arrival, with 0.5 ps per um of distance added.
 #. Leaf drivers whose register clock pins see more than 56 ps at the slow
    corner are upsized, up to three times. The typical corner allows 60 ps.
 #. Gates and free branches whose latest sink is more than 25 ps ahead of the
    95th percentile of the branches get a BUFx4 at their clock input, in at
-   most two rounds.
+   most two rounds. The macro gate counts as one such gate, with the macro
+   clock pins as its sinks.
 #. The SDC is read again with ``::clock_tree_built`` set, so that clocks are
    propagated and the port budgets count from the mean arrival. Setup is
    repaired at the slow corner and hold at both corners with a 3 ps margin,

@@ -742,8 +742,8 @@ RTL freeze
 
 The RTL is not frozen yet. Partial-load power misses its limit (design
 review DR20), and the change that it calls for is the last one planned
-before the freeze. Its cell count changes by one clock gate, so the outline
-above stands. After the freeze, an RTL change needs a reason from a report,
+before the freeze. With it the scan netlist has 44,650 cells of 7,266.4 um2,
+so the outline above stands. After the freeze, an RTL change needs a reason from a report,
 a review or a failing test, and the change and its reason are recorded in
 the design review.
 

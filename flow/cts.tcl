@@ -78,10 +78,11 @@ foreach port {clk hclk} {
 }
 detailed_placement
 
-# Take the macro clock pins off the loop gate
+# Take the macro gate and the macro clock pins off the tree
 # The tree builder would put the macros on a macro tree of their own and
-# clock them well ahead of the flops, so they are hung on the register tree
-# once it is built.
+# clock them well ahead of the flops. The macro gate is left with no sinks,
+# so it would land at the flops' leaf level. Both are joined to the register
+# tree once it is built.
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -94,7 +95,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "cts: [llength $macro_pins] macro clock pins taken off for the tree"
+set macro_gate [[[lindex [lindex $macro_pins 0] 1] getFirstOutput] getInst]
+set macro_gate_clock [$macro_gate findITerm CLK]
+set clock_root [$macro_gate_clock getNet]
+$macro_gate_clock disconnect
+puts "cts: [llength $macro_pins] macro clock pins and [$macro_gate getName] taken off for the tree"
 
 # Build the tree
 # No net is named, so the builder traces the nets below the gates itself
@@ -123,34 +128,9 @@ proc mean {values} {
   expr {$total / [llength $values]}
 }
 
-# Hang each macro on a leaf of its own
-# The leaf buffer stands beside the macro's clock pins, outside its halo,
-# and is fed from the loop gate's tree node whose arrival, plus one buffer
-# and its wires, comes nearest the mean flop arrival. Only nodes above the
-# leaf level serve, because a leaf node plus the macro's buffer lands 40 to
-# 70 ps late. Distance to the node is weighted so that no long input wire is
-# drawn.
-set loop_nets {}
-set pending [list [lindex [lindex $macro_pins 0] 1]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend loop_nets $net
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set below [[$inst findITerm Y] getNet]
-      if {$below ne "NULL"} {
-        lappend pending $below
-      }
-    }
-  }
-}
-set flop_mean [mean [sink_arrivals clk]]
-
+# Find the nodes of the tree above the gates
+# Nets that drive flops and the free branches below their buffers are left
+# out, because an extra input there slows every flop on the net.
 proc drives_flops {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
@@ -159,15 +139,43 @@ proc drives_flops {net} {
   }
   return 0
 }
+
+set root_nodes {}
+set pending [list $clock_root]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[$net getFirstOutput] ne "NULL" && ![drives_flops $net]} {
+    lappend root_nodes $net
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![string match *_branch_*_buffer [$inst getName]]} {
+      set below [[$inst findITerm Y] getNet]
+      if {$below ne "NULL"} {
+        lappend pending $below
+      }
+    }
+  }
+}
+puts "cts: [llength $root_nodes] tree nodes above the gates"
+set flop_mean [mean [sink_arrivals clk]]
+
+# Hang each macro on a leaf of its own
+# The leaf buffer stands beside the macro's clock pins, outside its halo.
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set macro_master [$db findMaster $::env(CTS_MACRO_BUFFER)]
 set buffer_width [$macro_master getWidth]
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 
 set pins_by_macro {}
 foreach entry $macro_pins {
   dict lappend pins_by_macro [[[lindex $entry 0] getInst] getName] [lindex $entry 0]
 }
-set macro_leaf 0
+set leaves_by_side {}
 dict for {macro pins} $pins_by_macro {
   set inst [$block findInst $macro]
   set macro_box [$inst getBBox]
@@ -178,37 +186,109 @@ dict for {macro pins} $pins_by_macro {
   } else {
     set bx [expr {[$macro_box xMax] + $halo}]
   }
-  set best ""
-  set best_score 0
-  foreach net $loop_nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [drives_flops $net]} {
-      continue
-    }
-    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [expr {(abs($dx - $bx) + abs($dy - $py)) / double($dbu)}]
-    set score [expr {abs($arrival + $::env(CTS_MACRO_STAGE_PS) - $flop_mean) + $::env(CTS_MACRO_PS_PER_UM) * $distance}]
-    if {$best eq "" || $score < $best_score} {
-      set best $net
-      set best_score $score
-    }
-  }
   set name [string map {. _} $macro]_clock
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $macro_master ${name}_leaf_buffer]
   $buffer setLocation $bx [expr {$py / $row_height * $row_height}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
     $pin connect $net
   }
-  incr macro_leaf
+  set side [expr {([$macro_box xMin] + [$macro_box xMax]) / 2 < $die_middle ? "west" : "east"}]
+  dict lappend leaves_by_side $side $buffer
 }
-puts "cts: $macro_leaf macros on leaves of their own"
+
+# Feed the leaves of each macro group from a buffer of its own
+# The group buffer stands at the inner leaf column, level with the middle of
+# the group's leaves, and the macro gate between the group buffers. The gate
+# is upsized because an ICGx1 leaves about 230 ps of slew on the two wires.
+set gate_net [[$macro_gate findITerm GCLK] getNet]
+set gate_x 0
+set gate_y 0
+dict for {side leaves} $leaves_by_side {
+  set gx ""
+  set gy 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] lx ly
+    if {$gx eq "" || ($side eq "west" && $lx > $gx) || ($side eq "east" && $lx < $gx)} {
+      set gx $lx
+    }
+    incr gy $ly
+  }
+  set gy [expr {$gy / [llength $leaves] / $row_height * $row_height}]
+  set net [odb::dbNet_create $block macro_${side}_clock]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $macro_master macro_${side}_group_buffer]
+  $buffer setLocation $gx $gy
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $net
+  foreach leaf $leaves {
+    [$leaf findITerm A] connect $net
+  }
+  incr gate_x $gx
+  incr gate_y $gy
+}
+set groups [dict size $leaves_by_side]
+$macro_gate swapMaster [$db findMaster $::env(CTS_MACRO_GATE)]
+$macro_gate setLocation [expr {$gate_x / $groups}] [expr {$gate_y / $groups / $row_height * $row_height}]
+puts "cts: [dict size $pins_by_macro] macros on leaves of their own in $groups groups below [$macro_gate getName]"
+
+# Feed the macro gate from the tree above the gates
+# The chosen node is the one whose arrival, plus the delay from the node to
+# the macro pins, comes nearest the mean flop arrival. That delay is read on a
+# first connection to the nearest node. Distance to the node is weighted so
+# that no long input wire is drawn.
+proc node_arrival {net} {
+  set driver [$net getFirstOutput]
+  get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise
+}
+
+proc node_distance {net inst} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+  lassign [$inst getLocation] x y
+  expr {(abs($dx - $x) + abs($dy - $y)) / double($::dbu)}
+}
+
+proc macro_arrivals {pins} {
+  lmap entry $pins {
+    set pin [lindex $entry 0]
+    get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise
+  }
+}
+
 detailed_placement
+set nearest ""
+foreach net $root_nodes {
+  set distance [node_distance $net $macro_gate]
+  if {$nearest eq "" || $distance < $nearest_distance} {
+    set nearest $net
+    set nearest_distance $distance
+  }
+}
+$macro_gate_clock connect $nearest
+estimate_parasitics -placement
+set macro_stage [expr {[mean [macro_arrivals $macro_pins]] - [node_arrival $nearest]}]
+
+set best ""
+set best_score 0
+foreach net $root_nodes {
+  set score [expr {abs([node_arrival $net] + $macro_stage - $flop_mean) + $::env(CTS_MACRO_PS_PER_UM) * [node_distance $net $macro_gate]}]
+  if {$best eq "" || $score < $best_score} {
+    set best $net
+    set best_score $score
+  }
+}
+if {$best ne $nearest} {
+  $macro_gate_clock disconnect
+  $macro_gate_clock connect $best
+  estimate_parasitics -placement
+}
+set arrivals [macro_arrivals $macro_pins]
+puts [format "cts: macro gate on %s, %.1f ps to the macros, macros %.1f to %.1f ps against flop mean %.1f ps" \
+  [$best getName] $macro_stage [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $flop_mean]
 write_db $out/4_cts_tree.odb
 estimate_parasitics -placement
 
@@ -265,9 +345,6 @@ proc branch_root {pin} {
     set name [get_full_name $inst]
     if {[string match ICG* [get_property $inst ref_name]] || [string match *_branch_*_buffer $name]} {
       return $name
-    }
-    if {[string match *_leaf_buffer $name]} {
-      return ""
     }
     set pin [lindex [get_pins -of_objects $inst -filter "direction==input"] 0]
   }
@@ -385,7 +462,8 @@ foreach inst [$block getInsts] {
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
-  if {[string match clkbuf* [$inst getName]] || [string match *_leaf_buffer [$inst getName]] || [string match *_branch_*_buffer [$inst getName]]} {
+  if {[string match clkbuf* [$inst getName]] || [string match *_leaf_buffer [$inst getName]] ||
+      [string match *_group_buffer [$inst getName]] || [string match *_branch_*_buffer [$inst getName]]} {
     incr clock_buffers
   }
 }

@@ -11,3 +11,4 @@ place-4,place,16,72.6,0.0,978.4,29.9,,,7328.2,43989,53.9,place-4.rst
 ci-2,place,16,72.6,0.0,978.4,29.9,,,7328.2,43989,53.9,ci-2.rst
 cts-1,groute,16,-56.6,-56.6,952.7,-0.6,0,,8278.4,52063,58.2,cts-1.rst
 cts-2,groute,16,6.9,0.0,950.6,3.0,0,,7860.9,49013,,cts-2.rst
+cts-3,groute,16,0.9,0.0,968.7,2.6,0,,7828.1,48808,,cts-3.rst

@@ -77,10 +77,16 @@ global-route overflow                    0                   not run            
 =======================================  ==================  ==================  ==================
 
 Every ``clk`` sink, the macro pins included, now lies within 45.5 ps and
-under 322 ps. The scan netlist is 577 cells and 46.7 um2 smaller than that
-of run place-4. At placement the ``clk`` setup WNS is 24.9 ps against 72.6 ps,
-on the path from the R/S register to a perceptron macro's read address,
-which neither RTL change touches.
+under 322 ps.
+
+The scan netlist is 577 cells and 46.7 um2 smaller than that of run place-4.
+Synthesis of the original RTL in a copy gives 45,227 cells again, and change
+1 alone gives 44,652. The difference is spread over most cell types, up and
+down by tens to hundreds (AND2 -685, AND3 +281), which points to ABC mapping
+the changed netlist differently rather than to logic that was removed. At
+placement the ``clk`` setup WNS is 24.9 ps against 72.6 ps, on the path from
+the R/S register to a perceptron macro's read address, which neither change
+touches.
 
 .. code-block:: text
 
@@ -104,7 +110,7 @@ Unchecked
   pins that the slew and balancing steps read (11,000 pins for 10,990 flops
   and ten macros). The report lists all 18, and ``rclk`` and ``wclk`` of a
   macro differ by 0.1 ps.
-* The smaller scan netlist and the lower WNS at placement were not traced to
-  either change, because the original RTL was not synthesized again here.
+* The original RTL was only synthesized, not placed, so the lower WNS at
+  placement is put down to the different mapping without proof.
 * Partial-load power was not measured, because the flow stops at global
   route and ``scripts/power_ratios.sh`` needs the routed netlist.

@@ -163,8 +163,12 @@ CTS_MACRO_PS_PER_UM = 0.5
 CTS_BALANCE_ROUNDS  = 2
 CTS_BALANCE_STEP_PS = 25
 CTS_SINK_SLEW_PS    = 56
+CTS_SPLIT_SPAN_UM   = 40
 CTS_REPAIR       = 1
 HOLD_MARGIN      = 3
+# Run signoff-1 lost up to 7 ps of hold between global route and the
+# extracted routed block, so global route repairs with 10 ps to spare.
+GROUTE_HOLD_MARGIN = 10
 ECO_HOLD_MARGIN  = 3
 # The ECO's incremental reroute diverged on its first run (design review
 # DR21), so it is off until that is mended.
@@ -178,7 +182,7 @@ CTS_SETTINGS = CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
   CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_MACRO_GATE=$(CTS_MACRO_GATE) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) \
   CTS_BRANCH_FLOPS=$(CTS_BRANCH_FLOPS) CTS_ARGS="$(CTS_ARGS)" \
   CTS_MACRO_PS_PER_UM=$(CTS_MACRO_PS_PER_UM) CTS_BALANCE_ROUNDS=$(CTS_BALANCE_ROUNDS) \
-  CTS_BALANCE_STEP_PS=$(CTS_BALANCE_STEP_PS) CTS_SINK_SLEW_PS=$(CTS_SINK_SLEW_PS) CTS_REPAIR=$(CTS_REPAIR) MACRO_HALO=$(MACRO_HALO) HOLD_MARGIN=$(HOLD_MARGIN)
+  CTS_BALANCE_STEP_PS=$(CTS_BALANCE_STEP_PS) CTS_SINK_SLEW_PS=$(CTS_SINK_SLEW_PS) CTS_SPLIT_SPAN_UM=$(CTS_SPLIT_SPAN_UM) CTS_REPAIR=$(CTS_REPAIR) MACRO_HALO=$(MACRO_HALO) HOLD_MARGIN=$(HOLD_MARGIN)
 ROUTE_SETTINGS = SCAN_ENABLE=$(SCAN_ENABLE) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER)
 
@@ -198,7 +202,7 @@ $(STAMPS)/cts: $(OUT)/3_stitch.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/3_stitch.odb flow/setup.tcl flow/cts.tcl $(SDC) "$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(THREADS)"
 
 $(STAMPS)/groute: $(OUT)/4_cts.odb FORCE
-	@scripts/stamp.sh $@ $(OUT)/4_cts.odb flow/setup.tcl flow/groute.tcl $(SDC) "$(GROUTE_ADJUSTMENT) $(HOLD_MARGIN) $(ROUTE_SETTINGS) $(THREADS)"
+	@scripts/stamp.sh $@ $(OUT)/4_cts.odb flow/setup.tcl flow/groute.tcl $(SDC) "$(GROUTE_ADJUSTMENT) $(GROUTE_HOLD_MARGIN) $(ROUTE_SETTINGS) $(THREADS)"
 
 $(STAMPS)/route: $(OUT)/5_groute.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/5_groute.odb flow/setup.tcl flow/droute.tcl "$(ROUTE_SETTINGS) $(THREADS)"
@@ -221,7 +225,7 @@ $(OUT)/4_cts.odb: $(STAMPS)/cts $(CELL_LIBS) $(FAST_LIBS)
 	@grep "^cts:" $(LOGS)/4_cts.log
 
 $(OUT)/5_groute.odb: $(STAMPS)/groute $(CELL_LIBS) $(FAST_LIBS)
-	$(call run,5_groute,env GROUTE_ADJUSTMENT="$(GROUTE_ADJUSTMENT)" HOLD_MARGIN=$(HOLD_MARGIN) \
+	$(call run,5_groute,env GROUTE_ADJUSTMENT="$(GROUTE_ADJUSTMENT)" HOLD_MARGIN=$(GROUTE_HOLD_MARGIN) \
 	  $(ROUTE_SETTINGS) FAST_LIBS="$(FAST_LIBS)" $(OPENROAD) flow/groute.tcl)
 	@grep "^groute:" $(LOGS)/5_groute.log
 

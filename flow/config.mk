@@ -3,7 +3,8 @@
 # Design
 DESIGN        = bpu
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
-THREADS       = 8
+# Twelve threads take detailed routing (most of a run) to about 1.7 h.
+THREADS       = 12
 
 # Synthesis
 # LVT maps the logic; RVT and SLVT are loaded later so that repair can swap.

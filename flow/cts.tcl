@@ -329,6 +329,115 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# Split the leaves that upsizing cannot mend
+# The builder leaves a few clusters under the update queue's gates over
+# 110 um long (run cts-3: 30 sinks on a BUFx16f at 96 ps), and no stronger
+# buffer mends a wire that long. Such a leaf's sinks are cut into groups of
+# at most CTS_SPLIT_SPAN_UM along its longer side, and every group but the
+# one nearest the driver gets a copy of the driver, placed at the group's
+# centre and fed from the driver's input net.
+proc split_leaf {block inst span} {
+  set out {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out $iterm
+    }
+  }
+  set net [$out getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set xs [lmap t $sinks {lindex [[$t getInst] getLocation] 0}]
+  set ys [lmap t $sinks {lindex [[$t getInst] getLocation] 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set length [expr {max($dx, $dy) / 1000.0}]
+  set groups [expr {int(ceil($length / $span))}]
+  if {$groups < 2} {
+    return 0
+  }
+  set sorted [lsort -integer -index 0 [lmap t $sinks {list [lindex [[$t getInst] getLocation] $axis] $t}]]
+  set count [llength $sorted]
+  lassign [$inst getLocation] ix iy
+  set own [lindex [list $ix $iy] $axis]
+  set parts {}
+  for {set g 0} {$g < $groups} {incr g} {
+    set first [expr {$g * $count / $groups}]
+    set last [expr {($g + 1) * $count / $groups - 1}]
+    lappend parts [lmap pair [lrange $sorted $first $last] {lindex $pair 1}]
+  }
+  # The group whose centre lies nearest the driver keeps it
+  set keep 0
+  set best 1e12
+  for {set g 0} {$g < $groups} {incr g} {
+    set coords [lmap t [lindex $parts $g] {lindex [[$t getInst] getLocation] $axis}]
+    set centre [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$coords]] / [llength $coords]}]
+    if {abs($centre - $own) < $best} {
+      set best [expr {abs($centre - $own)}]
+      set keep $g
+    }
+  }
+  set master [$inst getMaster]
+  set made 0
+  for {set g 0} {$g < $groups} {incr g} {
+    if {$g == $keep} {
+      continue
+    }
+    set name "[$inst getName]_split$g"
+    set copy [odb::dbInst_create $block $master $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set leaf [odb::dbNet_create $block "[$net getName]_split$g"]
+    $leaf setSigType CLOCK
+    [$copy findITerm [[$out getMTerm] getName]] connect $leaf
+    set x 0
+    set y 0
+    foreach t [lindex $parts $g] {
+      lassign [[$t getInst] getLocation] sx sy
+      incr x $sx
+      incr y $sy
+      $t disconnect
+      $t connect $leaf
+    }
+    set n [llength [lindex $parts $g]]
+    $copy setLocation [expr {$x / $n}] [expr {$y / $n}]
+    $copy setPlacementStatus PLACED
+    incr made
+  }
+  return $made
+}
+
+set splits 0
+set split_leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::env(CTS_SINK_SLEW_PS)} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver ne ""} {
+      dict set split_leaves [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+}
+foreach name [dict keys $split_leaves] {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set made [split_leaf $block $inst $::env(CTS_SPLIT_SPAN_UM)]
+  if {$made} {
+    puts "cts: leaf $name split into [expr {$made + 1}]"
+    incr splits $made
+  }
+}
+puts "cts: [dict size $split_leaves] leaf drivers still over $::env(CTS_SINK_SLEW_PS) ps, $splits copies added"
+if {$splits} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Delay the early gates
 # The builder balances the gated trees only coarsely. Each gate or free
 # branch whose latest sink is more than one buffer ahead of the 95th

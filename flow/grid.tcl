@@ -19,7 +19,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
   -pitch $strap_pitch -offset 1.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+# The stacks' cuts are spread to 114 nm: at pdngen's default pitch the V6
+# cuts of a stack stand 34 nm apart, and the deck wants 45 (V6.S.1-2-3). At
+# 114 nm the V8 cuts clear their spacing too.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the macros' M4 supply pins to the M9 straps above them
@@ -27,7 +30,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # width, so every macro is crossed by both supplies.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACROS) \
   -halo [list $halo $halo $halo $halo]
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
 pdngen
 

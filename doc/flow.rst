@@ -51,7 +51,8 @@ them on the command line, and a separate ``OUT`` keeps such a run apart::
 
    make scan OUT=build/bpu-if15 PARAMETERS=IN_FLIGHT=15
 
-Runs use 8 threads (``THREADS``) so that results repeat.
+Runs use 12 threads (``THREADS``) so that results repeat. Detailed routing
+takes most of a run, about 2.5 hours at 8 threads on the full block.
 
 Synthesis
 ---------
@@ -134,6 +135,11 @@ beneath it, and over a macro it blocks the stacks of its M4 pins. The
 floorplan runs ``check_power_grid`` on both supplies and fails if any shape
 does not reach the pins.
 
+The stacks' cuts are set 114 nm apart (``-cut_pitch``). At pdngen's default
+pitch the two V6 cuts of a stack stand 34 nm apart, and the deck wants 45
+(V6.S.1-2-3, 3,162 markers in run signoff-1). A pitch of 80 nm cleared V6 but
+brought the V8 cuts too close, and 114 nm clears both.
+
 Placement
 ---------
 
@@ -208,6 +214,12 @@ default estimate is about 2.7 times M5's resistance. The steps are:
    nearest the mean flop arrival, with 0.5 ps per um of distance added.
 #. Leaf drivers whose register clock pins see more than 56 ps at the slow
    corner are upsized, up to three times. The typical corner allows 60 ps.
+#. A leaf that is still over 56 ps at its largest size is cut into groups of
+   at most 40 um along its longer side (``CTS_SPLIT_SPAN_UM``), and each
+   group away from the driver gets a copy of it, fed from the same net. The
+   builder leaves two leaves under the update queue's row gates about 111 um
+   long, with 96 ps on a BUFx16f (run cts-3). Split in three, their worst
+   pin had 59.3 ps at the slow corner with placement parasitics.
 #. Gates and free branches whose latest sink is more than 25 ps ahead of the
    95th percentile of the branches get a BUFx4 at their clock input, in at
    most two rounds. The macro gate counts as one such gate, with the macro
@@ -219,7 +231,9 @@ default estimate is about 2.7 times M5's resistance. The steps are:
 
 A hold margin of 10 ps inserted 9,588 hold buffers, almost all on scan inputs
 that were between 0 and 10 ps at the fast corner. At 3 ps it inserted about
-3,700, and the ECO on the routed block settles what is left.
+3,700. Global route repairs hold again with 10 ps to spare
+(``GROUTE_HOLD_MARGIN``), because run signoff-1, repaired to 3 ps there, lost
+up to 7 ps on the extracted routed block.
 
 Routing
 -------

@@ -170,6 +170,9 @@ HOLD_MARGIN      = 3
 # extracted routed block, so global route repairs with 10 ps to spare.
 GROUTE_HOLD_MARGIN = 10
 ECO_HOLD_MARGIN  = 3
+# Slowest buffer outside DONT_USE, for the endpoints that repair_timing leaves
+ECO_HOLD_BUFFER  = BUFx2_ASAP7_75t_R
+ECO_ROUNDS       = 2
 # The ECO's incremental reroute diverged on its first run (design review
 # DR21), so it is off until that is mended.
 ECO_ENABLE       = 0
@@ -208,7 +211,8 @@ $(STAMPS)/route: $(OUT)/5_groute.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/5_groute.odb flow/setup.tcl flow/droute.tcl "$(ROUTE_SETTINGS) $(THREADS)"
 
 $(STAMPS)/eco: $(OUT)/5_route.odb FORCE
-	@scripts/stamp.sh $@ $(OUT)/5_route.odb flow/setup.tcl flow/eco.tcl $(SDC) "$(ECO_HOLD_MARGIN) $(ECO_ENABLE) $(ROUTE_SETTINGS) $(THREADS)"
+	@scripts/stamp.sh $@ $(OUT)/5_route.odb flow/setup.tcl flow/eco.tcl flow/extract.tcl $(SDC) \
+	  "$(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_ROUNDS) $(ECO_ENABLE) $(ROUTE_SETTINGS) $(THREADS)"
 
 $(STAMPS)/final: $(OUT)/5_eco.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/5_eco.odb flow/setup.tcl flow/final.tcl $(SDC) "$(FILL_CELLS)"
@@ -234,7 +238,8 @@ $(OUT)/5_route.odb: $(STAMPS)/route $(CELL_LIBS)
 	@grep "^droute:" $(LOGS)/5_route.log
 
 $(OUT)/5_eco.odb: $(STAMPS)/eco $(CELL_LIBS) $(FAST_LIBS)
-	$(call run,5_eco,env ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ENABLE=$(ECO_ENABLE) $(ROUTE_SETTINGS) FAST_LIBS="$(FAST_LIBS)" $(OPENROAD) flow/eco.tcl)
+	$(call run,5_eco,env ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
+	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_ENABLE=$(ECO_ENABLE) $(ROUTE_SETTINGS) FAST_LIBS="$(FAST_LIBS)" $(OPENROAD) flow/eco.tcl)
 	@grep "^eco:" $(LOGS)/5_eco.log
 
 $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef: $(STAMPS)/final $(CELL_LIBS) $(FAST_LIBS)

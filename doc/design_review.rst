@@ -237,10 +237,18 @@ Bench runs are given by their plusargs, and scenarios are the files
        the 891 changed nets reached 716,158 router markers a third of the way
        through its first pass, so the run was stopped.
      - high
-     - Open. The ECO stage is switched off (``ECO_ENABLE = 0``) and keeps
-       the routed block, so the hold misses stand in sign-off's list. The
-       guides of the unchanged nets were probably lost between
-       ``global_route -start_incremental`` and the detailed route, which
-       printed no global-route line. The repair must also run on
-       ``estimate_parasitics -global_routing`` or on SPEF of the new nets.
+     - Open. Two causes were found. Extraction in the ECO's own session
+       rewrote every wire (patch rectangles fell from 92,930 to 411), so the
+       reroute started from damaged wiring, and editing a net discarded its
+       extracted parasitics, so the repair backed out its buffers (449 were
+       tried, not one as printed). Extraction now runs in a session of its
+       own (``flow/extract.tcl``), the repair reads Steiner estimates under
+       the extracted SPEF, and endpoints left by ``repair_timing`` get a
+       buffer at their own pin. On the routed block of run signoff-1 the
+       repair then reached +7.1 ps (slow) and +3.0 ps (fast) of hold with
+       estimated new nets and no setup loss, but the incremental route was
+       stopped 20 minutes into its first pass at 18.5 GB, with no violation
+       yet, because another route held the rest of the memory. No round has
+       run to the end, so the stage stays off (``ECO_ENABLE = 0``) and global
+       route repairs hold with 10 ps to spare instead.
      - ECO stage log, sign-off slack at the fast corner

@@ -253,17 +253,28 @@ Timing ECO
 
 ``flow/eco.tcl`` extracts the routed block with the platform's OpenRCX rules,
 reads the SPEF at both corners and reports the worst setup and hold slack.
-When nothing misses, or when the stage is switched off (``ECO_ENABLE = 0``,
-the default for now), it copies the routed database unchanged. The file is
-copied rather than written again, because extraction drops the router's
-patches from the session.
+Extraction runs in a separate OpenROAD session (``flow/extract.tcl``),
+because it reorders the wires and drops the router's patches, and the ECO
+session must keep the wires as the router wrote them. When nothing misses,
+or when the stage is switched off (``ECO_ENABLE = 0``, the default for now),
+it copies the routed database unchanged.
 
 Otherwise it repairs design rules, setup and hold (margin 3 ps) with the
-placed cells locked, so that only new and resized cells move. It then
-destroys the wires of every net whose pins changed or moved, routes those
-nets globally and in detail, and times the block again. On its first run
-this reroute diverged (design review DR21), so the stage is off until that
-is mended.
+placed cells locked, so that only new and resized cells move. The repair
+times the unchanged nets with their extracted parasitics and the changed
+ones with Steiner estimates. ``repair_timing`` backs out a hold buffer that
+slows its driver's slew by more than 20%, so the few endpoints it leaves get
+a ``BUFx2_ASAP7_75t_R`` (``ECO_HOLD_BUFFER``) in front of their own pin. The
+stage then destroys the wires of every net whose pins changed or moved,
+routes those nets globally and in detail, writes ``5_eco.odb``, extracts it
+into ``5_eco.spef`` and times the block again. It repeats this for up to
+``ECO_ROUNDS`` rounds while anything misses, and fails if the router leaves
+a violation.
+
+Note that the incremental route still runs the router's pin access and its
+first pass over the whole block. With three threads, pin access takes 14
+minutes, and the first pass was a fifth done after 20 minutes, by which time
+the router held 18.5 GB. No round has yet been run to the end.
 
 Final views and GDS
 -------------------

@@ -14,14 +14,17 @@ check_antennas -report_file $reports/5_route_antenna.rpt
 write_db $out/5_route.odb
 
 # Count the router's violations
-set violations 0
-if {[file exists $reports/5_route_drc.rpt]} {
-  set file [open $reports/5_route_drc.rpt]
-  foreach line [split [read $file] \n] {
-    if {[string match violation* $line]} {
-      incr violations
-    }
-  }
-  close $file
+# The report's lines are indented, so each is trimmed before the match.
+if {![file exists $reports/5_route_drc.rpt]} {
+  puts "droute: FAIL the router wrote no violation report"
+  exit 1
 }
+set violations 0
+set file [open $reports/5_route_drc.rpt]
+foreach line [split [read $file] \n] {
+  if {[string match "violation type*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $file
 puts "droute: $violations violations left"

@@ -7,13 +7,25 @@ read_sdc $::env(SDC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Extract the routed block
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_route.spef
-file delete $::env(DESIGN).totCap
-read_spef -corner slow $out/5_route.spef
-read_spef -corner fast $out/5_route.spef
+# Extract a routed database in a session of its own
+# Extraction rewrites every wire in the session and drops the router's
+# patches (92,930 patch rectangles fell to 411 on the routed block). The ECO
+# session must keep the wires as the router wrote them.
+proc extract {database spef} {
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+}
+
+# Read the extracted parasitics at both corners
+# Steiner estimates go in first, so that nets which the repair changes get
+# an estimate of their own and every other net keeps its extracted values.
+proc read_parasitics {spef} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
 
 proc worst {corner delay} {
   set paths [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack -group_path_count 1]
@@ -26,18 +38,28 @@ proc report_slack {stage} {
     puts [format "eco: %-6s %-4s setup WNS %7.1f ps, hold WNS %6.1f ps" $stage $corner $setup $hold]
   }
 }
+
+# Check both corners with scan_en released, so that the shift paths count
+proc misses {} {
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  set clean [expr {[worst slow max] >= 0 && [worst fast max] >= 0 && [worst slow min] >= 0 && [worst fast min] >= 0}]
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set electrical [utl::redirectStringEnd]
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  expr {!$clean || [string trim $electrical] ne ""}
+}
+
+# Time the routed block
+extract $input $out/5_route.spef
+read_parasitics $out/5_route.spef
 report_slack before
+set setup_before [expr {min([worst slow max], [worst fast max])}]
 
 # Keep the routed block when nothing misses
-# The slacks of both corners are read with scan_en released as well, so that
-# the shift paths count. The routed file is copied, not written again,
-# because extraction has dropped the router's patches from the session.
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-set clean [expr {[worst slow max] >= 0 && [worst fast max] >= 0 && [worst slow min] >= 0 && [worst fast min] >= 0}]
-utl::redirectStringBegin
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set electrical [utl::redirectStringEnd]
-if {$clean && [string trim $electrical] eq ""} {
+# The routed file is copied rather than written again, so the database
+# stays byte for byte the router's.
+if {![misses]} {
   puts "eco: no setup, hold or electrical miss, so the routed block is kept"
   file copy -force $out/5_route.spef $out/5_eco.spef
   file copy -force $out/5_route.odb $out/5_eco.odb
@@ -45,95 +67,177 @@ if {$clean && [string trim $electrical] eq ""} {
 }
 
 # Keep the routed block when the ECO is switched off
-# The incremental reroute of the first ECO run left 716,158 router markers
-# after a third of its first pass, so the stage can be switched off and the
-# misses above are then left for sign-off to list.
 if {!$::env(ECO_ENABLE)} {
   puts "eco: switched off, so the routed block is kept with the misses above"
   file copy -force $out/5_route.spef $out/5_eco.spef
   file copy -force $out/5_route.odb $out/5_eco.odb
   exit
 }
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 
-# Record cells and connections
-set masters {}
-set places {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set places [$inst getName] [$inst getLocation]
-}
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
-set pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
+
+# Give each endpoint that repair_timing leaves below the margin a buffer
+# repair_timing backs out a hold buffer that slows its driver's slew by more
+# than a fifth, and so leaves a few scan inputs behind (RSZ-0064). Each gets
+# a buffer in front of its own pin when its setup slack exceeds the reserve.
+proc mend_hold {margin reserve} {
+  set cell [lindex [get_lib_cells */$::env(ECO_HOLD_BUFFER)] 0]
+  set count 0
+  foreach pass {1 2 3} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin slack_max] > $reserve} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+    if {![dict size $pins]} {
+      break
+    }
+    dict for {name pin} $pins {
+      incr count
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    }
   }
+  puts "eco: $count hold buffers inserted at single endpoints"
 }
 
-# Repair on the routed block
-# Placed cells are locked, so only new and resized cells move. scan_en is
-# released so that the shift paths keep their hold repair.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-global_route -start_incremental
-repair_design
-repair_timing -setup -max_utilization 70
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 70
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Repair, route and time again, up to ECO_ROUNDS times
+set round 0
+while {[misses] && $round < $::env(ECO_ROUNDS)} {
+  incr round
 
-# Drop the wires of every net whose pins changed or moved
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] || [dict get $places $name] ne [$inst getLocation]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set moved [[$iterm getNet] getName] 1
+  # Record cells and connections
+  set masters {}
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # Repair with the placed cells locked
+  # Only new and resized cells move in detailed placement. scan_en is
+  # released so that the shift paths keep their hold repair.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -max_utilization 70
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 70
+  # A BUFx2 adds about 20 ps at the slow corner, so 50 ps of setup slack
+  # leaves the setup check clear of it.
+  mend_hold $::env(ECO_HOLD_MARGIN) 50
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  report_slack repair
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+
+  # Drop the wires of every net whose pins changed or moved
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] || [dict get $places $name] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set moved [[$iterm getNet] getName] 1
+        }
       }
     }
   }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $moved $name] || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
     }
-    incr rerouted
+    set name [$net getName]
+    if {[dict exists $moved $name] || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
   }
+  puts "eco: round $round, [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt -verbose
+
+  # Route the changed nets
+  # The router can stop with DRT-1231 on a pin of an untouched net beside a
+  # new cell. Such a net loses its wires as well and the route runs again.
+  foreach attempt {1 2 3} {
+    utl::teeFileBegin $reports/5_eco_route.log
+    set failed [catch {
+      detailed_route -output_drc $reports/5_eco_drc.rpt -save_guide_updates -verbose 1
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+    set file [open $reports/5_eco_route.log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {![llength $pins] || $attempt == 3} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set net [[$block findITerm $pin] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: [$net getName] at $pin loses its wires and is routed again"
+    }
+  }
+  check_placement -verbose
+  global_connect
+
+  # Count the router's violations
+  if {![file exists $reports/5_eco_drc.rpt]} {
+    error "the router wrote no violation report"
+  }
+  set violations 0
+  set file [open $reports/5_eco_drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $file
+  puts "eco: round $round, $violations router violations left"
+  if {$violations} {
+    write_db $out/5_eco_failed.odb
+    error "the incremental route left $violations violations, see 5_eco_failed.odb"
+  }
+
+  # Write the patched block ahead of its extraction
+  write_db $out/5_eco.odb
+  extract $out/5_eco.odb $out/5_eco.spef
+  read_parasitics $out/5_eco.spef
+  report_slack "round $round"
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
-# Route the changed nets
-detailed_route -output_drc $reports/5_eco_drc.rpt \
-  -save_guide_updates -verbose 1
-check_placement -verbose
-global_connect
-write_db $out/5_eco.odb
-
-# Time the patched block
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_eco.spef
-file delete $::env(DESIGN).totCap
-read_spef -corner slow $out/5_eco.spef
-read_spef -corner fast $out/5_eco.spef
 report_slack after
+if {[misses]} {
+  puts "eco: misses left after $round rounds"
+}
+set setup_after [expr {min([worst slow max], [worst fast max])}]
+if {$setup_after < $setup_before} {
+  puts [format "eco: setup WNS fell from %.1f to %.1f ps" $setup_before $setup_after]
+}

@@ -218,15 +218,13 @@ Bench runs are given by their plusargs, and scenarios are the files
        full load. The checkpoint read for a restore also follows the next
        tag on every loop cycle after the first stop.
      - medium
-     - Open. Planned as the last change before RTL freeze: the macros get a
-       clock gate of their own that keeps the engine's busy flag, the loop
-       gate loses it, and the restart tag is latched once the loop has
-       drained. On copies of the RTL both changes passed all twelve bench
-       runs with the same logs, and the clocked flops per edge at partial
-       load fell from 905 to 602, about 40 to 42% of full-load power by
-       estimate. The clock tree script must then balance the macro gate's
-       tree against the loop gate's. Both changes and that script are on
-       the repository's branch ``dr20``, taken through global route.
+     - Fixed in the RTL (commit 46f02d2, the last change before freeze).
+       The macros have a clock gate of their own that keeps the engine's
+       busy flag, the loop gate loses it, and the restart tag is latched
+       once the loop has drained. The clock tree hangs the macro gate's
+       leaves below a node chosen by measured delay. On the routed block of
+       run signoff-2 partial load is 39.6% of full load (5.177 of 13.061
+       mW) and idle 9.5%, and all sixteen bench items pass.
      - ``scripts/power_ratios.sh`` on the workload windows of the routed
        netlist
    * - DR21
@@ -252,3 +250,24 @@ Bench runs are given by their plusargs, and scenarios are the files
        run to the end, so the stage stays off (``ECO_ENABLE = 0``) and global
        route repairs hold with 10 ps to spare instead.
      - ECO stage log, sign-off slack at the fast corner
+   * - DR22
+     - Scan stitching by location put neighbours behind different clock
+       gates. In the first full run with the tree of DR20, 9,290 of the
+       10,982 QN to SI links joined two clock nets, whose arrivals spread
+       over 45 ps, so hold repair inserted 4,101 buffers at the clock tree
+       and 4,421 at global route (margin 10 ps). About 7,100 of these chains
+       end on SI pins, and they made up 16% of the 53,187 cells after
+       global route.
+     - medium
+     - Open. On the repository's branch ``stitch-by-branch`` (commit
+       47d3946) flops are stitched by the net at their clock pin, in the
+       order in which the tree builder sorts that net's sinks into leaf
+       clusters, and the branches follow the same curve by their centres.
+       On the same placement, 9,201 links share a leaf buffer, hold repair
+       inserts 410 buffers at the clock tree (44 on scan paths) and 241 at
+       global route, and the block has 45,066 cells after the tree against
+       48,761, for 35% more scan wire. Global route met setup with 1.6 ps
+       and hold with 10.0 ps to spare at the fast corner. The branch has not
+       yet been taken to a verdict.
+     - ``RSZ-0032`` line of the clock-tree and global-route logs;
+       ``scripts/scan_sim.sh`` on the final netlist

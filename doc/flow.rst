@@ -52,7 +52,7 @@ them on the command line, and a separate ``OUT`` keeps such a run apart::
    make scan OUT=build/bpu-if15 PARAMETERS=IN_FLIGHT=15
 
 Runs use 12 threads (``THREADS``) so that results repeat. Detailed routing
-takes most of a run, about 2.5 hours at 8 threads on the full block.
+takes most of a run, 2 hours of the 3 hours 42 minutes of run signoff-2.
 
 Synthesis
 ---------

@@ -740,12 +740,14 @@ fails when a macro group does not fit.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is not frozen yet. Partial-load power misses its limit (design
-review DR20), and the change that it calls for is the last one planned
-before the freeze. With it the scan netlist has 44,650 cells of 7,266.4 um2,
-so the outline above stands. After the freeze, an RTL change needs a reason from a report,
-a review or a failing test, and the change and its reason are recorded in
-the design review.
+The RTL is frozen at commit 46f02d2, the last change to ``rtl/``, which
+gives the macros a clock gate of their own (design review DR20). On the
+routed block of run signoff-2, standard-cell power at partial load is 39.6%
+of full load and idle power 9.5%, against 45% and 15%, so no report calls
+for another change. The scan netlist has 44,650 cells of 7,266.4 um2, and
+the outline above is fixed in ``flow/config.mk``. After the freeze, an RTL
+change needs a reason from a report, a review or a failing test, and the
+change and its reason are recorded in the design review.
 
 The macros form two mirrored groups. The west group holds block-table bank 0
 and both banks of slots 0 and 1, the east group bank 1 and slots 2 and 3. Each

@@ -10,16 +10,16 @@ bpu,bench_loop_blocks_per_kcycle,1000
 bpu,bench_partial_end_ns,8598
 bpu,bench_partial_start_ns,5071
 bpu,bench_redirect_cycles,4
-bpu,cell_area_um2,7914.94
+bpu,cell_area_um2,8149.11
 bpu,core_area_um2,22281.3
 bpu,die_area_um2,23615.9
 bpu,excepted_endpoints,344
 bpu,exceptions,12
-bpu,hold_slack_ns,-0.010922
+bpu,hold_slack_ns,-0.00289
 bpu,max_delays_ns,11.176
 bpu,period_ns,1.176
-bpu,power_mw,50.2983
-bpu,setup_slack_ns,0.00932
-bpu,synth_cells,45227
-bpu,timed_endpoints,47200
-bpu,wire_length_um,394482
+bpu,power_mw,49.9902
+bpu,setup_slack_ns,0.005627
+bpu,synth_cells,44650
+bpu,timed_endpoints,47214
+bpu,wire_length_um,389770

@@ -97,6 +97,18 @@ utilization (cells and macros)      57.0%           58.1%
 signal wire length                  394,482 um      389,770 um
 ==================================  ==============  ==============
 
+The tool was then run again on the same build with that list (``signoff
+run signoff/bpu.toml -j 6 --out build/signoff/bpu-pending``, pending rows of
+commit 51ee36a). Every miss fell under its row, and nothing else failed:
+
+.. code-block:: text
+
+   OPEN  slack        34 of 36 items passed, 542 s
+   OPEN  clocks       14 of 16 items passed, 1108 s
+   OPEN  sdc          20 of 21 items passed, 1109 s
+   PASS  drc          3 of 3 items passed, 1859 s
+   SIGNOFF OPEN bpu (not signed off): 27 passed; open: slack, clocks, sdc; not applicable: frozen, antenna, rebuilt, levels
+
 Project checks
 --------------
 
@@ -123,5 +135,3 @@ Unchecked
 * The ECO stage was off, so no hold was repaired after routing.
 * Hold buffers are 8,522 of the 53,187 cells, almost all on scan inputs
   (DR22). The stitching that cuts them is not in this run.
-* No run has yet been made with the pending list above, so the verdict that
-  it gives is not shown.

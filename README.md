@@ -29,8 +29,10 @@ been run from a clean checkout to a verdict (run signoff-2, commit d43629f,
 `runs/signoff-2.rst`). The block is **not signed off**: the verdict was
 `SIGNOFF FAIL`, with 24 checks passed and the project's five checks passed.
 Four of the tool's failures were pending rows of run signoff-1 under which
-nothing failed any more. The remaining misses are listed with their figures
-in `signoff/pending`:
+nothing failed any more. With those rows removed, the tool run again on the
+same build gave `SIGNOFF OPEN`, 27 checks passed and slack, clocks and sdc
+open. The remaining misses are listed with their figures in
+`signoff/pending`:
 
 * Hold at the fast corner misses by 2.9 ps at 4 scan inputs, in `func` and
   in `shift`. The ECO stage that should mend them is off, because its
@@ -65,7 +67,7 @@ a verdict. The DRC deck samples 50 of the die's 247 windows.
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | run signoff-2 |
 | coverage | 90% of lines and branches | 99.8% of lines, 97.4% of branches | run signoff-2 |
 | routing and DRC | no violation | router: no marker; DRC: no judged marker (50 of 247 windows sampled); LVS passes | run signoff-2 |
-| sign-off | SIGNOFF PASS | open: `SIGNOFF FAIL`; misses in slack, clocks and sdc, and four stale pending rows | run signoff-2 |
+| sign-off | SIGNOFF PASS | open: `SIGNOFF OPEN` (27 passed; slack, clocks, sdc open), after `SIGNOFF FAIL` on four stale pending rows | run signoff-2 |
 
 ## Running
 

@@ -268,6 +268,6 @@ Bench runs are given by their plusargs, and scenarios are the files
        global route, and the block has 45,066 cells after the tree against
        48,761, for 35% more scan wire. Global route met setup with 1.6 ps
        and hold with 10.0 ps to spare at the fast corner. The branch has not
-       yet been taken to a verdict.
+       yet been taken to a verdict (run stitch-1).
      - ``RSZ-0032`` line of the clock-tree and global-route logs;
        ``scripts/scan_sim.sh`` on the final netlist

@@ -81,8 +81,8 @@ lock,design,bench,coverage,mutants`, the reference model's tests, the flow
 through placement with its own checks (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), `signoff run --early` on
 the placed database, and the floorplan and scan check, and ends with a tally
-line. It took 26.5 minutes at low priority beside a sign-off run (clean
-clone of commit 658d4fc, empty home folder).
+line. It took 19.4 minutes beside a detailed route (clean clone of commit
+65c8d10, empty home folder).
 
 `make signoff` builds the block to GDS and runs the sign-off tool in both
 modes at every corner, beside the project's own checks (clock tree, reset

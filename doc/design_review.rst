@@ -267,7 +267,9 @@ Bench runs are given by their plusargs, and scenarios are the files
        inserts 410 buffers at the clock tree (44 on scan paths) and 241 at
        global route, and the block has 45,066 cells after the tree against
        48,761, for 35% more scan wire. Global route met setup with 1.6 ps
-       and hold with 10.0 ps to spare at the fast corner. The branch has not
+       and hold with 10.0 ps to spare at the fast corner. After detailed
+       routing, the flow's extraction found +20.6 ps of setup at SS and
+       +3.0 ps of hold at FF with ``scan_en`` released. The branch has not
        yet been taken to a verdict (run stitch-1).
      - ``RSZ-0032`` line of the clock-tree and global-route logs;
        ``scripts/scan_sim.sh`` on the final netlist

@@ -61,13 +61,26 @@ overflow, and met setup and hold:
    groute: fast clk  setup WNS   286.1 ps, TNS       0.0 ps, hold WNS   10.0 ps
 
 Global route took 17 minutes against 41 in run signoff-2, and its wire was
-497,134 um against 486,716 um.
+497,134 um against 486,716 um. Detailed routing ended with no violation
+after 2 hours 22 minutes (peak 23.4 GB, beside other runs), and the ECO
+stage's extraction found no setup, hold or electrical miss at either
+corner, with ``scan_en`` released so that the shift paths count:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: before slow setup WNS    20.6 ps, hold WNS   20.1 ps
+   eco: before fast setup WNS   296.5 ps, hold WNS    3.0 ps
+   eco: no setup, hold or electrical miss, so the routed block is kept
+
+The same lines in run signoff-2 read +5.6 ps of setup at SS and -2.9 ps of
+hold at FF.
 
 Unchecked
 ---------
 
-* The clean clone's detailed route shared the machine with other runs and
-  had not ended when this record was written, so the branch has no verdict.
+* The clean clone's sign-off had not run when this record was written, so
+  the branch has no verdict, and its clock-pin slew is not known.
 * Shift-mode hold after routing is not known for the new order.
 * The longer scan wires load the flops' QN nets: before repair, setup WNS
   at the tree was -105.2 ps against -84.2 ps, and repair recovered it.

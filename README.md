@@ -47,8 +47,10 @@ open. The remaining misses are listed with their figures in
 Two weaknesses are known beyond these. Hold buffers are 8,522 of the 53,187
 placed cells, almost all on scan inputs, because scan stitching ignored the
 clock branches (DR22). The branch `stitch-by-branch` stitches by clock net
-and inserts 651 hold buffers up to global route, but has not been taken to
-a verdict. The DRC deck samples 50 of the die's 247 windows.
+and inserts 651 hold buffers up to global route. A clean clone of it routed
+with no violation, and the flow's extraction found no setup or hold miss
+(+20.6 ps setup at SS, +3.0 ps hold at FF), but it has not been taken to a
+verdict (`runs/stitch-1.rst`). The DRC deck samples 50 of the die's 247 windows.
 
 | target | specification | measured | source |
 |---|---|---|---|

@@ -74,12 +74,27 @@ stitched. The clock gates already have SE on ``scan_en`` in the RTL, and the
 script fails if one does not, or if any flop is left without scan.
 
 ``make stitch`` stitches the chains on the placed block and writes
-``3_stitch.odb``. It orders the scan flops of each clock domain by row,
-splits the ``clk`` flops into chains 0 to 6 and puts the ``hclk`` flops into
-chain 7, connects each chain from its ``scan_in`` bit to the ``scan_out``
-gate in place of that bit, and keeps a synchronizer's first stage off the end
-of a chain. It gives six chains of 1,561 flops and one of 1,559 on ``clk``,
-and one of 64 on ``hclk``.
+``3_stitch.odb``. The scan flops of each clock domain are grouped by the net
+at their clock pin (a clock gate's output, or the free clock), and each group
+is kept together on its chain. Within a group the flops follow the curve
+along which ``clock_tree_synthesis`` sorts a net's sinks before it cuts them
+into leaf clusters, so most neighbours on a chain also share a leaf buffer.
+The groups follow the same curve by their centres, and each group is entered
+at its flop nearest the end of the one before. The ``clk`` flops are split
+into chains 0 to 6 and the ``hclk`` flops go into chain 7. Each chain is
+connected from its ``scan_in`` bit to the ``scan_out`` gate in place of that
+bit, and a synchronizer's first stage is kept off the end of a chain. You get
+six chains of 1,561 flops and one of 1,560 on ``clk``, and one of 64 on
+``hclk``.
+
+Neighbours behind different clock gates see the spread of the gates'
+arrivals (about 45 ps) and the on-chip derate on their separate clock paths,
+which together are more than the hold slack of a short QN to SI path at the
+fast corner, so such links need hold buffers. Grouping by clock net leaves 72
+of the 10,982 links between two clock nets, against 9,290 when the flops were
+ordered by row across the core. The links are about a third longer in total
+(62.2 mm against 46.0 mm from QN pin to SI pin), because the flops of one
+gate are spread over much of the core.
 
 Floorplan
 ---------
@@ -229,9 +244,11 @@ default estimate is about 2.7 times M5's resistance. The steps are:
    repaired at the slow corner and hold at both corners with a 3 ps margin,
    with ``scan_en`` released so that the shift paths get hold repair too.
 
-A hold margin of 10 ps inserted 9,588 hold buffers, almost all on scan inputs
-that were between 0 and 10 ps at the fast corner. At 3 ps it inserted about
-3,700. Global route repairs hold again with 10 ps to spare
+With the chains ordered by row across the core, a hold margin of 10 ps
+inserted 9,588 hold buffers, almost all on scan inputs that were between 0
+and 10 ps at the fast corner, and a margin of 3 ps inserted 4,101. With the
+chains grouped by clock net, 3 ps inserts 410, of which 44 lie on scan links.
+Global route repairs hold again with 10 ps to spare
 (``GROUTE_HOLD_MARGIN``), because run signoff-1, repaired to 3 ps there, lost
 up to 7 ps on the extracted routed block.
 

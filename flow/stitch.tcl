@@ -40,29 +40,105 @@ proc port_net {block name} {
   return $net
 }
 
-# Sort the scan flops of each clock domain by row, snaking
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set core_flops {}
-set fabric_flops {}
+# Find a point's place along the tree builder's sink curve
+# clock_tree_synthesis sorts the sinks of each clock net along this curve, on
+# the unit square over the net's sinks, and cuts the sorted list into leaf
+# clusters. Scan neighbours taken in the same order mostly share a leaf
+# buffer, so their QN to SI paths see almost no skew at the fast corner. The
+# recursion stops at 24 levels, well below one database unit.
+proc curve_position {x y {depth 0}} {
+  if {($x >= 1.0 && $y >= 1.0) || $depth == 24} {
+    return 0.5
+  }
+  set quadrant [lindex {0 1 3 2} [expr {min(int(2 * $x), 1) * 2 + min(int(2 * $y), 1)}]]
+  set inner [curve_position [expr {2 * abs($x - 0.5)}] [expr {2 * abs($y - 0.5)}] [incr depth]]
+  if {$quadrant % 2} {
+    set inner [expr {1 - $inner}]
+  }
+  expr {fmod(($quadrant + $inner) / 4.0 + 0.875, 1.0)}
+}
+
+# Sort {x y item} entries along the curve over their bounding box
+proc curve_sort {entries} {
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - $x0}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - $y0}]
+  set keyed [lmap entry $entries {
+    lassign $entry x y
+    set u [expr {$width ? double($x - $x0) / $width : 0.0}]
+    set v [expr {$height ? double($y - $y0) / $height : 0.0}]
+    list [curve_position $u $v] $entry
+  }]
+  lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}
+}
+
+# Order the flops of one domain, branch by branch
+# The branches follow the curve by their centres. The curve is a closed loop,
+# so each branch is entered at its flop nearest the previous branch's last
+# flop and followed once round.
+proc order_domain {branches start} {
+  set centres {}
+  dict for {name entries} $branches {
+    set x [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]]
+    set y [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]]
+    set count [llength $entries]
+    lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $name]
+  }
+
+  set flops {}
+  lassign $start last_x last_y
+  foreach centre [curve_sort $centres] {
+    set entries [curve_sort [dict get $branches [lindex $centre 2]]]
+    set first 0
+    set nearest ""
+    set index 0
+    foreach entry $entries {
+      lassign $entry x y
+      set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set first $index
+      }
+      incr index
+    }
+    set entries [concat [lrange $entries $first end] [lrange $entries 0 [expr {$first - 1}]]]
+    lassign [lindex $entries end] last_x last_y
+    lappend flops {*}[lmap entry $entries {lindex $entry 2}]
+  }
+  return $flops
+}
+
+# Group the scan flops of each domain by the net at their clock pin
+set branches {clk {} hclk {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  lassign [$inst getLocation] x y
-  set row [expr {$y / $row_height}]
-  set key [expr {$row % 2 ? -$x : $x}]
-  set entry [list $row $key $inst]
-  switch [clock_port [[$inst findITerm CLK] getNet]] {
-    clk {lappend core_flops $entry}
-    hclk {lappend fabric_flops $entry}
-    default {
-      puts "stitch: FAIL [$inst getName] is clocked by neither clk nor hclk"
-      exit 1
-    }
+  set pin [$inst findITerm CLK]
+  set domain [clock_port [$pin getNet]]
+  if {$domain ni {clk hclk}} {
+    puts "stitch: FAIL [$inst getName] is clocked by neither clk nor hclk"
+    exit 1
+  }
+  lassign [$pin getAvgXY] found x y
+  dict update branches $domain nets {
+    dict lappend nets [[$pin getNet] getName] [list $x $y $inst]
   }
 }
-set core_flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $core_flops]] {lindex $entry 2}]
-set fabric_flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $fabric_flops]] {lindex $entry 2}]
+
+# Order each domain from the scan_in port of its first chain
+lassign [[$block findBTerm scan_in\[0\]] getFirstPinLocation] found x y
+set core_flops [order_domain [dict get $branches clk] [list $x $y]]
+lassign [[$block findBTerm scan_in\[[expr {$chains - 1}]\]] getFirstPinLocation] found x y
+set fabric_flops [order_domain [dict get $branches hclk] [list $x $y]]
+foreach domain {clk hclk} {
+  set nets [dict get $branches $domain]
+  set count [tcl::mathop::+ {*}[lmap entries [dict values $nets] {llength $entries}]]
+  puts "stitch: $domain has $count flops on [dict size $nets] clock nets"
+}
 
 # Split the core domain into the first chains and give hclk the last
 set lists {}

@@ -3,7 +3,7 @@
 set input $::env(OUT)/3_stitch.odb
 source flow/setup.tcl
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+release_scan
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # The platform's clock wire estimate is about 51 ohm/um against 19 on M5,
@@ -511,7 +511,7 @@ puts "cts: $delayed delay buffers"
 # Propagate the clocks and count the port budgets from the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+release_scan
 estimate_parasitics -placement
 
 puts "cts: before repair, setup WNS [format %.1f [sta::worst_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps"
@@ -528,7 +528,7 @@ global_connect
 write_db $out/4_cts.odb
 
 # Report the tree and timing
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+hold_scan
 estimate_parasitics -placement
 utl::teeFileBegin $reports/4_cts.rpt
 report_clock_skew

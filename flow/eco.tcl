@@ -41,12 +41,12 @@ proc report_slack {stage} {
 
 # Check both corners with scan_en released, so that the shift paths count
 proc misses {} {
-  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  release_scan
   set clean [expr {[worst slow max] >= 0 && [worst fast max] >= 0 && [worst slow min] >= 0 && [worst fast min] >= 0}]
   utl::redirectStringBegin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set electrical [utl::redirectStringEnd]
-  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  hold_scan
   expr {!$clean || [string trim $electrical] ne ""}
 }
 
@@ -134,7 +134,7 @@ while {[misses] && $round < $::env(ECO_ROUNDS)} {
       lappend locked $inst
     }
   }
-  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  release_scan
   global_route -start_incremental
   repair_design
   repair_timing -setup -max_utilization 70
@@ -147,7 +147,7 @@ while {[misses] && $round < $::env(ECO_ROUNDS)} {
     $inst setPlacementStatus PLACED
   }
   report_slack repair
-  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  hold_scan
 
   # Drop the wires of every net whose pins changed or moved
   set moved {}

@@ -28,7 +28,7 @@ puts "groute: before repair, setup WNS [format %.1f [sta::worst_slack -max]] ps,
 
 # Repair with global-route parasitics
 # scan_en is released so that the shift paths keep their hold repair.
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+release_scan
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -63,7 +63,7 @@ if {[regexp {Total wirelength: ([\d.]+) um} $route_log -> wirelength]} {
 }
 
 # Time both corners with global-route parasitics
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+hold_scan
 estimate_parasitics -global_routing
 report_clock_skew
 foreach corner {slow fast} {

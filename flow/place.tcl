@@ -15,9 +15,10 @@ source flow/pins.tcl
 global_placement -timing_driven -density $density
 
 # Buffer the ports
-# Case analysis holds scan_en constant in this mode, and the resizer leaves
-# constant nets alone, so release it for buffering and repair.
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+# Case analysis holds scan_en and scan_in constant in this mode, and the
+# resizer leaves constant nets alone, so release them for buffering and
+# repair.
+release_scan
 buffer_ports
 estimate_parasitics -placement
 

@@ -76,3 +76,27 @@ proc find_macro {block master suffix} {
   return [lindex $found 0]
 }
 
+
+# Release the scan ports for repair
+# Functional mode holds scan_en and scan_in by case analysis. The flow
+# repairs with both free, so that the shift paths keep their hold repair,
+# and gives scan_in the shift mode's budgets (0 to 40% of the period) at the
+# functional clocks.
+proc release_scan {} {
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  unset_case_analysis [get_ports {scan_in[*]}]
+  set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  set fabric_scan_inputs [get_ports {scan_in[7]}]
+  set core [at_mean_arrival clk]
+  set fabric [at_mean_arrival hclk]
+  set_input_delay {*}$core -max 470 $core_scan_inputs
+  set_input_delay {*}$core -min 0 $core_scan_inputs
+  set_input_delay {*}$fabric -max 1000 $fabric_scan_inputs
+  set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
+}
+
+# Hold the scan ports as functional mode does
+proc hold_scan {} {
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+}

@@ -158,12 +158,17 @@ CTS_MACRO_BUFFER = BUFx12_ASAP7_75t_SL
 CTS_MACRO_GATE   = ICGx4_ASAP7_75t_L
 CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 CTS_BRANCH_FLOPS = 40
-CTS_ARGS         = -sink_clustering_size 30 -sink_clustering_max_diameter 60
+# Leaves of 20 sinks within 40 um leave room for the routed wire: a leaf of
+# 30 sinks estimated at 48 ps at the slow corner read 87 ps routed at typical
+# (run signoff-2), most of its wire on M3 where the router drops to the pins.
+CTS_ARGS         = -sink_clustering_size 20 -sink_clustering_max_diameter 40
 CTS_MACRO_PS_PER_UM = 0.5
 CTS_BALANCE_ROUNDS  = 2
 CTS_BALANCE_STEP_PS = 25
-CTS_SINK_SLEW_PS    = 56
+CTS_SINK_SLEW_PS    = 48
 CTS_SPLIT_SPAN_UM   = 40
+GROUTE_SINK_SLEW_PS  = 60
+GROUTE_SPLIT_SPAN_UM = 20
 CTS_REPAIR       = 1
 HOLD_MARGIN      = 3
 # Run signoff-1 lost up to 7 ps of hold between global route and the
@@ -173,9 +178,7 @@ ECO_HOLD_MARGIN  = 3
 # Slowest buffer outside DONT_USE, for the endpoints that repair_timing leaves
 ECO_HOLD_BUFFER  = BUFx2_ASAP7_75t_R
 ECO_ROUNDS       = 2
-# The ECO's incremental reroute diverged on its first run (design review
-# DR21), so it is off until that is mended.
-ECO_ENABLE       = 0
+ECO_ENABLE       = 1
 GROUTE_ADJUSTMENT = M2:0.5 M3:0.4 M4:0.3 M5:0.3 M6:0.2 M7:0.2
 FAST_LIBS  = $(subst _SS_,_FF_,$(CELL_LIBS))
 FILL_CELLS = $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
@@ -202,10 +205,11 @@ $(STAMPS)/stitch: $(OUT)/3_place.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/3_place.odb flow/setup.tcl flow/stitch.tcl "$(SCAN_CHAINS)"
 
 $(STAMPS)/cts: $(OUT)/3_stitch.odb FORCE
-	@scripts/stamp.sh $@ $(OUT)/3_stitch.odb flow/setup.tcl flow/cts.tcl $(SDC) "$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(THREADS)"
+	@scripts/stamp.sh $@ $(OUT)/3_stitch.odb flow/setup.tcl flow/cts.tcl flow/clock_leaves.tcl $(SDC) "$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(THREADS)"
 
 $(STAMPS)/groute: $(OUT)/4_cts.odb FORCE
-	@scripts/stamp.sh $@ $(OUT)/4_cts.odb flow/setup.tcl flow/groute.tcl $(SDC) "$(GROUTE_ADJUSTMENT) $(GROUTE_HOLD_MARGIN) $(ROUTE_SETTINGS) $(THREADS)"
+	@scripts/stamp.sh $@ $(OUT)/4_cts.odb flow/setup.tcl flow/groute.tcl flow/clock_leaves.tcl $(SDC) \
+	  "$(GROUTE_ADJUSTMENT) $(GROUTE_HOLD_MARGIN) $(GROUTE_SINK_SLEW_PS) $(GROUTE_SPLIT_SPAN_UM) $(ROUTE_SETTINGS) $(THREADS)"
 
 $(STAMPS)/route: $(OUT)/5_groute.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/5_groute.odb flow/setup.tcl flow/droute.tcl "$(ROUTE_SETTINGS) $(THREADS)"
@@ -230,6 +234,7 @@ $(OUT)/4_cts.odb: $(STAMPS)/cts $(CELL_LIBS) $(FAST_LIBS)
 
 $(OUT)/5_groute.odb: $(STAMPS)/groute $(CELL_LIBS) $(FAST_LIBS)
 	$(call run,5_groute,env GROUTE_ADJUSTMENT="$(GROUTE_ADJUSTMENT)" HOLD_MARGIN=$(GROUTE_HOLD_MARGIN) \
+	  GROUTE_SINK_SLEW_PS=$(GROUTE_SINK_SLEW_PS) GROUTE_SPLIT_SPAN_UM=$(GROUTE_SPLIT_SPAN_UM) \
 	  $(ROUTE_SETTINGS) FAST_LIBS="$(FAST_LIBS)" $(OPENROAD) flow/groute.tcl)
 	@grep "^groute:" $(LOGS)/5_groute.log
 

@@ -26,6 +26,21 @@ puts $route_log
 estimate_parasitics -global_routing
 puts "groute: before repair, setup WNS [format %.1f [sta::worst_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps"
 
+# Mend the clock leaves on global-route parasitics
+# The tree was judged on placement estimates, so each leaf is checked again
+# on its global route and upsized or split where it is over. In run
+# signoff-2 a leaf 60 ps or more over at the slow corner here always read
+# over 60 ps routed at typical. Splitting shortens the wire where a stronger
+# driver would not help.
+source flow/clock_leaves.tcl
+mend_leaves $::env(GROUTE_SINK_SLEW_PS) $::env(GROUTE_SPLIT_SPAN_UM) groute {
+  global_route -start_incremental
+} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # Repair with global-route parasitics
 # scan_en is released so that the shift paths keep their hold repair.
 release_scan

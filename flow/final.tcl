@@ -24,11 +24,17 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_final.spef
 file delete $::env(DESIGN).totCap
-read_spef $out/6_final.spef
+
+# Read the parasitics into each corner
+# Read once without a corner, they left the fast corner's hold about 6 ps
+# off sign-off's.
+set corners [expr {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne "" ? {slow fast} : {slow}}]
+foreach corner $corners {
+  read_spef -corner $corner $out/6_final.spef
+}
 
 # Report timing at each corner
 utl::teeFileBegin $reports/6_final.rpt
-set corners [expr {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne "" ? {slow fast} : {slow}}]
 foreach corner $corners {
   foreach clock {clk hclk} {
     set worst [find_timing_paths -corner $corner -path_group $clock -sort_by_slack -group_path_count 1]

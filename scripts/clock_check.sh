@@ -74,8 +74,8 @@ done
 # A run that stops early leaves no done line or no summary, which counts
 # as a failure even when openroad exits with 0.
 echo
-format="%-6s %-5s %-5s %6s %8s %10s %7s %9s  %s\n"
-printf "$format" corner mode clock sinks "no rise" insertion skew "max slew" run
+format="%-6s %-5s %-5s %6s %8s %10s %7s %9s %9s  %s\n"
+printf "$format" corner mode clock sinks "no rise" insertion skew "max slew" "pin slew" run
 logs=()
 for entry in "${runs[@]}"; do
   read -r corner mode <<< "$entry"
@@ -91,12 +91,12 @@ for entry in "${runs[@]}"; do
   for clock in clk hclk; do
     line=$(grep "^clock_check: summary $corner $mode $clock " "$log" 2>/dev/null)
     if [ -z "$line" ]; then
-      printf "$format" "$corner" "$mode" "$clock" - - - - - "FAIL, no figures"
+      printf "$format" "$corner" "$mode" "$clock" - - - - - - "FAIL, no figures"
       status=1
       continue
     fi
     set -- $line
-    printf "$format" "$corner" "$mode" "$clock" "$7" "${15}" "$9" "${11}" "${13}" "$result"
+    printf "$format" "$corner" "$mode" "$clock" "$7" "${15}" "$9" "${11}" "${13}" "${17}" "$result"
   done
   if [ "$code" != 0 ] && [ "${fails:-0}" -eq 0 ]; then
     echo "FAIL $corner $mode openroad ended with status $code, see $log"

@@ -26,6 +26,12 @@ set judged [expr {$corner eq "SS" && $mode eq "func"}]
 set insertion_limit 350.0
 set skew_limit 80.0
 
+# Judge register clock-pin slew at the typical corner
+# Sign-off bars 60 ps at a register clock pin at typical; the slow and fast
+# corners are reported beside it.
+set pin_slew_limit [setting CLOCK_PIN_SLEW_PS 60.0]
+set pin_slew_judged [expr {$corner eq "TT"}]
+
 # Print a verdict and count the failures
 set failures 0
 proc verdict {ok text} {
@@ -453,8 +459,32 @@ foreach clock $clock_names {
   foreach entry [lrange $slews 0 [expr {$worst_count - 1}]] {
     puts [format "clock_check:   %7.1f ps %s" [lindex $entry 3] [lindex $entry 0]]
   }
-  puts [format "clock_check: summary %s %s %s sinks %d insertion %.1f skew %.1f slew %.1f missing %d" \
-    $corner $mode $clock [llength $late] $latest $spread [lindex $slews 0 3] [llength $unread]]
+
+  # Judge the slew at the register clock pins
+  set pin_slews {}
+  foreach entry $slews {
+    if {[dict exists $register_pins [lindex $entry 0]]} {
+      lappend pin_slews $entry
+    }
+  }
+  set pin_worst [expr {[llength $pin_slews] ? [lindex $pin_slews 0 3] : 0.0}]
+  set pin_over 0
+  foreach entry $pin_slews {
+    if {[lindex $entry 3] > $pin_slew_limit} {
+      incr pin_over
+    }
+  }
+  if {![llength $pin_slews]} {
+    verdict 0 "$clock no register clock-pin slew read ($label)"
+  } elseif {$pin_slew_judged} {
+    verdict [expr {$pin_over == 0}] [format "%s register clock-pin slew %.1f ps at %s, limit %.1f ps, %d of %d pins over (%s%s)" \
+      $clock $pin_worst [lindex $pin_slews 0 0] $pin_slew_limit $pin_over [llength $pin_slews] $label $estimate]
+  } else {
+    puts [format "clock_check: %s register clock-pin slew %.1f ps at %s, %d of %d pins over %.1f ps (report only at %s)" \
+      $clock $pin_worst [lindex $pin_slews 0 0] $pin_over [llength $pin_slews] $pin_slew_limit $corner]
+  }
+  puts [format "clock_check: summary %s %s %s sinks %d insertion %.1f skew %.1f slew %.1f missing %d pin_slew %.1f" \
+    $corner $mode $clock [llength $late] $latest $spread [lindex $slews 0 3] [llength $unread] $pin_worst]
 
   # Judge the slew against the SDC's limits
   # A limit on the clock object applies to its clock path unless it was

@@ -259,8 +259,11 @@ Bench runs are given by their plusargs, and scenarios are the files
        end on SI pins, and they made up 16% of the 53,187 cells after
        global route.
      - medium
-     - Open. On the repository's branch ``stitch-by-branch`` (commit
-       47d3946) flops are stitched by the net at their clock pin, in the
+     - Fix on main (commit ba0d0bf), to be judged by the next full run.
+       ``flow/stitch.tcl`` stitches each clock domain by itself, with
+       ``scan_in[0]`` to ``scan_in[6]`` on ``clk`` and ``scan_in[7]`` on
+       ``hclk``, and swaps a synchronizer's first stage off a chain's end.
+       Flops are stitched by the net at their clock pin, in the
        order in which the tree builder sorts that net's sinks into leaf
        clusters, and the branches follow the same curve by their centres.
        On the same placement, 9,201 links share a leaf buffer, hold repair
@@ -269,7 +272,7 @@ Bench runs are given by their plusargs, and scenarios are the files
        48,761, for 35% more scan wire. Global route met setup with 1.6 ps
        and hold with 10.0 ps to spare at the fast corner. After detailed
        routing, the flow's extraction found +20.6 ps of setup at SS and
-       +3.0 ps of hold at FF with ``scan_en`` released. The branch has not
-       yet been taken to a verdict (run stitch-1).
+       +3.0 ps of hold at FF with ``scan_en`` released (run stitch-1, a
+       clone of the change before it was brought to main).
      - ``RSZ-0032`` line of the clock-tree and global-route logs;
        ``scripts/scan_sim.sh`` on the final netlist

@@ -160,8 +160,9 @@ Placement
 
 Global placement runs once without the pins, which are then placed again in
 their regions in the order of the placed cells, and again with timing. The
-ports get buffers (``scan_en`` is released from case analysis for this and
-for repair, because the resizer leaves constant nets alone), ``repair_design``
+ports get buffers (``scan_en`` and ``scan_in`` are released from case
+analysis for this and for repair, because the resizer leaves constant nets
+alone), ``repair_design``
 fixes slew, capacitance and fanout, and the detailed placer legalizes. One
 ``repair_timing -setup`` then sizes and buffers the paths that miss, and the
 cells are legalized again. Without it, weak gates stay on long address nets,
@@ -218,7 +219,11 @@ default estimate is about 2.7 times M5's resistance. The steps are:
    otherwise be built in at the flops' leaf level.
 #. ``clock_tree_synthesis`` builds the tree from each root without naming
    the gated nets, so it traces them itself and allows for their trees when
-   it builds the one above. Leaf clusters hold up to 30 sinks within 60 um.
+   it builds the one above. Leaf clusters hold up to 20 sinks within 40 um,
+   which leaves room for the routed wire. With 30 sinks within 60 um, a
+   checkpoint leaf estimated at 48 ps at the slow corner read 87 ps routed
+   at typical (run signoff-2), with 69 of its 127 um of wire on M3, where
+   the router drops to the clock pins.
    The buffers are BUFx4, BUFx8 and BUFx12 in SLVT.
 #. Each macro gets a BUFx12 leaf beside its clock pins. The leaves of each
    macro group hang on a BUFx12 group buffer at the group's inner leaf
@@ -227,9 +232,12 @@ default estimate is about 2.7 times M5's resistance. The steps are:
    input is joined to the node of the tree above the gates whose
    arrival, plus the measured delay from the node to the macro pins, comes
    nearest the mean flop arrival, with 0.5 ps per um of distance added.
-#. Leaf drivers whose register clock pins see more than 56 ps at the slow
-   corner are upsized, up to three times. The typical corner allows 60 ps.
-#. A leaf that is still over 56 ps at its largest size is cut into groups of
+#. Leaf drivers whose register clock pins see more than 48 ps at the slow
+   corner (``CTS_SINK_SLEW_PS``) are upsized, up to three times. Sign-off
+   allows 60 ps at typical on the routed block. Routed at typical, a pin
+   read up to 1.17 times its placement estimate at the slow corner in 99%
+   of cases (run signoff-2).
+#. A leaf that is still over 48 ps at its largest size is cut into groups of
    at most 40 um along its longer side (``CTS_SPLIT_SPAN_UM``), and each
    group away from the driver gets a copy of it, fed from the same net. The
    builder leaves two leaves under the update queue's row gates about 111 um
@@ -261,7 +269,10 @@ those layers keep the most capacity back (adjustments 0.5 and 0.4). M4 and M5
 keep 0.3, because the macro pins escape on M4 and cross the inner macro
 columns on M5, and M6 and M7 keep 0.2. The stage then repairs design rules,
 setup and hold with global-route parasitics, at both corners, and routes the
-changed nets incrementally. ``flow/droute.tcl`` runs the detailed router and
+changed nets incrementally. Ahead of that repair, the clock leaves are
+checked again on their global routes: a leaf over 60 ps at the slow corner
+(``GROUTE_SINK_SLEW_PS``) is upsized, and if still over, split into groups
+of at most 20 um (``GROUTE_SPLIT_SPAN_UM``). ``flow/droute.tcl`` runs the detailed router and
 ``check_antennas``. ASAP7's technology LEF has no antenna rules, so the
 check has nothing to find and no diodes are inserted.
 
@@ -273,8 +284,8 @@ reads the SPEF at both corners and reports the worst setup and hold slack.
 Extraction runs in a separate OpenROAD session (``flow/extract.tcl``),
 because it reorders the wires and drops the router's patches, and the ECO
 session must keep the wires as the router wrote them. When nothing misses,
-or when the stage is switched off (``ECO_ENABLE = 0``, the default for now),
-it copies the routed database unchanged.
+or when the stage is switched off (``ECO_ENABLE = 0``), it copies the routed
+database unchanged.
 
 Otherwise it repairs design rules, setup and hold (margin 3 ps) with the
 placed cells locked, so that only new and resized cells move. The repair
@@ -336,7 +347,11 @@ Constraints
 Times are in ps and capacitances in fF. The port budgets count from the mean
 clock arrival through ``at_mean_arrival``, which gives the plain clock before
 the tree is built. ``scan_en`` is held at 0 in ``func`` and at 1 in
-``shift``. The resets are asynchronous and are bounded by
+``shift``. In ``func`` the scan inputs are held at 0 too, because with
+``scan_en`` low they reach no register. Each flow stage that repairs
+releases both (``release_scan`` in ``flow/setup.tcl``) and gives
+``scan_in`` the shift budgets of 0 to 40% of the period, at the functional
+clocks, so that the ``scan_in`` to SI paths keep their hold repair. The resets are asynchronous and are bounded by
 ``set_max_delay -ignore_clock_latency``, and so are the crossings between
 ``clk`` and ``hclk``, whose hold checks are dropped. Each exception has its
 reason written above it.

@@ -275,3 +275,5 @@ signoff: $(OUT)/6_final.gds
 # Feed points on the M9 straps for sign-off's static drop
 feed-points: $(OUT)/2_floorplan.odb
 	env FEED_DB=$(OUT)/2_floorplan.odb FEED_OUT=signoff/bpu.sources.toml $(OPENROAD) scripts/feed_points.tcl
+
+include flow/views.mk

@@ -1,0 +1,75 @@
+# Hand-off views of the routed block
+
+VIEWS          = $(OUT)/views
+VIEWS_THREADS  = $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
+VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
+# write_timing_model counts an input's driving cell into every arc, the
+# clock port's too, so the models are written from a copy of the functional
+# constraints without set_driving_cell.
+MODEL_SDC      = $(OUT)/model.sdc
+
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef \
+  $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
+  $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v $(VIEWS)/$(DESIGN).spef \
+  $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
+
+# Stamps
+$(STAMPS)/abstract: $(OUT)/6_final.odb FORCE
+	@scripts/stamp.sh $@ $(OUT)/6_final.odb flow/abstract.tcl
+
+$(STAMPS)/model: $(OUT)/6_final.odb $(OUT)/6_final.spef $(MODEL_SDC) FORCE
+	@scripts/stamp.sh $@ $(OUT)/6_final.odb $(OUT)/6_final.spef $(MODEL_SDC) \
+	  flow/setup.tcl flow/model.tcl "$(CELL_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(DONT_USE)"
+
+# Constraints for the models
+$(MODEL_SDC): $(SDC)
+	@mkdir -p $(dir $@)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+# Abstract
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/abstract
+	@mkdir -p $(VIEWS)
+	$(call run,7_abstract,env ABSTRACT_LEF=$@ $(VIEWS_OPENROAD) flow/abstract.tcl)
+	@grep "^abstract:" $(LOGS)/7_abstract.log
+
+# Timing models, each corner in a session of its own
+# With both corners loaded, the fast model took the slow clock to output
+# (458 ps at fetch_valid against 276 ps alone), which hides hold misses at
+# the top.
+$(VIEWS)/$(DESIGN)_ss.lib: $(STAMPS)/model | $(CELL_LIBS)
+	@mkdir -p $(VIEWS)
+	$(call run,7_model_ss,env FAST_LIBS= MODEL=$@ MODEL_LIBRARY=$(DESIGN)_ss \
+	  MODEL_SDC=$(MODEL_SDC) $(VIEWS_OPENROAD) flow/model.tcl)
+	@$(PYTHON) scripts/model_ports.py $@
+
+$(VIEWS)/$(DESIGN)_ff.lib: $(STAMPS)/model | $(FAST_LIBS)
+	@mkdir -p $(VIEWS)
+	$(call run,7_model_ff,env CELL_LIBS="$(FAST_LIBS)" FAST_LIBS= MODEL=$@ MODEL_LIBRARY=$(DESIGN)_ff \
+	  MODEL_SDC=$(MODEL_SDC) $(VIEWS_OPENROAD) flow/model.tcl)
+	@$(PYTHON) scripts/model_ports.py $@
+
+# Layout, netlists, parasitics and constraints
+$(VIEWS)/$(DESIGN).gds: $(OUT)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(OUT)/6_final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# The final stage writes the netlist with supply pins beside 6_final.v.
+$(VIEWS)/$(DESIGN)_pg.v: $(OUT)/6_final.v
+	@mkdir -p $(VIEWS)
+	cp $(OUT)/6_final_pg.v $@
+
+$(VIEWS)/$(DESIGN).spef: $(OUT)/6_final.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@

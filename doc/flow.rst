@@ -32,6 +32,8 @@ target                 writes                       work
 ``make eco``           ``5_eco.odb``                timing ECO on the extracted routed block
 ``make final``         ``6_final.*``                fill, database, DEF, netlists, SPEF
 ``make gds``           ``6_final.gds``              GDS merged with the cell layouts
+``make views``         ``views/``                   abstract, timing models at SS and FF,
+                                                    copies of GDS, netlists, SPEF and SDC
 ``make signoff``       ``build/signoff/bpu/``       sign-off run and the project checks
 ``make check``         (nothing)                    floorplan and scan targets
 ``make early``         ``build/signoff-early/``     sign-off's early run on ``3_place.odb``
@@ -305,6 +307,57 @@ writes a KLayout technology file beside the DEF, since KLayout finds the LEF
 files from the DEF's folder, and streams the GDS with the platform's
 ``def2stream.py``, merged with the cell layouts of the three flavours. The
 SRAM views have no layout, so their cells stay empty in the GDS.
+
+Hand-off views
+--------------
+
+``make views`` writes the views that chip integration receives into
+``build/bpu/views/``, from the routed block. It took 156 s on the block of
+run signoff-2, and 67 s with ``make -j3 views``. Each OpenROAD session uses
+at most four threads and about 1.3 GB, so you can build the views beside a
+routing run. Integration reads the files as the integration notes describe
+them (section Views).
+
+==================  ==========================================================
+file                source
+==================  ==========================================================
+``bpu.gds``         copy of ``6_final.gds``
+``bpu.lef``         ``flow/abstract.tcl`` on ``6_final.odb``
+``bpu_ss.lib``      ``flow/model.tcl`` at SS, with ``6_final.spef``
+``bpu_ff.lib``      ``flow/model.tcl`` at FF, with ``6_final.spef``
+``bpu.v``           copy of ``6_final.v``
+``bpu_pg.v``        copy of ``6_final_pg.v``
+``bpu.spef``        copy of ``6_final.spef``
+``bpu_func.sdc``    copy of ``constraints/func.sdc``
+``bpu_shift.sdc``   copy of ``constraints/shift.sdc``
+==================  ==========================================================
+
+The abstract starts from ``write_abstract_lef -bloat_occupied_layers``, which
+covers every used layer over the whole block, M9 and the implant layers
+included. Its obstructions are replaced by M1 to M8 over the outline, so that
+M9 holds only the supply pins, which the top's grid must reach. The script
+fails if VDD or VSS has no pin on M9, and prints the signal pins by edge and
+layer.
+
+Each timing model is written in an OpenROAD session with its own corner
+alone. With both corners loaded, the fast model took the slow clock to
+output (458 ps at ``fetch_valid``, against 276 ps alone), which would hide
+hold misses at the top. The SRAM macros' typical views serve both corners.
+The sessions read ``build/bpu/model.sdc``, a copy of ``constraints/func.sdc``
+without ``set_driving_cell``. ``write_timing_model`` counts an input's driver
+into every arc, and that of the clock port into every setup, hold and
+clock-to-output figure, which made the clock latency 30 to 34 ps longer at SS.
+The model is written before anything else is timed in the session, because
+a ``report_checks`` ahead of it moved clock to output by up to 12 ps.
+
+The LEF is written again when ``6_final.odb`` or its script changes, and the
+models when the database, the SPEF, ``model.sdc``, ``flow/setup.tcl``,
+``flow/model.tcl`` or the library lists change. The copies follow their
+sources. The LEF and both models are also committed under ``views/``, and
+sign-off's ``rebuilt`` check compares them with the built ones, so after a
+new routed block you copy them over::
+
+   cp build/bpu/views/bpu.lef build/bpu/views/bpu_*.lib views/
 
 Sign-off
 --------

@@ -274,9 +274,11 @@ run-tcl: $(CELL_LIBS) $(FAST_LIBS)
 SIGNOFF_JOBS ?= $(THREADS)
 RECORD       ?= 0
 .PHONY: signoff feed-points
-signoff: $(OUT)/6_final.gds
+signoff: $(OUT)/6_final.gds views
 	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) RECORD=$(RECORD) bash scripts/signoff.sh
 
 # Feed points on the M9 straps for sign-off's static drop
 feed-points: $(OUT)/2_floorplan.odb
 	env FEED_DB=$(OUT)/2_floorplan.odb FEED_OUT=signoff/bpu.sources.toml $(OPENROAD) scripts/feed_points.tcl
+
+include flow/views.mk

@@ -7,13 +7,29 @@ resolution on its south edge. This note lists what you need to place, connect,
 time and power it. Port behaviour is described in the interface guide, and
 the function in the specification.
 
+Every figure in this note comes from run signoff-2, the routed block of a
+clean checkout of commit d43629f, and from the views built from that block.
+The figures will be replaced by those of the next full run. You can print all
+of them from a run's build folder::
+
+   python3 scripts/integration_figures.py build
+
+Use ``--views`` when the views were built into another folder than
+``build/bpu/views``, and ``--pins FILE`` to write the position of every
+signal pin. The script reads the abstract, the timing models, ``6_final.def``,
+``6_final.v``, sign-off's ``report.json`` with its power and drop reports, and
+the project's power check log. It stops with ``integration_figures: FAIL`` and
+a non-zero exit when a file or a section it needs is missing or cannot be
+read. It also fails when the abstract's pins differ from those of
+``6_final.def``, which means that the views come from another block.
+
 Views
 -----
 
 ``make views`` writes the hand-off set into ``build/bpu/views/`` from the
 routed block. The LEF and the two timing models are also kept in the
 repository under ``views/``. Those copies come from the routed block of run
-signoff-2 (commit d43629f) and will be written again from the final run.
+signoff-2 and will be written again from the final run.
 
 =========  ===================  ==================================================
 view       file                 contents
@@ -37,71 +53,98 @@ SDC        ``bpu_shift.sdc``    ``constraints/shift.sdc``
 The SDC files source ``/opt/signoff/sdc.tcl`` for the port budgets, so you
 need that file wherever you read them.
 
-The abstract has 396 signal pins and two supply pins.
-
-=========  =====  ======
-edge       layer  pins
-=========  =====  ======
-west       M4     107
-north      M5     114
-south      M5     175
-=========  =====  ======
-
-VDD and VSS each have 38 shapes on M9: the 0.8 um straps, two 0.4 um straps
-in the channels between macro columns, and the upright sides of the ring.
-M8 is obstructed as well, although it carries no signal, because the via
-stacks under the straps leave pads on it all along them.
-
-Timing models
--------------
-
-Each model is written by ``write_timing_model`` in a session with its own
-corner alone, on the routed block with its extracted parasitics, in
-functional mode. ``scan_en`` is held at 0, so it has no arcs and
-``scan_in`` reaches only the scan inputs of the first flops. The input driver
-of the constraints (``set_driving_cell``) is left out of the models, so you
-add the real driver of each port at the top. Setup and hold count from the
-clock port and therefore include the block's clock latency, which is given
-from the port to the earliest and to the latest register.
-
-The worst figures of each clock, from run signoff-2's block, are below.
-Clock to output is read at 4 fF.
-
-==================  ========================  =========================
-figure              SS                        FF
-==================  ========================  =========================
-``clk`` setup       236.8 ps (fetch_ready)    122.8 ps (fetch_ready)
-``clk`` hold        190.2 ps (scan_in[4])     127.0 ps (scan_in[4])
-``clk`` to output   464.2 ps (fetch_valid)    276.1 ps (fetch_valid)
-``clk`` latency     196.0 to 272.9 ps         125.0 to 179.5 ps
-``hclk`` setup      329.6 ps (ahb_haddr[5])   174.8 ps (ahb_hwdata[20])
-``hclk`` hold       65.8 ps (scan_in[7])      58.0 ps (hresetn)
-``hclk`` to output  566.9 ps (ahb_hrdata[9])  309.6 ps (ahb_hrdata[9])
-``hclk`` latency    108.8 to 146.9 ps         71.3 to 94.6 ps
-==================  ========================  =========================
-
-Without the scan inputs, the worst ``clk`` hold is 157.9 ps at SS (``rst_n``)
-and 119.5 ps at FF (``hresetn``), and among the data inputs 147.6 ps at SS
-(``redirect_tag[1]``) and 113.3 ps at FF (``redirect_addr[2]``).
-
-Note that the models carry no on-chip variation. ``write_timing_model`` sets
-the derates of the constraints aside, the 10% on the SRAM macros included,
-so you must apply your own derate to the block's arcs. A clock-to-output arc
-holds the latest arrival only, so it does not show how early an output can
-change. For hold at the receivers of the block's outputs, rely on the
-block's own constraints instead, which hold every output to a minimum output
-delay of 0 from the mean clock arrival at the block's registers. Figures that rest on the SRAM macros' typical-only timing views
-are estimates.
-
 Placement and pins
 ------------------
 
-The block is a 3:2 rectangle. Its outline is fixed at RTL freeze and given in
-the specification. Fetch pins are on the north edge, redirect and update pins
-on the south edge, and the AHB-Lite, clock, reset and scan pins on the west
-edge. Signals use M1 to M7 inside the block, and the abstract obstructs M1
-to M8 over the whole outline, so you can route over the block only on M9,
-between its supply straps.
+The block is a 3:2 rectangle of 186.894 x 126.360 um. Its outline is fixed at
+RTL freeze and given in the specification. Fetch pins are on the north edge,
+redirect and update pins on the south edge, and the AHB-Lite, clock, reset
+and scan pins on the west edge. The east edge has no pins.
+
+The abstract has 396 signal pins and two supply pins. Signal pins are placed
+on routing tracks, 0.096 um apart at the closest, as 0.084 x 0.024 um shapes
+on M4 (west) and 0.024 x 0.084 um shapes on M5 (north and south). Positions
+along an edge are pin centres, in y from the south on the west edge and in x
+from the west on the north and south edges (run signoff-2).
+
+=====  =====  ====  ===================  ============================================
+edge   layer  pins  span (um)            order along the edge
+=====  =====  ====  ===================  ============================================
+west   M4     107   14.220 to 124.332    AHB outputs, scan, ``scan_en``, ``clk``,
+                                         ``hclk`` and resets, AHB inputs, and
+                                         ``ahb_htrans[0]`` alone at the top
+north  M5     114   82.476 to 137.484    ``fetch_data``, with ``fetch_valid`` and
+                                         ``fetch_ready`` near its middle
+south  M5     175   33.612 to 145.356    56 ``update_data`` bits, then
+                                         ``redirect_addr`` mixed with 12 more
+                                         ``update_data`` bits, ``redirect_valid``,
+                                         and ``update_data`` bits 0 to 51 mixed
+                                         with ``redirect_tag``, ``update_valid``
+                                         and ``update_ready``
+=====  =====  ====  ===================  ============================================
+
+The pins were placed in their regions in the order of the cells that they
+connect to, so the bits of a bus do not follow their index. Take each bit's
+position from the LEF, or from the table that ``--pins`` writes (edge,
+position on the edge, pin, direction, layer and coordinate).
+
+==================  =========  ====  =====  =================  ==================
+port                direction  bits  edge   first (um)         last (um)
+==================  =========  ====  =====  =================  ==================
+``ahb_hrdata``      out        32    west   14.220 (bit 0)     17.388 (bit 8)
+``ahb_hresp``       out        1     west   15.852
+``ahb_hreadyout``   out        1     west   17.100
+``scan_in``         in         8     west   50.988 (bit 0)     52.428 (bit 2)
+``scan_out``        out        8     west   51.084 (bit 4)     52.332 (bit 7)
+``scan_en``         in         1     west   61.164
+``clk``             in         1     west   65.100
+``hclk``            in         1     west   74.988
+``hresetn``         in         1     west   75.084
+``rst_n``           in         1     west   75.180
+``ahb_haddr``       in         12    west   105.516 (bit 10)   110.316 (bit 0)
+``ahb_hready``      in         1     west   106.572
+``ahb_hsel``        in         1     west   106.668
+``ahb_hsize``       in         3     west   106.764 (bit 0)    106.956 (bit 2)
+``ahb_htrans``      in         2     west   107.052 (bit 1)    124.332 (bit 0)
+``ahb_hwdata``      in         32    west   107.148 (bit 0)    110.124 (bit 9)
+``ahb_hwrite``      in         1     west   110.220
+``fetch_data``      out        112   north  82.476 (bit 102)   137.484 (bit 34)
+``fetch_valid``     out        1     north  106.956
+``fetch_ready``     in         1     north  107.340
+``update_data``     in         120   south  33.612 (bit 90)    145.356 (bit 1)
+``redirect_addr``   in         48    south  94.284 (bit 36)    104.556 (bit 47)
+``redirect_valid``  in         1     south  114.156
+``redirect_tag``    in         4     south  129.420 (bit 2)    132.972 (bit 3)
+``update_valid``    in         1     south  131.724
+``update_ready``    out        1     south  132.300
+==================  =========  ====  =====  =================  ==================
+
+``ahb_htrans[0]`` is read by nothing (the slave decodes ``ahb_htrans[1]``
+alone), so it lies apart from the other AHB inputs.
+
+Keep-outs and routing over the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract obstructs M1 to M8 over the whole outline, each with one
+rectangle. Signals use M1 to M7 inside the block, and M8 is obstructed as
+well because the via stacks under the straps leave pads on it all along
+them. The obstructions cover the signal pins too, so reach each pin from
+outside the outline on its own layer. Macro halos and channels lie inside the
+outline and do not concern the top.
+
+M9 carries the block's supply pins and nothing else. VDD and VSS each have 38
+shapes on M9:
+
+* 34 straps, 0.8 um wide, from y 0.460 to 125.900 um. The straps of both
+  nets alternate 2.7 um apart, from x 3.160 to 184.060 um (centres).
+* two 0.5 um upright sides of the ring, in the die margin.
+* two 0.4 um straps in the channels between macro columns, from y 33.17 to
+  92.11 um.
+
+You can route over the block only on M9, in the direction of the straps and
+between them. The gap between neighbouring straps is 1.9 um. Beside a channel
+strap it narrows to between 0.556 and 0.944 um, and the two ring sides in
+each margin are 0.2 um apart (run signoff-2).
 
 Clocks
 ------
@@ -115,36 +158,219 @@ clk      1.176 ns    enters in the middle of the west edge; insertion
 hclk     2.5 ns      asynchronous to ``clk``; small tree in the west
 =======  ==========  =====================================================
 
-Balance fetch and decode to the same ``clk`` latency as the block, because the
-fetch interface has 470 ps of the period outside the block on each side.
 In shift mode both clocks run at 10 ns.
+
+The fetch interface has 470 ps of the period outside the block on each side,
+counted from the mean clock arrival at the block's registers, so fetch and decode
+must be balanced to the same ``clk`` latency as those registers. The table
+gives sign-off's mean clock arrival at the block's registers, to which the
+port budgets count, and how far the registers on port paths lie from it.
+Sign-off times the clock ports with the driver of the constraints
+(``BUFx2_ASAP7_75t_L``), so its arrivals include that driver's delay.
+
+=====  ======  ============  ==============  ======================================
+clock  corner  mean arrival  port registers  furthest port register
+=====  ======  ============  ==============  ======================================
+clk    SS      261.2 ps      306 within      ``fetch_data[78]`` at 252.3 ps
+                             8.9 ps
+clk    TT      198.0 ps      306 within      ``u_update.update_record[119]`` at
+                             8.3 ps          206.3 ps
+clk    FF      163.2 ps      306 within      ``u_target.s_target[55]`` at 155.0 ps
+                             8.2 ps
+hclk   SS      139.8 ps      58 within       ``u_regs.fabric_reset_n`` at 157.0 ps
+                             17.2 ps
+hclk   TT      105.5 ps      58 within       ``u_regs.fabric_reset_n`` at 121.7 ps
+                             16.3 ps
+hclk   FF      86.4 ps       58 within       ``u_regs.fabric_reset_n`` at 102.2 ps
+                             15.8 ps
+=====  ======  ============  ==============  ======================================
+
+Sign-off allows a port register 58.8 ps from the mean on ``clk`` and 125 ps
+on ``hclk``, and no register is over (run signoff-2). The
+timing models count latency from the clock pin with no driver, as the next
+section gives it, so with your own driver of ``clk`` in place of
+``BUFx2_ASAP7_75t_L`` the arrival at the port registers moves by the
+difference between the two drivers.
+
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` in a session with its own
+corner alone, on the routed block with its extracted parasitics, in
+functional mode. ``scan_en`` is held at 0, so it has no arcs and
+``scan_in`` reaches only the scan inputs of the first flops. The input driver
+of the constraints (``set_driving_cell``) is left out of the models, so you
+add the real driver of each port at the top. Setup and hold count from the
+clock port and therefore include the block's clock latency, which is given
+from the port to the earliest and to the latest register.
+
+The worst figures of each clock, from the models of run signoff-2's block,
+are below. Clock to output is read at 4 fF. Latency is that of the rising
+clock edge, on which every register of the block is clocked.
+
+==================  ========================  =========================
+figure              SS                        FF
+==================  ========================  =========================
+``clk`` setup       236.8 ps (fetch_ready)    122.8 ps (fetch_ready)
+``clk`` hold        190.2 ps (scan_in[4])     127.0 ps (scan_in[4])
+``clk`` to output   464.2 ps (fetch_valid)    276.1 ps (fetch_valid)
+``clk`` latency     196.0 to 254.3 ps         125.0 to 173.1 ps
+``hclk`` setup      329.6 ps (ahb_haddr[5])   174.8 ps (ahb_hwdata[20])
+``hclk`` hold       65.8 ps (scan_in[7])      58.0 ps (hresetn)
+``hclk`` to output  566.9 ps (ahb_hrdata[9])  309.6 ps (ahb_hrdata[9])
+``hclk`` latency    108.8 to 133.9 ps         71.3 to 92.9 ps
+==================  ========================  =========================
+
+The falling edge reaches the registers from 206.9 to 272.9 ps at SS and from
+127.4 to 179.5 ps at FF on ``clk``, and from 117.6 to 146.9 ps and 72.1 to
+94.6 ps on ``hclk``.
+
+Without the scan inputs, the worst ``clk`` hold is 157.9 ps at SS (``rst_n``)
+and 119.5 ps at FF (``hresetn``), and among the data inputs 147.6 ps at SS
+(``redirect_tag[1]``) and 113.3 ps at FF (``redirect_addr[2]``). On
+``hclk`` the worst data input hold is 33.1 ps at SS and 31.6 ps at FF
+(``ahb_hwdata[7]``).
+
+Note that the models carry no on-chip variation. ``write_timing_model`` sets
+the derates of the constraints aside, the 10% on the SRAM macros included,
+so you must apply your own derate to the block's arcs. A clock-to-output arc
+holds the latest arrival only, so it does not show how early an output can
+change. For hold at the receivers of the block's outputs, rely on the
+block's own constraints instead, which hold every output to a minimum output
+delay of 0 from the mean clock arrival at the block's registers. Figures that
+rest on the SRAM macros' typical-only timing views are estimates.
 
 Resets
 ------
 
-``rst_n`` and ``hresetn`` are asynchronous, active low, and each must be held
-low for at least 10 ns with both clocks running. After ``rst_n`` rises the
-block clears its tables for 256 cycles and then waits for a start redirect.
-Send the start redirect at the fifth ``clk`` edge after ``rst_n`` rises or
-later. Either reset may be applied alone.
+``rst_n`` resets the core clock domain and ``hresetn`` the fabric clock
+domain. Both are asynchronous and active low, and each enters every domain
+that it resets through a two-flop synchronizer. The rules below are those of
+the specification (section Clocks, resets and modes) and the interface guide
+(section Resets).
+
+=============================  ===============================================
+rule                           value
+=============================  ===============================================
+minimum low time, each reset   10 ns (four ``hclk`` periods), with both clocks
+                               running
+takes effect and is released   at the second rising edge of each affected
+                               clock after the input changes
+order                          either reset may be applied alone, and with
+                               both applied they may be released in either
+                               order
+redirects after ``rst_n``      ignored at ``clk`` edges 1 to 3 after
+rises                          ``rst_n`` rises
+start redirect                 at edge 5 or later
+table clear                    256 cycles from the core's release, ending at
+                               edge 259, when ``update_ready`` rises
+=============================  ===============================================
+
+During a fabric reset ``ahb_hreadyout`` is low and no transfer is taken.
+During a core reset counter reads get an ERROR response, and other transfers
+behave normally.
+
+Scan
+----
+
+Eight chains are stitched by clock net. Hold ``scan_en`` low in functional
+mode, and ``scan_out`` is then 0. While ``scan_en`` is high, clock gates pass
+the clock and the macros are disabled. Both clocks run at 10 ns in shift
+mode. The chain lengths below are counted on the final netlist of run
+signoff-2, from each ``scan_out`` gate back through SI and QN to
+``scan_in``, and every one of the 10,990 flops is on a chain.
+
+=====  =================  ==================  =======  ======
+chain  input              output              clock    flops
+=====  =================  ==================  =======  ======
+0      ``scan_in[0]``     ``scan_out[0]``     clk      1,561
+1      ``scan_in[1]``     ``scan_out[1]``     clk      1,561
+2      ``scan_in[2]``     ``scan_out[2]``     clk      1,561
+3      ``scan_in[3]``     ``scan_out[3]``     clk      1,561
+4      ``scan_in[4]``     ``scan_out[4]``     clk      1,561
+5      ``scan_in[5]``     ``scan_out[5]``     clk      1,561
+6      ``scan_in[6]``     ``scan_out[6]``     clk      1,560
+7      ``scan_in[7]``     ``scan_out[7]``     hclk     64
+=====  =================  ==================  =======  ======
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS. M1 and M2 rails feed the cells,
-and vertical M9 straps (0.8 um wide, 5.4 um pitch) form the block's supply
-pins. An M8 and M9 ring in the core margin ties the strap ends together. Connect the core's upper
-grid to every M9 strap at points no more than 21.6 um apart along the strap.
-The static drop budget inside the block is 3% of the supply per rail, at the
-standard-cell power of the sustained workload plus 4 mW for each
-``fakeram_256x128`` and 1.5 mW for each ``fakeregfile_64x64``. The drop of the
-core's own grid above the block adds to it, so the core must keep its share
-within the chip's total budget.
+and vertical M9 straps (0.8 um wide, 5.4 um pitch for each net) form the
+block's supply pins. An M8 and M9 ring in the core margin ties the strap
+ends together.
 
-Scan
-----
+Connect the core's upper grid to every M9 strap at points no more than
+21.6 um apart along the strap. Sign-off computed the block's drop with the
+supply entering at 246 points on each net: seven
+points, 20.774 um apart, on each of the 34 straps, and four on each channel
+strap. The points are in ``signoff/bpu.sources.toml``, which
+``make feed-points`` (``scripts/feed_points.tcl``) writes from the
+floorplan.
 
-Eight chains are stitched by location: chains 0 to 6 in the ``clk`` domain and
-chain 7 in the ``hclk`` domain, from ``scan_in[i]`` to ``scan_out[i]``. Hold
-``scan_en`` low in functional mode; ``scan_out`` is then 0. Clock gates pass
-the clock while ``scan_en`` is high, and the macros are disabled.
+Static drop
+~~~~~~~~~~~
+
+The drop budget is 3% of the supply per rail, and it is shared between the
+block and the core's grid above it, because their drops add. Sign-off's
+static analysis of run signoff-2 used the 0.7 V typical supply and 50.0 mW
+for the block, the power of the sustained workload given below.
+
+====  ============  ========================================================
+rail  worst drop    place
+====  ============  ========================================================
+VDD   2.07%         ``u_perceptron.u_px_s3_b0.u_macro`` at (145.498, 76.56)
+      (14.5 mV)
+VSS   2.01%         ``u_perceptron.u_px_s2_b1.u_macro`` at (158.836, 48.48)
+      (14.0 mV)
+====  ============  ========================================================
+
+The block therefore leaves 0.93% of the supply (6.5 mV) to the core's grid
+above it (run signoff-2).
+
+Workload power
+~~~~~~~~~~~~~~
+
+Power is taken from the bench's sustained workload (``+test=workload
++seed=1``), which has a full-load window (1,519 to 5,046 ns), a partial-load
+window in which fetch accepts one record in four cycles (5,071 to 8,598 ns)
+and an idle window (8,649 to 12,176 ns). ``scripts/power_ratios.sh``
+simulates ``6_final.v``, annotates each window's activity on the final
+netlist with ``6_final.spef`` and reports standard-cell power at the typical
+corner (TT).
+
+=========  ================  ============
+window     standard cells    of full load
+=========  ================  ============
+full       13.061 mW         100%
+partial    5.177 mW          39.6%
+idle       1.244 mW          9.5%
+=========  ================  ============
+
+The specification allows at most 45% at partial load and 15% idle, so both
+ratios are met (run signoff-2).
+
+Sign-off's power check covers the whole workload from 1,519 to 12,176 ns in
+one figure, at TT in functional mode, with the macros:
+
+==========================================  =========
+part                                        power
+==========================================  =========
+standard cells                              6.52 mW
+``fakeram_256x128`` (2), from Liberty       2.75 mW
+``fakeregfile_64x64`` (8), from Liberty     20.72 mW
+stated SRAM powers                          20.00 mW
+total                                       49.99 mW
+==========================================  =========
+
+The cell figure is close to the mean of the three windows (6.49 mW). The
+macro figure of the report, 43.47 mW, exceeds the macros' Liberty power by
+exactly 20.00 mW, which is the sum of the stated SRAM powers of the
+specification (4 mW for each ``fakeram_256x128`` and 1.5 mW for each
+``fakeregfile_64x64``). The SRAM views are typical only, so the macro
+figures are estimates.
+
+Macro power by window is not available. The power check reports standard
+cells only, and sign-off reports one figure for the whole workload, so the
+macros' share of the idle and partial-load windows has not been measured.

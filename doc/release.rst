@@ -1,0 +1,97 @@
+Periclase-BPU release 1.0
+=========================
+
+Release 1.0 hands the ``bpu`` block, the block-ahead branch prediction unit
+of the server core, to core integration as one flat hard macro in ASAP7. The
+block runs its core clock ``clk`` at 850 MHz and its AHB-Lite slave on
+``hclk`` at 400 MHz, and contains ten SRAM macros. How to place, connect,
+time and power it is described in the integration notes.
+
+Handed-over views
+-----------------
+
+Every view is built from the routed block of one run into
+``build/bpu/views/``.
+
+==================  ===================================  ==========================
+file                contents                             built from
+==================  ===================================  ==========================
+``bpu.gds``         routed and filled layout, merged     ``6_final.gds``
+                    with the standard cells; the SRAM
+                    cells are empty
+``bpu.lef``         abstract: outline, signal pins,      ``6_final.odb``
+                    obstructions on M1 to M8, supply
+                    pins on M9
+``bpu_ss.lib``      timing model at SS (0.63 V, 100 C)   ``6_final.odb``,
+                                                         ``6_final.spef``
+``bpu_ff.lib``      timing model at FF (0.77 V, 0 C)     ``6_final.odb``,
+                                                         ``6_final.spef``
+``bpu.v``           final netlist with scan chains       ``6_final.v``
+``bpu_pg.v``        final netlist with supply pins       ``6_final_pg.v``
+``bpu.spef``        parasitics of the routed block       ``6_final.spef``
+``bpu_func.sdc``    functional constraints               ``constraints/func.sdc``
+``bpu_shift.sdc``   scan shift constraints               ``constraints/shift.sdc``
+==================  ===================================  ==========================
+
+The SDC files source ``/opt/signoff/sdc.tcl`` for the port budgets, so that
+file must be present wherever they are read.
+
+Building the views
+------------------
+
+``make views`` builds the whole set, and ``make signoff`` builds it before
+the sign-off run. The flow stages and the views' scripts are described in
+the implementation flow guide (sections Running the flow and Hand-off views).
+
+==================  ============================================================
+view                make target
+==================  ============================================================
+GDS                 ``make build/bpu/views/bpu.gds``
+LEF                 ``make build/bpu/views/bpu.lef`` (``flow/abstract.tcl``)
+Liberty SS          ``make build/bpu/views/bpu_ss.lib`` (``flow/model.tcl``)
+Liberty FF          ``make build/bpu/views/bpu_ff.lib`` (``flow/model.tcl``)
+netlists            ``make build/bpu/views/bpu.v build/bpu/views/bpu_pg.v``
+SPEF                ``make build/bpu/views/bpu.spef``
+SDC                 ``make build/bpu/views/bpu_func.sdc build/bpu/views/bpu_shift.sdc``
+==================  ============================================================
+
+Each target also runs the flow stages that it depends on, from synthesis
+through ``make final`` and ``make gds``. Each timing model is written in an
+OpenROAD session with its own corner alone, and each session uses at most
+four threads. The LEF and both models are kept under ``views/`` as well.
+Copy them over after a new routed block::
+
+   cp build/bpu/views/bpu.lef build/bpu/views/bpu_*.lib views/
+
+The figures of the integration notes are printed from the same build by
+``python3 scripts/integration_figures.py build``.
+
+Known limits
+------------
+
+* The SRAM macros have typical timing views only. Every timing figure on a
+  path through a macro, and the macros' power and their share of the static
+  drop, are estimates.
+* The DRC deck runs on 50 of the die's 247 windows, so the rest of the
+  layout is not checked for DRC.
+* The timing models carry no on-chip variation. ``write_timing_model`` sets
+  the derates of the constraints aside, so you must apply your own derate to
+  the block's arcs.
+* A clock-to-output arc of a model holds the latest arrival only. For hold
+  at the receivers of the block's outputs, rely on the block's constraints,
+  which hold every output to a minimum output delay of 0.
+* ``scan_in`` has no functional arcs. It reaches only the SI pins of the
+  first flop of each chain, so its setup and hold arcs in the models are
+  shift paths timed at the functional clocks, and the worst ``clk`` hold of
+  the models is one of them. No model of shift mode is delivered.
+* Macro power is not reported for the partial-load and idle windows, only
+  for the whole workload.
+
+Release run
+-----------
+
+**To be completed from the release run.** This section will give the commit,
+the run name, the sign-off verdict and the figures of the integration notes
+from that run.
+
+The release run has not been made yet.

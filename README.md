@@ -109,6 +109,7 @@ folder outside the checkout if you want results to outlive it.
 | `doc/interface.rst` | what is seen at the ports and registers, and every case where requests meet |
 | `doc/design_review.rst` | the review of the plan and of the runs, DR1 to DR22 |
 | `doc/integration.rst` | views, pins, clocks, resets, power and scan for integration |
+| `doc/release.rst` | the release notes: views handed over, how to build them, known limits |
 | `rtl/` | the RTL, one module per file |
 | `model/` | the Python reference model and the generator of the test cases |
 | `tb/` | the testbench, the reset X-check and scan benches, and the macro models |

@@ -246,9 +246,15 @@ Bench runs are given by their plusargs, and scenarios are the files
        repair then reached +7.1 ps (slow) and +3.0 ps (fast) of hold with
        estimated new nets and no setup loss, but the incremental route was
        stopped 20 minutes into its first pass at 18.5 GB, with no violation
-       yet, because another route held the rest of the memory. No round has
-       run to the end, so the stage stays off (``ECO_ENABLE = 0``) and global
-       route repairs hold with 10 ps to spare instead.
+       yet, because another route held the rest of the memory. On the block
+       of run signoff-2 the repair took the fast corner from -2.9 to +3.1 ps
+       with 31 buffers, but ``detailed_route`` then worked over the whole
+       block: 32 minutes and 596 markers in its first pass, 562 markers
+       28 minutes into the second, when it was ended (run eco-1). Each round
+       therefore costs about a full route. The stage is on
+       (``ECO_ENABLE = 1``) and passes a block with no miss on unchanged,
+       and global route repairs hold with 10 ps to spare so that none is
+       left.
      - ECO stage log, sign-off slack at the fast corner
    * - DR22
      - Scan stitching by location put neighbours behind different clock

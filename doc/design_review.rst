@@ -77,7 +77,8 @@ Bench runs are given by their plusargs, and scenarios are the files
        clocks share one gate, whose enable is registered a cycle ahead of the
        loop's stop decision.
      - power-ratio script on the ``+test=workload`` windows, synthesized and
-       routed netlists
+       routed netlists; the testbench's check that no macro is clocked in
+       the idle window
    * - DR6
      - A stack of four perceptron macros is 112 um tall. If the cell area
        lands at 5,100 um2, the outline at 54% is only 109.9 um high.

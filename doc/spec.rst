@@ -801,3 +801,124 @@ Sizing parameter
 ``IN_FLIGHT`` (12 to 16, default 16) sets the number of tags, the prediction
 queue depth and the update queue depth together. Tags are 4 bits wide for
 every value; a tag at or above ``IN_FLIGHT`` is never in flight.
+
+Verification
+------------
+
+The testbench (``tb/bpu_tb.sv``) drives the ports only and checks every
+record, every update handshake and every AHB response against this
+specification. Sign-off runs it once for each run and seed below, and
+repeats the runs for coverage, mutants and the netlists.
+
+==================================  ==================================================
+run                                 checks
+==================================  ==================================================
+``+test=workload +seed=1``          a trained program at full, partial and idle load;
+                                    ``FIGURE blocks_per_kcycle`` and the power windows
+``+test=scenarios``                 vectors and scenario files from the reference
+                                    model, record by record
+``+test=loop +seed=2``              one-block loop at full load, held updates
+``+test=redirects +seed=3``         a redirect every 40 blocks for 20,000 cycles
+``+test=window +seed=4``            the in-flight window, redirects at its edge,
+                                    dropped updates
+``+test=config +seed=5``            configuration, each reset alone after one and two
+                                    writes, counters, register map
+``+test=clear +seed=6``             the table clear and redirects after a core reset
+``+test=resets +seed=7, 12``        resets in mid-traffic, accesses after a reset,
+                                    minimum-length resets
+``+test=reset_transfer +seed=8``    resets at each cycle of a transfer between the
+                                    clocks
+``+test=random +seed=9, 11``        random traffic with the counters checked at the
+                                    end
+==================================  ==================================================
+
+Macro accesses
+~~~~~~~~~~~~~~
+
+The macro models log each clocked access, and the testbench judges every
+``clk`` edge from that log. The log is built for Verilator only, so it is
+present in the RTL runs and in gate-level simulation of the netlists, but
+not in the Icarus benches. Three rules are checked:
+
+* A table is read in both banks at one edge only when one of the banks
+  carries a lookup, which reads the block table and all four slots in that
+  bank. Training and allocation use only the bank that the loop is not
+  reading, and one update at a time.
+* While nothing can train or allocate (empty tables and updates without
+  branch types), every read belongs to a lookup and nothing is written
+  after the clear.
+* In the idle window of ``+test=workload`` no macro sees a clock edge.
+
+Resets
+~~~~~~
+
+Unless the table says otherwise, a reset in these tests is held low for
+10 ns, its minimum length.
+
+==================================  ===================================  ==========================================
+case                                run                                  how it is checked
+==================================  ===================================  ==========================================
+core reset alone, mid-traffic       ``resets``, ``config``               reset during random traffic; registers
+                                                                         keep the written values, counters read 0,
+                                                                         prediction follows the written
+                                                                         ``PREDICT_EN``
+fabric reset alone, mid-traffic     ``config``, ``resets``               records keep flowing through the reset;
+                                                                         registers return to reset values and the
+                                                                         core follows them, counters do not fall
+access in the first cycle after     ``resets``, ``clear``                a redirect and an update at edge 1 are
+the core reset                                                           ignored and dropped, a counter read just
+                                                                         after the release completes; after resets
+                                                                         of 10 to 30 ns, redirects at edges 1 to 3
+                                                                         are ignored at random phases
+access in the first cycle after     ``resets``                           a ``CONTROL`` read starts in the first
+the fabric reset                                                         ``hclk`` cycle after the release
+minimum length, each alone          ``resets`` (seeds 7 and 12)          three core and three fabric resets each,
+                                                                         after random traffic and a random
+                                                                         configuration
+minimum length, both together       ``resets`` (seeds 7 and 12)          three dual resets after random traffic,
+                                                                         and dual resets from power-up, released in
+                                                                         random order
+random start state                  ``resets`` at power-up               the RTL starts from zeros; random and
+                                                                         all-ones starts come from gate-level
+                                                                         simulation, which repeats every run
+each cycle of a transfer            ``reset_transfer``                   core reset at each of 24 ``clk`` offsets
+between the clocks                                                       and fabric reset at each of 10 ``hclk``
+                                                                         offsets, during a configuration write and
+                                                                         during a counter read; both resets at each
+                                                                         of 24 ``clk`` offsets of a configuration
+                                                                         write
+==================================  ===================================  ==========================================
+
+Two cases are not covered. Both resets together during a counter read are
+not applied, and each run sweeps its offsets at one ``hclk`` phase, which the
+seed sets.
+
+Mutants
+~~~~~~~
+
+The mutants check draws the same mutants while the RTL is unchanged. The
+macro access rules catch its two survivors that read a bank without need:
+block-table bank 0 enabled at every edge, and slot 1 bank 0 read beside a
+training read of bank 1. With them the check catches 28 of 30 mutants
+over all modules and 19 of 20 in control logic, against 27 and 18 before
+(``signoff run --only bench,coverage,mutants`` on commit 8a4fb54). Of the
+other survivors, two reach no port or macro pin, and one is open:
+
+* ``~leave`` stuck at 1 in ``engine_busy_next`` opens the macro clock for
+  one more cycle after a retirement that needs no macro, with every macro
+  enable low. The unmutated design already clocks the macros for a cycle
+  around such retirements, and the specification does not fix those cycles,
+  so no rule taken from it separates the two. The cost is power only, and
+  the power-ratio script measures it.
+* The clock of the gate of counter 6 (``TRAININGS``) inverted clocks the
+  counter on the falling edge, half a cycle early. Counts, clears and
+  ``COUNT_EN`` keep their order, and a snapshot can include an event of one
+  cycle later. The snapshot cycle follows the synchronizer phase, so no port
+  check can tell. In shift mode those flops would take the wrong edge, which
+  the scan shift simulation of the netlist finds; the RTL has no chains.
+* Bit 3 of the clear mask inverted for slot 3 leaves byte 3 of every slot 3
+  row uncleared after a core reset. A test must read a slot 3 conditional,
+  after the reset, from a row that no allocation has cleared since, as
+  ``scn_clear_rows`` does for slot 1. Replaying ``scn_all_slots`` and
+  ``scn_repair_slot3`` twice does not reach such a row. This needs a slot 3
+  form of ``scn_clear_rows`` in the case generator, and it is still open.

@@ -1028,6 +1028,89 @@ def scenario_clear_rows(in_flight):
                     "which the table clear after reset must have zeroed")
 
 
+def scenario_clear_rows_slot(in_flight, slot):
+    program = Program()
+    base = {2: 0x2B71D0E48C00, 3: 0x4E93A6172400}[slot]
+    split = base + 3 * 32
+    join = split + 2 * 32
+    branch_block = join + 2 * 32
+
+    def passes():
+        return program.visits.get(branch_block, 0)
+
+    # Reach the last block through a detour with the inverse path bits, as in scn_clear_rows
+    detour = base + 0xC12000
+    while bpu.path_bits(detour) != bpu.path_bits(split + 32) ^ 3:
+        detour += 4
+
+    def detour_taken(p):
+        return passes() >= 20 and passes() % 10 == 5
+
+    # Take each filler branch once, so the branch at offset 1 lands in the slot under test
+    fillers = (4, 3)[:slot - 1]
+    for number, offset in enumerate(fillers):
+        program.add(branch_block + 4 * offset,
+                    Branch(COND, target=base,
+                           behaviour=Schedule(lambda p, number=number: passes() == 12 + 2 * number)))
+    program.add(split + 4 * 5, Branch(COND, target=detour, behaviour=Schedule(detour_taken)))
+    program.add(detour + 4 * 7, Branch(JUMP, target=join))
+    program.add(branch_block + 4 * 1, Branch(COND, target=base,
+                                             behaviour=Schedule(
+                                                 lambda p: passes() >= 16 and not detour_taken(p))))
+    program.add(branch_block + 4 * 6, Branch(JUMP, target=base))
+
+    name = "scn_clear_rows_slot%d" % slot
+    runner = Runner(name, program, in_flight, seed=9 + slot)
+    lookups = {}
+
+    def observe(block, truth):
+        if block.start != branch_block:
+            return
+        number = passes() - 1
+        detoured = number >= 20 and number % 10 == 5
+        route = "detour" if detoured else "straight"
+        if number == 25:
+            assert block.slots[slot] == (1, COND) and block.sums[slot] == 0, \
+                "%s: first detour" % name
+            assert block.taken and block.exit_slot == slot, "%s: first detour exit" % name
+        if number >= 10 and (detoured or number % 10 == 4):
+            lookups.setdefault(route, set()).add((block.lookup_bank, block.table_row,
+                                                  block.weight_rows, block.signs))
+            runner.comment("pass %d, %s: row %02x, slot rows %s, %s"
+                           % (number, route, block.table_row,
+                              " ".join("%02x" % r for r in block.weight_rows),
+                              describe_slots(block)))
+
+    runner.observers.append(observe)
+    runner.comment("the jump at offset 6 of the last block takes slot 0")
+    for s, offset in enumerate(fillers):
+        runner.comment("pass %d: the branch at offset %d is taken once and takes slot %d"
+                       % (12 + 2 * s, offset, s + 1))
+    runner.comment("from pass 16 the branch at offset 1 is taken on the straight route and takes "
+                   "slot %d, the first slot in program order" % slot)
+    runner.comment("every tenth pass takes a detour that reaches the same block-table row with "
+                   "other perceptron rows, and no branch of the last block but the jump is then "
+                   "taken")
+    runner.comment("each detour trains every weight of the slot %d row towards not taken, so "
+                   "any byte of it left after the clear gives a negative sum on the next run"
+                   % slot)
+    runner.start(base)
+    while passes() < 62:
+        runner.round()
+    runner.finish()
+
+    # one table row and one sign history, other perceptron rows for slots 1 to 3
+    straight = lookups["straight"]
+    detoured = lookups["detour"]
+    assert len(straight) == 1 and len(detoured) == 1, "%s: lookups %s %s" % (name, straight, detoured)
+    (bank, table_row, rows_straight, _), = straight
+    (bank_detour, row_detour, rows_detour, _), = detoured
+    assert (bank, table_row) == (bank_detour, row_detour), "%s: rows differ" % name
+    assert all(rows_straight[s] != rows_detour[s] for s in (1, 2, 3))
+    return runner, ("a detour that reads a slot %d row of a block-table entry, which only the "
+                    "table clear after reset zeroes" % slot)
+
+
 # random programs
 
 def random_program(seed, chunk_count, region_count=10):
@@ -1209,7 +1292,7 @@ def main():
             continue
         with open(os.path.join(arguments.out, name + ".txt"), "w") as handle:
             handle.write(function())
-        print("%-16s written" % name)
+        print("%-20s written" % name)
 
     scenarios = [
         ("scn_basic", scenario_basic),
@@ -1227,6 +1310,8 @@ def main():
         ("scn_repair", scenario_repair),
         ("scn_repair_slot3", scenario_repair_slot3),
         ("scn_clear_rows", scenario_clear_rows),
+        ("scn_clear_rows_slot2", lambda n: scenario_clear_rows_slot(n, 2)),
+        ("scn_clear_rows_slot3", lambda n: scenario_clear_rows_slot(n, 3)),
     ]
     for name, function in scenarios:
         if arguments.only and name not in arguments.only:
@@ -1235,7 +1320,7 @@ def main():
         assert runner.cycles < CYCLE_BUDGET, "%s: %d cycles" % (name, runner.cycles)
         with open(os.path.join(arguments.out, name + ".txt"), "w") as handle:
             handle.write(runner.text(description))
-        print("%-16s %5d records %5d updates %4d mispredicts %6d cycles"
+        print("%-20s %5d records %5d updates %4d mispredicts %6d cycles"
               % (name, runner.records, runner.updates, runner.mispredicts, runner.cycles))
 
 

@@ -234,6 +234,25 @@ def test_repair_and_exit_share_slot_3():
     assert result.slots[3] == bpu.Slot(5, COND, 0x44440, 0) and cleared == [3]
     assert result.hyst == 0b1111
 
+def test_each_trained_byte_keeps_the_outcome_sign():
+    # a row left over from four trainings towards not taken
+    signs = 0x5C
+    word = 0
+    for _ in range(4):
+        word, _ = bpu.train_row(word, signs, 0)
+    for i in range(bpu.WEIGHTS):
+        assert bpu.slot_sum(word & (0xFF << (8 * i)), signs) == -4
+
+
+def test_reset_clears_every_weight_row():
+    model = bpu.BpuModel()
+    for s in range(bpu.SLOTS):
+        for bank in range(2):
+            model.weights[s][bank] = [0x0101010101010101] * bpu.WEIGHT_ROWS
+    model.reset(keep_configuration=True)
+    assert all(word == 0 for slot in model.weights for rows in slot for word in rows)
+
+
 def test_history_pair_shares_table_row():
     # two taken bits and the path bits of one block flip together
     address = 0x58E2C0419AE0

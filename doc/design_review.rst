@@ -65,7 +65,8 @@ Bench runs are given by their plusargs, and scenarios are the files
        for 256 cycles, and to every perceptron row in the first 64, with
        ``fetch_valid`` and ``update_ready`` low. The last redirect taken
        during the clear acts when it ends.
-     - ``signoff`` gatesim from all ones, ``+test=clear``
+     - ``signoff`` gatesim from all ones, ``+test=clear``, the
+       ``scn_clear_rows`` scenarios replayed twice
    * - DR5
      - With gates only on the queues, checkpoints, training registers and
        counters, about 1,260 flops and every macro clock pin still toggled in

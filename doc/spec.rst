@@ -884,14 +884,21 @@ random start state                  ``resets`` at power-up               the RTL
 each cycle of a transfer            ``reset_transfer``                   core reset at each of 24 ``clk`` offsets
 between the clocks                                                       and fabric reset at each of 10 ``hclk``
                                                                          offsets, during a configuration write and
-                                                                         during a counter read; both resets at each
+                                                                         during a counter read. Both resets at each
                                                                          of 24 ``clk`` offsets of a configuration
-                                                                         write
+                                                                         write and of a counter read. After both
+                                                                         resets during a read, all eight counters
+                                                                         read 0, and ``PREDICTIONS`` then matches
+                                                                         the records taken since the reset.
 ==================================  ===================================  ==========================================
 
-Two cases are not covered. Both resets together during a counter read are
-not applied, and each run sweeps its offsets at one ``hclk`` phase, which the
-seed sets.
+Each run sweeps its offsets at one ``hclk`` phase, which the seed sets, so
+the phase between the two clocks is not swept within a run. When both resets
+meet a counter read, either of them can end the read first, so that read is
+checked only for its length and not for its response. A counter snapshot
+left unchanged by the core reset cannot be seen at the ports, because a read
+answered OKAY loads a new snapshot before it captures one, so no test covers
+that reset.
 
 Mutants
 ~~~~~~~
@@ -899,10 +906,26 @@ Mutants
 The mutants check draws the same mutants while the RTL is unchanged. The
 macro access rules catch its two survivors that read a bank without need:
 block-table bank 0 enabled at every edge, and slot 1 bank 0 read beside a
-training read of bank 1. With them the check catches 28 of 30 mutants
-over all modules and 19 of 20 in control logic, against 27 and 18 before
-(``signoff run --only bench,coverage,mutants`` on commit 8a4fb54). Of the
-other survivors, two reach no port or macro pin, and one is open:
+training read of bank 1. With them the check caught 28 of 30 mutants over
+all modules and 19 of 20 in control logic on commit 8a4fb54, against 27 and
+18 before. ``scn_clear_rows_slot3`` then caught bit 3 of the clear mask
+inverted for slot 3, which leaves byte 3 of every slot 3 row uncleared
+after a core reset, for 29 of 30 and 19 of 20 on commit 9014d2d
+(``signoff run --only bench,coverage,mutants``).
+
+The perceptron clear after a core reset is checked by replaying each
+``scn_clear_rows`` file twice. The file takes a conditional branch in slot
+1, 2 or 3 through a detour that reaches its block-table entry with other
+perceptron rows, which no allocation has cleared. Each detour trains all
+eight weights of such a row towards not taken, so any byte that the clear
+leaves behind turns the sum negative in the second replay and moves the
+exit. The model tests replay each file through the reference model with one
+byte of its own trained rows kept, and every one of the 24 bytes of slots 1
+to 3 gives a mismatch. Slot 0 is not covered. The detour keeps the slot 0
+row together with the block-table row, and in the same replay no file
+mismatches on a slot 0 byte left by the file before it.
+
+The other survivors reach no port or macro pin:
 
 * ``~leave`` stuck at 1 in ``engine_busy_next`` opens the macro clock for
   one more cycle after a retirement that needs no macro, with every macro
@@ -916,9 +939,3 @@ other survivors, two reach no port or macro pin, and one is open:
   cycle later. The snapshot cycle follows the synchronizer phase, so no port
   check can tell. In shift mode those flops would take the wrong edge, which
   the scan shift simulation of the netlist finds; the RTL has no chains.
-* Bit 3 of the clear mask inverted for slot 3 leaves byte 3 of every slot 3
-  row uncleared after a core reset. A test must read a slot 3 conditional,
-  after the reset, from a row that no allocation has cleared since, as
-  ``scn_clear_rows`` does for slot 1. Replaying ``scn_all_slots`` and
-  ``scn_repair_slot3`` twice does not reach such a row. This needs a slot 3
-  form of ``scn_clear_rows`` in the case generator, and it is still open.

@@ -297,3 +297,39 @@ def test_generated_cases_are_current(tmp_path):
         print("comparing", name)
         with open(os.path.join(cases, name)) as stored, open(os.path.join(tmp_path, name)) as fresh:
             assert stored.read() == fresh.read(), "%s is out of date; run model/gen_cases.py" % name
+
+
+def replay_case(path, weights):
+    model = bpu.BpuModel()
+    model.weights = weights
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0] == "#":
+                continue
+            if fields[0] == "R":
+                model.redirect(int(fields[1], 16), int(fields[2], 16))
+            elif fields[0] == "P" and model.next_record() != int(fields[1], 16):
+                return None
+            elif fields[0] == "U":
+                model.update(int(fields[1], 16))
+            elif fields[0] == "A":
+                model.write_register(int(fields[1], 16), int(fields[2], 16))
+    return model
+
+
+@pytest.mark.parametrize("name,slot", [("scn_clear_rows", 1), ("scn_clear_rows_slot2", 2),
+                                       ("scn_clear_rows_slot3", 3)])
+def test_clear_rows_cases_see_every_leftover_byte(name, slot):
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases", name + ".txt")
+    empty = [[[0] * bpu.WEIGHT_ROWS for _ in range(2)] for _ in range(bpu.SLOTS)]
+    trained = replay_case(path, empty)
+    assert trained is not None, "%s does not match the model" % name
+
+    # keep one byte of the slot's trained rows, as a faulty clear would
+    for byte in range(bpu.WEIGHTS):
+        print("%s: slot %d byte %d left after the clear" % (name, slot, byte))
+        weights = [[[0] * bpu.WEIGHT_ROWS for _ in range(2)] for _ in range(bpu.SLOTS)]
+        for bank in range(2):
+            weights[slot][bank] = [word & (0xFF << (8 * byte)) for word in trained.weights[slot][bank]]
+        assert replay_case(path, weights) is None, "%s misses byte %d of slot %d" % (name, byte, slot)

@@ -65,7 +65,8 @@ Bench runs are given by their plusargs, and scenarios are the files
        for 256 cycles, and to every perceptron row in the first 64, with
        ``fetch_valid`` and ``update_ready`` low. The last redirect taken
        during the clear acts when it ends.
-     - ``signoff`` gatesim from all ones, ``+test=clear``
+     - ``signoff`` gatesim from all ones, ``+test=clear``, the
+       ``scn_clear_rows`` scenarios replayed twice
    * - DR5
      - With gates only on the queues, checkpoints, training registers and
        counters, about 1,260 flops and every macro clock pin still toggled in
@@ -77,7 +78,8 @@ Bench runs are given by their plusargs, and scenarios are the files
        clocks share one gate, whose enable is registered a cycle ahead of the
        loop's stop decision.
      - power-ratio script on the ``+test=workload`` windows, synthesized and
-       routed netlists
+       routed netlists; the testbench's check that no macro is clocked in
+       the idle window
    * - DR6
      - A stack of four perceptron macros is 112 um tall. If the cell area
        lands at 5,100 um2, the outline at 54% is only 109.9 um high.

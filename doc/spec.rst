@@ -801,3 +801,141 @@ Sizing parameter
 ``IN_FLIGHT`` (12 to 16, default 16) sets the number of tags, the prediction
 queue depth and the update queue depth together. Tags are 4 bits wide for
 every value; a tag at or above ``IN_FLIGHT`` is never in flight.
+
+Verification
+------------
+
+The testbench (``tb/bpu_tb.sv``) drives the ports only and checks every
+record, every update handshake and every AHB response against this
+specification. Sign-off runs it once for each run and seed below, and
+repeats the runs for coverage, mutants and the netlists.
+
+==================================  ==================================================
+run                                 checks
+==================================  ==================================================
+``+test=workload +seed=1``          a trained program at full, partial and idle load;
+                                    ``FIGURE blocks_per_kcycle`` and the power windows
+``+test=scenarios``                 vectors and scenario files from the reference
+                                    model, record by record
+``+test=loop +seed=2``              one-block loop at full load, held updates
+``+test=redirects +seed=3``         a redirect every 40 blocks for 20,000 cycles
+``+test=window +seed=4``            the in-flight window, redirects at its edge,
+                                    dropped updates
+``+test=config +seed=5``            configuration, each reset alone after one and two
+                                    writes, counters, register map
+``+test=clear +seed=6``             the table clear and redirects after a core reset
+``+test=resets +seed=7, 12``        resets in mid-traffic, accesses after a reset,
+                                    minimum-length resets
+``+test=reset_transfer +seed=8``    resets at each cycle of a transfer between the
+                                    clocks
+``+test=random +seed=9, 11``        random traffic with the counters checked at the
+                                    end
+==================================  ==================================================
+
+Macro accesses
+~~~~~~~~~~~~~~
+
+The macro models log each clocked access, and the testbench judges every
+``clk`` edge from that log. The log is built for Verilator only, so it is
+present in the RTL runs and in gate-level simulation of the netlists, but
+not in the Icarus benches. Three rules are checked:
+
+* A table is read in both banks at one edge only when one of the banks
+  carries a lookup, which reads the block table and all four slots in that
+  bank. Training and allocation use only the bank that the loop is not
+  reading, and one update at a time.
+* While nothing can train or allocate (empty tables and updates without
+  branch types), every read belongs to a lookup and nothing is written
+  after the clear.
+* In the idle window of ``+test=workload`` no macro sees a clock edge.
+
+Resets
+~~~~~~
+
+Unless the table says otherwise, a reset in these tests is held low for
+10 ns, its minimum length.
+
+==================================  ===================================  ==========================================
+case                                run                                  how it is checked
+==================================  ===================================  ==========================================
+core reset alone, mid-traffic       ``resets``, ``config``               reset during random traffic; registers
+                                                                         keep the written values, counters read 0,
+                                                                         prediction follows the written
+                                                                         ``PREDICT_EN``
+fabric reset alone, mid-traffic     ``config``, ``resets``               records keep flowing through the reset;
+                                                                         registers return to reset values and the
+                                                                         core follows them, counters do not fall
+access in the first cycle after     ``resets``, ``clear``                a redirect and an update at edge 1 are
+the core reset                                                           ignored and dropped, a counter read just
+                                                                         after the release completes; after resets
+                                                                         of 10 to 30 ns, redirects at edges 1 to 3
+                                                                         are ignored at random phases
+access in the first cycle after     ``resets``                           a ``CONTROL`` read starts in the first
+the fabric reset                                                         ``hclk`` cycle after the release
+minimum length, each alone          ``resets`` (seeds 7 and 12)          three core and three fabric resets each,
+                                                                         after random traffic and a random
+                                                                         configuration
+minimum length, both together       ``resets`` (seeds 7 and 12)          three dual resets after random traffic,
+                                                                         and dual resets from power-up, released in
+                                                                         random order
+random start state                  ``resets`` at power-up               the RTL starts from zeros; random and
+                                                                         all-ones starts come from gate-level
+                                                                         simulation, which repeats every run
+each cycle of a transfer            ``reset_transfer``                   core reset at each of 24 ``clk`` offsets
+between the clocks                                                       and fabric reset at each of 10 ``hclk``
+                                                                         offsets, during a configuration write and
+                                                                         during a counter read. Both resets at each
+                                                                         of 24 ``clk`` offsets of a configuration
+                                                                         write and of a counter read. After both
+                                                                         resets during a read, all eight counters
+                                                                         read 0, and ``PREDICTIONS`` then matches
+                                                                         the records taken since the reset.
+==================================  ===================================  ==========================================
+
+Each run sweeps its offsets at one ``hclk`` phase, which the seed sets, so
+the phase between the two clocks is not swept within a run. When both resets
+meet a counter read, either of them can end the read first, so that read is
+checked only for its length and not for its response. A counter snapshot
+left unchanged by the core reset cannot be seen at the ports, because a read
+answered OKAY loads a new snapshot before it captures one, so no test covers
+that reset.
+
+Mutants
+~~~~~~~
+
+The mutants check draws the same mutants while the RTL is unchanged. The
+macro access rules catch its two survivors that read a bank without need:
+block-table bank 0 enabled at every edge, and slot 1 bank 0 read beside a
+training read of bank 1. With them the check caught 28 of 30 mutants over
+all modules and 19 of 20 in control logic on commit 8a4fb54, against 27 and
+18 before. ``scn_clear_rows_slot3`` then caught bit 3 of the clear mask
+inverted for slot 3, which leaves byte 3 of every slot 3 row uncleared
+after a core reset, for 29 of 30 and 19 of 20 on commit 9014d2d
+(``signoff run --only bench,coverage,mutants``).
+
+The perceptron clear after a core reset is checked by replaying each
+``scn_clear_rows`` file twice. The file takes a conditional branch in slot
+1, 2 or 3 through a detour that reaches its block-table entry with other
+perceptron rows, which no allocation has cleared. Each detour trains all
+eight weights of such a row towards not taken, so any byte that the clear
+leaves behind turns the sum negative in the second replay and moves the
+exit. The model tests replay each file through the reference model with one
+byte of its own trained rows kept, and every one of the 24 bytes of slots 1
+to 3 gives a mismatch. Slot 0 is not covered. The detour keeps the slot 0
+row together with the block-table row, and in the same replay no file
+mismatches on a slot 0 byte left by the file before it.
+
+The other survivors reach no port or macro pin:
+
+* ``~leave`` stuck at 1 in ``engine_busy_next`` opens the macro clock for
+  one more cycle after a retirement that needs no macro, with every macro
+  enable low. The unmutated design already clocks the macros for a cycle
+  around such retirements, and the specification does not fix those cycles,
+  so no rule taken from it separates the two. The cost is power only, and
+  the power-ratio script measures it.
+* The clock of the gate of counter 6 (``TRAININGS``) inverted clocks the
+  counter on the falling edge, half a cycle early. Counts, clears and
+  ``COUNT_EN`` keep their order, and a snapshot can include an event of one
+  cycle later. The snapshot cycle follows the synchronizer phase, so no port
+  check can tell. In shift mode those flops would take the wrong edge, which
+  the scan shift simulation of the netlist finds; the RTL has no chains.

@@ -234,6 +234,25 @@ def test_repair_and_exit_share_slot_3():
     assert result.slots[3] == bpu.Slot(5, COND, 0x44440, 0) and cleared == [3]
     assert result.hyst == 0b1111
 
+def test_each_trained_byte_keeps_the_outcome_sign():
+    # a row left over from four trainings towards not taken
+    signs = 0x5C
+    word = 0
+    for _ in range(4):
+        word, _ = bpu.train_row(word, signs, 0)
+    for i in range(bpu.WEIGHTS):
+        assert bpu.slot_sum(word & (0xFF << (8 * i)), signs) == -4
+
+
+def test_reset_clears_every_weight_row():
+    model = bpu.BpuModel()
+    for s in range(bpu.SLOTS):
+        for bank in range(2):
+            model.weights[s][bank] = [0x0101010101010101] * bpu.WEIGHT_ROWS
+    model.reset(keep_configuration=True)
+    assert all(word == 0 for slot in model.weights for rows in slot for word in rows)
+
+
 def test_history_pair_shares_table_row():
     # two taken bits and the path bits of one block flip together
     address = 0x58E2C0419AE0
@@ -278,3 +297,39 @@ def test_generated_cases_are_current(tmp_path):
         print("comparing", name)
         with open(os.path.join(cases, name)) as stored, open(os.path.join(tmp_path, name)) as fresh:
             assert stored.read() == fresh.read(), "%s is out of date; run model/gen_cases.py" % name
+
+
+def replay_case(path, weights):
+    model = bpu.BpuModel()
+    model.weights = weights
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0] == "#":
+                continue
+            if fields[0] == "R":
+                model.redirect(int(fields[1], 16), int(fields[2], 16))
+            elif fields[0] == "P" and model.next_record() != int(fields[1], 16):
+                return None
+            elif fields[0] == "U":
+                model.update(int(fields[1], 16))
+            elif fields[0] == "A":
+                model.write_register(int(fields[1], 16), int(fields[2], 16))
+    return model
+
+
+@pytest.mark.parametrize("name,slot", [("scn_clear_rows", 1), ("scn_clear_rows_slot2", 2),
+                                       ("scn_clear_rows_slot3", 3)])
+def test_clear_rows_cases_see_every_leftover_byte(name, slot):
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases", name + ".txt")
+    empty = [[[0] * bpu.WEIGHT_ROWS for _ in range(2)] for _ in range(bpu.SLOTS)]
+    trained = replay_case(path, empty)
+    assert trained is not None, "%s does not match the model" % name
+
+    # keep one byte of the slot's trained rows, as a faulty clear would
+    for byte in range(bpu.WEIGHTS):
+        print("%s: slot %d byte %d left after the clear" % (name, slot, byte))
+        weights = [[[0] * bpu.WEIGHT_ROWS for _ in range(2)] for _ in range(bpu.SLOTS)]
+        for bank in range(2):
+            weights[slot][bank] = [word & (0xFF << (8 * byte)) for word in trained.weights[slot][bank]]
+        assert replay_case(path, weights) is None, "%s misses byte %d of slot %d" % (name, byte, slot)

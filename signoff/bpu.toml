@@ -86,6 +86,15 @@ workload = "+test=workload +seed=1"
 from_ns = "full_start_ns"
 to_ns = "idle_end_ns"
 
+# Hand-off views, committed for integration and rebuilt by make views
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/bpu/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/bpu/views/*.lib"
+
 # Own checks
 [[fault]]
 name = "turned_bank"

@@ -267,7 +267,11 @@ Bench runs are given by their plusargs, and scenarios are the files
        end on SI pins, and they made up 16% of the 53,187 cells after
        global route.
      - medium
-     - Fix on main (commit ba0d0bf), to be judged by the next full run.
+     - Fixed (commit ba0d0bf, run signoff-3). Hold repair inserted 422
+       buffers at the clock tree and 270 at global route, 45,582 cells were
+       placed against 53,187, and hold was met at every corner in both modes
+       (+6.0 ps at FF). The scan simulation shifted through all eight chains
+       of the final netlist.
        ``flow/stitch.tcl`` stitches each clock domain by itself, with
        ``scan_in[0]`` to ``scan_in[6]`` on ``clk`` and ``scan_in[7]`` on
        ``hclk``, and swaps a synchronizer's first stage off a chain's end.

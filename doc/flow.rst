@@ -25,7 +25,7 @@ target                 writes                       work
 ``make place``         ``3_place.odb``              global placement, port buffers, repair,
                                                     detailed placement
 ``make report``        ``reports/3_place.rpt``      timing at placement and the flow checks
-``make stitch``        ``3_stitch.odb``             scan chains stitched by location
+``make stitch``        ``3_stitch.odb``             scan chains stitched by clock net
 ``make cts``           ``4_cts.odb``                clock tree, setup and hold repair
 ``make groute``        ``5_groute.odb``             global route, repair with its parasitics
 ``make route``         ``5_route.odb``              detailed route on M2 to M7
@@ -384,7 +384,8 @@ which runs every step even after a failure and ends with a tally:
   grid, scan and the SLVT share.
 * ``scripts/clock_check.sh``: insertion delay (at most 350 ps) and skew (at
   most 80 ps) of ``clk`` at the slow corner, and the clock slews at every
-  corner and mode.
+  corner and mode. The worst register clock-pin slew is reported beside
+  them and must be at most 60 ps at the typical corner, the sign-off bar.
 * ``scripts/xcheck.sh``: a four-state simulation in Icarus of the RTL and of
   ``6_final.v``, in which no control output may be unknown after reset.
 * ``scripts/scan_sim.sh``: a shift simulation of ``6_final.v`` through

@@ -7,10 +7,10 @@ resolution on its south edge. This note lists what you need to place, connect,
 time and power it. Port behaviour is described in the interface guide, and
 the function in the specification.
 
-Every figure in this note comes from run signoff-2, the routed block of a
-clean checkout of commit d43629f, and from the views built from that block.
-The figures will be replaced by those of the next full run. You can print all
-of them from a run's build folder::
+Every figure in this note comes from run signoff-3, the routed block of a
+clean checkout of commit 79fbced, which gave ``SIGNOFF PASS``, and from the
+views built from that block. You can print all of them from a run's build
+folder::
 
    python3 scripts/integration_figures.py build
 
@@ -29,7 +29,7 @@ Views
 ``make views`` writes the hand-off set into ``build/bpu/views/`` from the
 routed block. The LEF and the two timing models are also kept in the
 repository under ``views/``. Those copies come from the routed block of run
-signoff-2 and will be written again from the final run.
+signoff-3.
 
 =========  ===================  ==================================================
 view       file                 contents
@@ -65,7 +65,7 @@ The abstract has 396 signal pins and two supply pins. Signal pins are placed
 on routing tracks, 0.096 um apart at the closest, as 0.084 x 0.024 um shapes
 on M4 (west) and 0.024 x 0.084 um shapes on M5 (north and south). Positions
 along an edge are pin centres, in y from the south on the west edge and in x
-from the west on the north and south edges (run signoff-2).
+from the west on the north and south edges (run signoff-3).
 
 =====  =====  ====  ===================  ============================================
 edge   layer  pins  span (um)            order along the edge
@@ -144,7 +144,7 @@ shapes on M9:
 You can route over the block only on M9, in the direction of the straps and
 between them. The gap between neighbouring straps is 1.9 um. Beside a channel
 strap it narrows to between 0.556 and 0.944 um, and the two ring sides in
-each margin are 0.2 um apart (run signoff-2).
+each margin are 0.2 um apart (run signoff-3).
 
 Clocks
 ------
@@ -171,22 +171,22 @@ Sign-off times the clock ports with the driver of the constraints
 =====  ======  ============  ==============  ======================================
 clock  corner  mean arrival  port registers  furthest port register
 =====  ======  ============  ==============  ======================================
-clk    SS      261.2 ps      306 within      ``fetch_data[78]`` at 252.3 ps
-                             8.9 ps
-clk    TT      198.0 ps      306 within      ``u_update.update_record[119]`` at
-                             8.3 ps          206.3 ps
-clk    FF      163.2 ps      306 within      ``u_target.s_target[55]`` at 155.0 ps
-                             8.2 ps
-hclk   SS      139.8 ps      58 within       ``u_regs.fabric_reset_n`` at 157.0 ps
-                             17.2 ps
-hclk   TT      105.5 ps      58 within       ``u_regs.fabric_reset_n`` at 121.7 ps
-                             16.3 ps
-hclk   FF      86.4 ps       58 within       ``u_regs.fabric_reset_n`` at 102.2 ps
-                             15.8 ps
+clk    SS      262.1 ps      301 within      ``fetch_data[54]`` at 252.4 ps
+                             9.8 ps
+clk    TT      199.0 ps      301 within      ``u_pred_queue.head[3]`` at 205.9 ps
+                             6.8 ps
+clk    FF      164.2 ps      301 within      ``u_pred_queue.head[3]`` at 170.4 ps
+                             6.1 ps
+hclk   SS      143.0 ps      58 within       ``u_regs.config_acknowledge`` at
+                             9.6 ps          152.6 ps
+hclk   TT      107.9 ps      58 within       ``u_regs.config_acknowledge`` at
+                             8.6 ps          116.5 ps
+hclk   FF      88.2 ps       58 within       ``u_regs.config_acknowledge`` at
+                             8.2 ps          96.4 ps
 =====  ======  ============  ==============  ======================================
 
 Sign-off allows a port register 58.8 ps from the mean on ``clk`` and 125 ps
-on ``hclk``, and no register is over (run signoff-2). The
+on ``hclk``, and no register is over (run signoff-3). The
 timing models count latency from the clock pin with no driver, as the next
 section gives it, so with your own driver of ``clk`` in place of
 ``BUFx2_ASAP7_75t_L`` the arrival at the port registers moves by the
@@ -197,39 +197,37 @@ Timing models
 
 Each model is written by ``write_timing_model`` in a session with its own
 corner alone, on the routed block with its extracted parasitics, in
-functional mode. ``scan_en`` is held at 0, so it has no arcs and
-``scan_in`` reaches only the scan inputs of the first flops. The input driver
+functional mode. ``scan_en`` and ``scan_in`` are held at 0 there, so neither
+has an arc. The input driver
 of the constraints (``set_driving_cell``) is left out of the models, so you
 add the real driver of each port at the top. Setup and hold count from the
 clock port and therefore include the block's clock latency, which is given
 from the port to the earliest and to the latest register.
 
-The worst figures of each clock, from the models of run signoff-2's block,
+The worst figures of each clock, from the models of run signoff-3's block,
 are below. Clock to output is read at 4 fF. Latency is that of the rising
 clock edge, on which every register of the block is clocked.
 
-==================  ========================  =========================
-figure              SS                        FF
-==================  ========================  =========================
-``clk`` setup       236.8 ps (fetch_ready)    122.8 ps (fetch_ready)
-``clk`` hold        190.2 ps (scan_in[4])     127.0 ps (scan_in[4])
-``clk`` to output   464.2 ps (fetch_valid)    276.1 ps (fetch_valid)
-``clk`` latency     196.0 to 254.3 ps         125.0 to 173.1 ps
-``hclk`` setup      329.6 ps (ahb_haddr[5])   174.8 ps (ahb_hwdata[20])
-``hclk`` hold       65.8 ps (scan_in[7])      58.0 ps (hresetn)
-``hclk`` to output  566.9 ps (ahb_hrdata[9])  309.6 ps (ahb_hrdata[9])
-``hclk`` latency    108.8 to 133.9 ps         71.3 to 92.9 ps
-==================  ========================  =========================
+==================  ============================  ============================
+figure              SS                            FF
+==================  ============================  ============================
+``clk`` setup       256.6 ps (fetch_ready)        134.8 ps (fetch_ready)
+``clk`` hold        151.5 ps (redirect_tag[3])    115.0 ps (redirect_tag[3])
+``clk`` to output   486.7 ps (fetch_valid)        290.1 ps (fetch_valid)
+``clk`` latency     194.7 to 258.1 ps             126.7 to 173.6 ps
+``hclk`` setup      331.7 ps (ahb_haddr[5])       173.0 ps (ahb_hwdata[20])
+``hclk`` hold       37.8 ps (hresetn)             41.6 ps (rst_n)
+``hclk`` to output  565.5 ps (ahb_hrdata[23])     307.8 ps (ahb_hrdata[28])
+``hclk`` latency    110.5 to 128.6 ps             72.8 to 87.2 ps
+==================  ============================  ============================
 
-The falling edge reaches the registers from 206.9 to 272.9 ps at SS and from
-127.4 to 179.5 ps at FF on ``clk``, and from 117.6 to 146.9 ps and 72.1 to
-94.6 ps on ``hclk``.
+The falling edge reaches the registers from 207.8 to 272.9 ps at SS and from
+130.6 to 182.1 ps at FF on ``clk``, and from 119.4 to 141.6 ps and 73.8 to
+89.2 ps on ``hclk``.
 
-Without the scan inputs, the worst ``clk`` hold is 157.9 ps at SS (``rst_n``)
-and 119.5 ps at FF (``hresetn``), and among the data inputs 147.6 ps at SS
-(``redirect_tag[1]``) and 113.3 ps at FF (``redirect_addr[2]``). On
-``hclk`` the worst data input hold is 33.1 ps at SS and 31.6 ps at FF
-(``ahb_hwdata[7]``).
+The worst ``clk`` hold is a data input, ``redirect_tag[3]``. On ``hclk`` the
+worst data input hold is 34.6 ps at SS and 33.1 ps at FF
+(``ahb_haddr[4]``).
 
 Note that the models carry no on-chip variation. ``write_timing_model`` sets
 the derates of the constraints aside, the 10% on the SRAM macros included,
@@ -277,7 +275,7 @@ Eight chains are stitched by clock net. Hold ``scan_en`` low in functional
 mode, and ``scan_out`` is then 0. While ``scan_en`` is high, clock gates pass
 the clock and the macros are disabled. Both clocks run at 10 ns in shift
 mode. The chain lengths below are counted on the final netlist of run
-signoff-2, from each ``scan_out`` gate back through SI and QN to
+signoff-3, from each ``scan_out`` gate back through SI and QN to
 ``scan_in``, and every one of the 10,990 flops is on a chain.
 
 =====  =================  ==================  =======  ======
@@ -314,7 +312,7 @@ Static drop
 
 The drop budget is 3% of the supply per rail, and it is shared between the
 block and the core's grid above it, because their drops add. Sign-off's
-static analysis of run signoff-2 used the 0.7 V typical supply and 50.0 mW
+static analysis of run signoff-3 used the 0.7 V typical supply and 50.0 mW
 for the block, the power of the sustained workload given below.
 
 ====  ============  ========================================================
@@ -327,7 +325,7 @@ VSS   2.01%         ``u_perceptron.u_px_s2_b1.u_macro`` at (158.836, 48.48)
 ====  ============  ========================================================
 
 The block therefore leaves 0.93% of the supply (6.5 mV) to the core's grid
-above it (run signoff-2).
+above it (run signoff-3).
 
 Workload power
 ~~~~~~~~~~~~~~
@@ -343,13 +341,13 @@ corner (TT).
 =========  ================  ============
 window     standard cells    of full load
 =========  ================  ============
-full       13.061 mW         100%
-partial    5.177 mW          39.6%
-idle       1.244 mW          9.5%
+full       13.045 mW         100%
+partial    5.178 mW          39.7%
+idle       1.242 mW          9.5%
 =========  ================  ============
 
 The specification allows at most 45% at partial load and 15% idle, so both
-ratios are met (run signoff-2).
+ratios are met (run signoff-3).
 
 Sign-off's power check covers the whole workload from 1,519 to 12,176 ns in
 one figure, at TT in functional mode, with the macros:

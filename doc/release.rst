@@ -80,10 +80,8 @@ Known limits
 * A clock-to-output arc of a model holds the latest arrival only. For hold
   at the receivers of the block's outputs, rely on the block's constraints,
   which hold every output to a minimum output delay of 0.
-* ``scan_in`` has no functional arcs. It reaches only the SI pins of the
-  first flop of each chain, so its setup and hold arcs in the models are
-  shift paths timed at the functional clocks, and the worst ``clk`` hold of
-  the models is one of them. No model of shift mode is delivered.
+* ``scan_en`` and ``scan_in`` have no arcs in the models, because
+  functional mode holds both at 0. No model of shift mode is delivered.
 * Macro power is not reported for the partial-load and idle windows, only
   for the whole workload.
 
@@ -94,4 +92,8 @@ Release run
 the run name, the sign-off verdict and the figures of the integration notes
 from that run.
 
-The release run has not been made yet.
+The release run has not been made yet. The committed views and the figures
+of the integration notes come from run signoff-3 (commit 79fbced), which gave
+``SIGNOFF PASS``. That commit listed no view for sign-off's rebuilt check, so
+it cannot serve as the release run. ``signoff run --only rebuilt`` on its
+build, with the views and entries committed afterwards, passed 3 of 3.

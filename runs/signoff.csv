@@ -10,16 +10,16 @@ bpu,bench_loop_blocks_per_kcycle,1000
 bpu,bench_partial_end_ns,8598
 bpu,bench_partial_start_ns,5071
 bpu,bench_redirect_cycles,4
-bpu,cell_area_um2,8149.11
+bpu,cell_area_um2,7611.61
 bpu,core_area_um2,22281.3
 bpu,die_area_um2,23615.9
 bpu,excepted_endpoints,344
-bpu,exceptions,12
-bpu,hold_slack_ns,-0.00289
+bpu,exceptions,13
+bpu,hold_slack_ns,0.006045
 bpu,max_delays_ns,11.176
 bpu,period_ns,1.176
-bpu,power_mw,49.9902
-bpu,setup_slack_ns,0.005627
+bpu,power_mw,49.9858
+bpu,setup_slack_ns,0.003495
 bpu,synth_cells,44650
-bpu,timed_endpoints,47214
-bpu,wire_length_um,389770
+bpu,timed_endpoints,47206
+bpu,wire_length_um,402198

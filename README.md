@@ -11,8 +11,8 @@ standard cells and ten SRAM macros.
 
 ![Routed block](doc/images/bpu_routed.png)
 
-The picture is the routed block of run signoff-2 (`build/bpu/6_final.odb`
-from a clean checkout of commit d43629f), drawn by `scripts/unit_picture.py`.
+The picture is the routed block of run signoff-3 (`build/bpu/6_final.odb`
+from a clean checkout of commit 79fbced), drawn by `scripts/unit_picture.py`.
 The macros are dark grey: block-table bank 0 and the perceptron macros of
 slots 0 and 1 in the west, bank 1 and slots 2 and 3 in the east. Registers
 are coloured by unit: prediction queue orange (north), update queue and
@@ -24,52 +24,62 @@ Logic gates, buffers and the clock tree are light grey.
 
 The RTL is frozen at commit 46f02d2 (see the RTL freeze section of
 `doc/spec.rst`). The core outline is fixed at 182.574 x 122.040 um (22,281
-um2) and the die at 186.894 x 126.360 um (23,616 um2). `make signoff` has
-been run from a clean checkout to a verdict (run signoff-2, commit d43629f,
-`runs/signoff-2.rst`). The block is **not signed off**: the verdict was
-`SIGNOFF FAIL`, with 24 checks passed and the project's five checks passed.
-Four of the tool's failures were pending rows of run signoff-1 under which
-nothing failed any more. With those rows removed, the tool run again on the
-same build gave `SIGNOFF OPEN`, 27 checks passed and slack, clocks and sdc
-open. The remaining misses are listed with their figures in
-`signoff/pending`:
+um2) and the die at 186.894 x 126.360 um (23,616 um2).
 
-* Hold at the fast corner misses by 2.9 ps at 4 scan inputs, in `func` and
-  in `shift`. The ECO stage that should mend them is off, because its
-  incremental route has not yet been run to the end (design review DR21).
-* Clock-pin slew at the typical corner is 87.3 ps at 52 of 10,990 clock
-  pins under checkpoint leaves, against 60 ps. The clock tree judges leaf
-  slew with placement parasitics, which read about a third low.
-* `constraints/func.sdc` gives `scan_in` the functional budgets of its
-  clock, which the limits do not list. Without them, sign-off finds inputs
-  with no delay.
+`make signoff RECORD=1` from a clean checkout of commit 79fbced, with an
+empty home folder and an empty build folder, gave **`SIGNOFF PASS`** (run
+signoff-3, `runs/signoff-3.rst`): 29 checks passed, with frozen, antenna,
+rebuilt, levels and record not applicable, and `signoff/pending` empty. The
+project's five checks (floorplan and SLVT, clock tree with clock-pin slew,
+reset X-check, scan shift, power ratios) passed in the same run. The
+figures below come from that run unless the row says otherwise.
 
-Two weaknesses are known beyond these. Hold buffers are 8,522 of the 53,187
-placed cells, almost all on scan inputs, because scan stitching ignored the
-clock branches (DR22). The branch `stitch-by-branch` stitches by clock net
-and inserts 651 hold buffers up to global route. A clean clone of it routed
-with no violation, and the flow's extraction found no setup or hold miss
-(+20.6 ps setup at SS, +3.0 ps hold at FF), but it has not been taken to a
-verdict (`runs/stitch-1.rst`). The DRC deck samples 50 of the die's 247 windows.
+What the run did not cover, and what is still open:
+
+* Commit 79fbced listed no view for sign-off's rebuilt check. The abstract
+  and the timing models of run signoff-3 were committed afterwards with
+  their `[[rebuilt]]` entries, and `signoff run --only rebuilt` on the
+  signoff-3 build passed. A full run of a commit that holds both has not
+  been made, so release 1.0 has not been made either.
+* The testbench merged after the run (commit c257fd0) catches 29 of 30
+  mutants and 19 of 20 in control logic in CI. The full run read the
+  earlier bench (27 of 30 and 18 of 20).
+* Setup at SS is met by 3.5 ps on a path from `redirect_tag_q[1]` into a
+  perceptron macro's read address. The macro is clocked 41 ps ahead of the
+  launching register and has a derated typical-only setup of 55 ps.
+* The ECO stage is on and passed the routed block on unchanged, because
+  nothing missed. On a block with a hold miss its repair works, but its
+  detailed route works over the whole block and has not yet run to the end
+  (design review DR21, `runs/eco-1.rst`).
+* The DRC deck samples 50 of the die's 247 windows, and figures on paths
+  through the SRAM macros rest on their typical-only views.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 850 MHz (1.176 ns) | +5.6 ps setup at SS (routed, extracted, 5% OCV, 10% on the macros, 35 ps uncertainty) | run signoff-2 |
-| fabric clock `hclk` | 400 MHz, asynchronous | +977.2 ps setup at SS (flow's own extraction) | run signoff-2 |
-| hold | met at every corner | open: -2.9 ps at FF in `func` and `shift` (4 endpoints); +4.4 ps at SS, +2.7 ps at TT | run signoff-2 |
-| throughput | 1,000 blocks in 1,000 cycles | 1000 (`FIGURE blocks_per_kcycle`), also on the final netlist | run signoff-2 (bench, gatesim) |
-| redirect to first prediction | at most 5 cycles | 4 (`FIGURE redirect_cycles`) | run signoff-2 |
-| standard cells | about 47,000, `IN_FLIGHT` 12 to 16 | 44,650 after synthesis and scan at `IN_FLIGHT` 16, the value nearest 47,000; 53,187 placed after the tree and repair | runs/in-flight-size.rst, run signoff-2 |
-| utilization | 54%, 3:2 outline | 53.8% at the floorplan, 57.6% routed by the floorplan check, 58.1% by sign-off (cell area 8,149.1 um2) | run signoff-2 |
-| SLVT share | at most 28% of cells | 2.2% | run signoff-2 |
-| insertion delay, skew of `clk` | at most 350 ps, 80 ps at SS | 303.3 ps, 48.9 ps (`scripts/clock_check.sh` on the extracted block) | run signoff-2 |
-| clock-pin slew | at most 60 ps at TT | open: 87.3 ps at 52 pins | run signoff-2 |
-| static IR drop | at most 3% per rail | 2.07% (14.5 mV), with the SRAM powers of the limits and 246 feed points a rail | run signoff-2 |
-| idle and partial-load power | at most 15% and 45% of full load | idle 9.5%, partial load 39.6% (1.244 and 5.177 of 13.061 mW, standard cells, TT, `scripts/power_ratios.sh` on the routed netlist and SPEF) | run signoff-2, DR20 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | run signoff-2 |
-| coverage | 90% of lines and branches | 99.8% of lines, 97.4% of branches | run signoff-2 |
-| routing and DRC | no violation | router: no marker; DRC: no judged marker (50 of 247 windows sampled); LVS passes | run signoff-2 |
-| sign-off | SIGNOFF PASS | open: `SIGNOFF OPEN` (27 passed; slack, clocks, sdc open), after `SIGNOFF FAIL` on four stale pending rows | run signoff-2 |
+| core clock `clk` | 850 MHz (1.176 ns) | +3.5 ps setup at SS (routed, extracted, 5% OCV, 10% on the macros, 35 ps uncertainty); +268.3 ps at TT, +315.0 ps at FF | run signoff-3 |
+| fabric clock `hclk` | 400 MHz, asynchronous | +971.4 ps setup at SS (flow's own extraction, whose `clk` figures equal sign-off's) | run signoff-3 |
+| hold | met at every corner | +24.5, +13.9 and +6.0 ps at SS, TT and FF in `func`; +15.1, +11.6 and +6.0 ps in `shift` | run signoff-3 |
+| throughput | 1,000 blocks in 1,000 cycles | 1000 (`FIGURE blocks_per_kcycle`), also on the final netlist | run signoff-3 (bench, gatesim) |
+| redirect to first prediction | at most 5 cycles | 4 (`FIGURE redirect_cycles`) | run signoff-3 |
+| standard cells | about 47,000, `IN_FLIGHT` 12 to 16 | 44,650 after synthesis and scan at `IN_FLIGHT` 16, the value nearest 47,000; 45,582 placed after the tree and repair, of which 692 are hold buffers | runs/in-flight-size.rst, run signoff-3 |
+| utilization | 54%, 3:2 outline | 53.6% at the floorplan, 55.2% routed by the floorplan check, 55.7% by sign-off (cell area 7,611.6 um2) | run signoff-3 |
+| SLVT share | at most 28% of cells | 3.1% | run signoff-3 |
+| insertion delay, skew of `clk` | at most 350 ps, 80 ps at SS | 306.5 ps, 52.6 ps (`scripts/clock_check.sh` on the extracted block) | run signoff-3 |
+| clock-pin slew | at most 60 ps at TT | 49.9 ps (sign-off); 58.2, 49.9 and 47.2 ps at SS, TT and FF (`scripts/clock_check.sh`) | run signoff-3 |
+| static IR drop | at most 3% per rail | 2.07% (14.5 mV), with the SRAM powers of the limits and 246 feed points a rail | run signoff-3 |
+| idle and partial-load power | at most 15% and 45% of full load | idle 9.5%, partial load 39.7% (1.242 and 5.178 of 13.045 mW, standard cells, TT, `scripts/power_ratios.sh` on the routed netlist and SPEF) | run signoff-3 |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 in the full run; 29 of 30, 19 of 20 with the later testbench | run signoff-3, CI on c257fd0 |
+| coverage | 90% of lines and branches | 99.8% of lines, 97.4% of branches | run signoff-3 |
+| routing and DRC | no violation | router: no marker; DRC: no judged marker (50 of 247 windows sampled); LVS passes | run signoff-3 |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS` (29 passed), every project check passed | run signoff-3 |
+
+## Release
+
+Release 1.0 has not been made. It needs one `make signoff RECORD=1` from a
+clean checkout of a commit that holds the committed views and their
+`[[rebuilt]]` entries, and then `signoff run signoff/bpu.toml --release`.
+The views, the integration notes (`doc/integration.rst`) and the release
+notes (`doc/release.rst`) are in place, with the figures of run signoff-3.
 
 ## Running
 
@@ -83,14 +93,15 @@ lock,design,bench,coverage,mutants`, the reference model's tests, the flow
 through placement with its own checks (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), `signoff run --early` on
 the placed database, and the floorplan and scan check, and ends with a tally
-line. It took 19.4 minutes beside a detailed route (clean clone of commit
-65c8d10, empty home folder).
+line. It took 20.0 minutes beside a detailed route (clean clone of commit
+c257fd0, empty home folder).
 
 `make signoff` builds the block to GDS and runs the sign-off tool in both
 modes at every corner, beside the project's own checks (clock tree, reset
 X-check, scan shift, power ratios, floorplan and SLVT). It takes several
-hours, most of it in detailed routing (2 hours at 12 threads in run
-signoff-2, 3 hours 42 minutes in all).
+hours, most of it in detailed routing (1.9 hours at 12 threads in run
+signoff-3, 3 hours in all), and it builds the hand-off views
+(`make views`) before the sign-off run.
 
 The project needs these tools of the machine image: the `signoff` command,
 which is the project's sign-off, Yosys with `read_slang`, OpenROAD,
@@ -115,6 +126,7 @@ folder outside the checkout if you want results to outlive it.
 | `tb/` | the testbench, the reset X-check and scan benches, and the macro models |
 | `tests/cases/` | generated vectors and scenario files |
 | `constraints/` | `func.sdc` and `shift.sdc` |
+| `views/` | the abstract and the SS and FF timing models handed to integration, generated by `make views` |
 | `flow/`, `Makefile` | the implementation flow |
 | `scripts/` | CI and sign-off drivers and the project's own checks |
 | `signoff/` | the sign-off configuration, the specification's limits, the feed points and the open items |

@@ -252,8 +252,12 @@ Bench runs are given by their plusargs, and scenarios are the files
        of run signoff-2 the repair took the fast corner from -2.9 to +3.1 ps
        with 31 buffers, but ``detailed_route`` then worked over the whole
        block: 32 minutes and 596 markers in its first pass, 562 markers
-       28 minutes into the second, when it was ended (run eco-1). Each round
-       therefore costs about a full route. The stage is on
+       28 minutes into the second, when it was ended (run eco-1). Run
+       eco-2, at twelve threads, passed 596 and 549 markers, nearly all
+       M1 and M2 spacing away from the changed nets, and stopped with
+       DRT-1231 in the third pass. A routed block that had no marker reads
+       back with hundreds, so each round costs about a full route, and no
+       round has ended in three attempts. The stage is on
        (``ECO_ENABLE = 1``) and passes a block with no miss on unchanged,
        and global route repairs hold with 10 ps to spare so that none is
        left.

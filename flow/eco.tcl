@@ -2,6 +2,7 @@
 
 set input $::env(OUT)/5_route.odb
 source flow/setup.tcl
+file mkdir $reports
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

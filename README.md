@@ -48,9 +48,11 @@ What the run did not cover, and what is still open:
   perceptron macro's read address. The macro is clocked 41 ps ahead of the
   launching register and has a derated typical-only setup of 55 ps.
 * The ECO stage is on and passed the routed block on unchanged, because
-  nothing missed. On a block with a hold miss its repair works, but its
-  detailed route works over the whole block and has not yet run to the end
-  (design review DR21, `runs/eco-1.rst`).
+  nothing missed. On a block with a hold miss its repair works (-2.9 to
+  +3.1 ps at FF), but its detailed route works over the whole block: a
+  routed block reads back with hundreds of M1 and M2 spacing markers, and
+  none of three attempts has ended (design review DR21, `runs/eco-1.rst`,
+  `runs/eco-2.rst`). Hold is closed upstream instead.
 * The DRC deck samples 50 of the die's 247 windows, and figures on paths
   through the SRAM macros rest on their typical-only views.
 
@@ -93,8 +95,8 @@ lock,design,bench,coverage,mutants`, the reference model's tests, the flow
 through placement with its own checks (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), `signoff run --early` on
 the placed database, and the floorplan and scan check, and ends with a tally
-line. It took 20.0 minutes beside a detailed route (clean clone of commit
-c257fd0, empty home folder).
+line. It took 23.0 minutes beside an ECO route (clean clone of commit 2d4fb31,
+empty home folder).
 
 `make signoff` builds the block to GDS and runs the sign-off tool in both
 modes at every corner, beside the project's own checks (clock tree, reset

@@ -62,10 +62,10 @@
       "+test=config +seed=5",
       "+test=clear +seed=6",
       "+test=resets +seed=7",
-      "+test=reset_transfer +seed=8",
+      "+test=reset_transfer +seed=8 +random_start +verilator+rand+reset+2 +verilator+seed+8",
       "+test=random +seed=9",
       "+test=random +seed=11",
-      "+test=resets +seed=12"
+      "+test=resets +seed=12 +random_start +verilator+rand+reset+2 +verilator+seed+12"
     ],
     "timescale": "1ns/1ps"
   },

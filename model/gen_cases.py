@@ -1111,6 +1111,88 @@ def scenario_clear_rows_slot(in_flight, slot):
                     "table clear after reset zeroes" % slot)
 
 
+def scenario_clear_rows_slot0(in_flight):
+    program = Program()
+    base = 0x6C3F1A25E000
+    split = base + 2 * 32
+    straight = [split + 32, base + 0x460, base + 0x8A0]
+    join = base + 0xD00
+    branch_block = join + 5 * 32
+
+    def passes():
+        return program.visits.get(branch_block, 0)
+
+    # The slot 0 row folds only 16 bits of history and 6 of path, so the detour must reach
+    # back further than the one in scn_clear_rows. It sets the taken bit of the split six
+    # places before the row's newest bit, and the last detour block flips the low path bit
+    # three blocks back. Both land on bit 6 of the block-table row and cancel, but only the
+    # taken bit reaches the slot 0 row, folded onto its bit 0.
+    detour = []
+    address = base + 0xC12000
+    for number, block in enumerate(straight):
+        wanted = bpu.path_bits(block) ^ (1 if number == 2 else 0)
+        while bpu.path_bits(address) != wanted:
+            address += 4
+        detour.append(address)
+        address += 0x300
+
+    def detour_taken(p):
+        return passes() >= 20 and passes() % 10 == 5
+
+    program.add(split + 4 * 5, Branch(COND, target=detour[0], behaviour=Schedule(detour_taken)))
+    for route in (straight, detour):
+        for block, following in zip(route, route[1:] + [join]):
+            program.add(block + 4 * 7, Branch(JUMP, target=following))
+    program.add(branch_block + 4 * 3, Branch(COND, target=base,
+                                             behaviour=Schedule(lambda p: not detour_taken(p))))
+    program.add(branch_block + 4 * 6, Branch(JUMP, target=base))
+
+    name = "scn_clear_rows_slot0"
+    runner = Runner(name, program, in_flight, seed=9)
+    lookups = {}
+
+    def observe(block, truth):
+        if block.start != branch_block:
+            return
+        number = passes() - 1
+        detoured = number >= 20 and number % 10 == 5
+        route = "detour" if detoured else "straight"
+        if number == 25:
+            assert block.slots[0] == (3, COND) and block.sums[0] == 0, "%s: first detour" % name
+            assert block.taken and block.exit_slot == 0, "%s: first detour exit" % name
+        if number >= 10 and (detoured or number % 10 == 4):
+            lookups.setdefault(route, set()).add((block.lookup_bank, block.table_row,
+                                                  block.weight_rows, block.signs))
+            runner.comment("pass %d, %s: row %02x, slot rows %s, %s"
+                           % (number, route, block.table_row,
+                              " ".join("%02x" % r for r in block.weight_rows),
+                              describe_slots(block)))
+
+    runner.observers.append(observe)
+    runner.comment("the branch at offset 3 of the last block is taken on the straight route from "
+                   "the first pass and takes slot 0")
+    runner.comment("every tenth pass takes a three-block detour that reaches the same block-table "
+                   "row with another slot 0 row, and the jump at offset 6 is then taken")
+    runner.comment("each detour trains every weight of that slot 0 row towards not taken, so any "
+                   "byte of it left after the clear gives a negative sum on the next run")
+    runner.start(base)
+    while passes() < 62:
+        runner.round()
+    runner.finish()
+
+    # one table row, another slot 0 row
+    straight_lookups = lookups["straight"]
+    detoured = lookups["detour"]
+    assert len(straight_lookups) == 1 and len(detoured) == 1, \
+        "%s: lookups %s %s" % (name, straight_lookups, detoured)
+    (bank, table_row, rows_straight, _), = straight_lookups
+    (bank_detour, row_detour, rows_detour, _), = detoured
+    assert (bank, table_row) == (bank_detour, row_detour), "%s: rows differ" % name
+    assert rows_straight[0] != rows_detour[0], "%s: same slot 0 row" % name
+    return runner, ("a detour that reads a slot 0 row of a block-table entry, which only the "
+                    "table clear after reset zeroes")
+
+
 # random programs
 
 def random_program(seed, chunk_count, region_count=10):
@@ -1312,6 +1394,7 @@ def main():
         ("scn_clear_rows", scenario_clear_rows),
         ("scn_clear_rows_slot2", lambda n: scenario_clear_rows_slot(n, 2)),
         ("scn_clear_rows_slot3", lambda n: scenario_clear_rows_slot(n, 3)),
+        ("scn_clear_rows_slot0", scenario_clear_rows_slot0),
     ]
     for name, function in scenarios:
         if arguments.only and name not in arguments.only:

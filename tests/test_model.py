@@ -318,8 +318,8 @@ def replay_case(path, weights):
     return model
 
 
-@pytest.mark.parametrize("name,slot", [("scn_clear_rows", 1), ("scn_clear_rows_slot2", 2),
-                                       ("scn_clear_rows_slot3", 3)])
+@pytest.mark.parametrize("name,slot", [("scn_clear_rows_slot0", 0), ("scn_clear_rows", 1),
+                                       ("scn_clear_rows_slot2", 2), ("scn_clear_rows_slot3", 3)])
 def test_clear_rows_cases_see_every_leftover_byte(name, slot):
     path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases", name + ".txt")
     empty = [[[0] * bpu.WEIGHT_ROWS for _ in range(2)] for _ in range(bpu.SLOTS)]

@@ -810,6 +810,12 @@ record, every update handshake and every AHB response against this
 specification. Sign-off runs it once for each run and seed below, and
 repeats the runs for coverage, mutants and the netlists.
 
+A run from a random start also carries ``+random_start +verilator+rand+reset+2
++verilator+seed+N``, where N is the run's own seed. Verilator then gives every
+register, macro word and uninitialized variable a random value at power-up,
+and the testbench fails the run if ``fetch_data`` reads all zeros before the
+first clock edge. The other runs start from zeros.
+
 ==================================  ==================================================
 run                                 checks
 ==================================  ==================================================
@@ -825,9 +831,11 @@ run                                 checks
                                     writes, counters, register map
 ``+test=clear +seed=6``             the table clear and redirects after a core reset
 ``+test=resets +seed=7, 12``        resets in mid-traffic, accesses after a reset,
-                                    minimum-length resets
+                                    minimum-length resets; seed 12 from a random
+                                    start
 ``+test=reset_transfer +seed=8``    resets at each cycle of a transfer between the
-                                    clocks
+                                    clocks, at three ``hclk`` phases, from a random
+                                    start
 ``+test=random +seed=9, 11``        random traffic with the counters checked at the
                                     end
 ==================================  ==================================================
@@ -878,9 +886,15 @@ minimum length, each alone          ``resets`` (seeds 7 and 12)          three c
 minimum length, both together       ``resets`` (seeds 7 and 12)          three dual resets after random traffic,
                                                                          and dual resets from power-up, released in
                                                                          random order
-random start state                  ``resets`` at power-up               the RTL starts from zeros; random and
-                                                                         all-ones starts come from gate-level
-                                                                         simulation, which repeats every run
+random start, resets released       ``resets`` (seed 12)                 both resets are released at power-up and
+                                                                         the design runs from its random state for
+                                                                         20 to 60 cycles; minimum resets of both
+                                                                         domains then give reset values in
+                                                                         ``CONTROL`` and ``THRESHOLD``, 0 in every
+                                                                         counter, and the rest of the run passes
+random start, resets held from      ``reset_transfer``                   both resets are low from power-up for at
+power-up                                                                 least 20 ns, and every check of the run
+                                                                         follows
 each cycle of a transfer            ``reset_transfer``                   core reset at each of 24 ``clk`` offsets
 between the clocks                                                       and fabric reset at each of 10 ``hclk``
                                                                          offsets, during a configuration write and
@@ -890,15 +904,40 @@ between the clocks                                                       and fab
                                                                          resets during a read, all eight counters
                                                                          read 0, and ``PREDICTIONS`` then matches
                                                                          the records taken since the reset.
+                                                                         Every offset is repeated at three
+                                                                         ``hclk`` phases.
+perceptron rows after a core        ``scenarios``                        each ``scn_clear_rows`` file is replayed
+reset                                                                    twice, and a byte that the clear leaves
+                                                                         in any slot changes a record of the
+                                                                         second replay (see Mutants)
 ==================================  ===================================  ==========================================
 
-Each run sweeps its offsets at one ``hclk`` phase, which the seed sets, so
-the phase between the two clocks is not swept within a run. When both resets
-meet a counter read, either of them can end the read first, so that read is
-checked only for its length and not for its response. A counter snapshot
-left unchanged by the core reset cannot be seen at the ports, because a read
-answered OKAY loads a new snapshot before it captures one, so no test covers
-that reset.
+The ``hclk`` phase is the time from a ``clk`` rise to the next ``hclk``
+rise. Before each offset the testbench stretches one low phase of ``hclk``
+so that a rise lands at the phase asked for, and it fails the run if the rise
+is more than 2 ps away. The three phases are a third of a ``clk`` period
+apart, from a base between 0.05 ns and 0.34 ns that the seed sets. Between
+the three points the phase is not swept.
+
+The design's assertions are switched off from power-up until both resets
+have been low at three edges of their clocks. The reset synchronizers have
+no reset, so from a random start they can come up released for the first one
+or two edges while every other register is random. Without this, 12 of 30
+random starts of ``resets`` fail ``oldest_select_matches`` at the first
+``clk`` edge.
+
+These cases are not covered:
+
+* When both resets meet a counter read, either of them can end the read
+  first, so that read is checked only for its length and not for its
+  response.
+* A counter snapshot left unchanged by the core reset cannot be seen at the
+  ports, because a read answered OKAY loads a new snapshot before it
+  captures one.
+* The RTL is started from a random state in two runs, with one seed each.
+  The other random starts and the all-ones start come from gate-level
+  simulation, which repeats every run from three random starts and from all
+  ones.
 
 Mutants
 ~~~~~~~
@@ -911,19 +950,43 @@ all modules and 19 of 20 in control logic on commit 8a4fb54, against 27 and
 18 before. ``scn_clear_rows_slot3`` then caught bit 3 of the clear mask
 inverted for slot 3, which leaves byte 3 of every slot 3 row uncleared
 after a core reset, for 29 of 30 and 19 of 20 on commit 9014d2d
-(``signoff run --only bench,coverage,mutants``).
+(``signoff run --only bench,coverage,mutants``). The random starts, the
+``hclk`` phases of ``reset_transfer`` and ``scn_clear_rows_slot0`` leave
+these figures unchanged, because no drawn mutant touches the slot 0 clear,
+and take branch coverage from 97.4% to 97.7%. All twelve runs then take
+3.5 s of simulation together, against 2.6 s before.
 
 The perceptron clear after a core reset is checked by replaying each
-``scn_clear_rows`` file twice. The file takes a conditional branch in slot
-1, 2 or 3 through a detour that reaches its block-table entry with other
-perceptron rows, which no allocation has cleared. Each detour trains all
-eight weights of such a row towards not taken, so any byte that the clear
-leaves behind turns the sum negative in the second replay and moves the
-exit. The model tests replay each file through the reference model with one
-byte of its own trained rows kept, and every one of the 24 bytes of slots 1
-to 3 gives a mismatch. Slot 0 is not covered. The detour keeps the slot 0
-row together with the block-table row, and in the same replay no file
-mismatches on a slot 0 byte left by the file before it.
+``scn_clear_rows`` file twice. Each file takes a conditional branch through
+a detour that reaches the branch's block-table entry with another
+perceptron row of the slot under test, which no allocation clears. Each
+detour trains all eight weights of that row towards not taken, so any byte
+that the clear leaves behind turns the sum negative in the second replay and
+moves the exit.
+
+In ``scn_clear_rows`` and the slot 2 and slot 3 files the detour replaces
+the third block before the branch. It sets two taken bits and flips the
+path bits of one block, all among the newest six bits of each history. Both
+the table row and the slot 0 row take those bits unfolded, so the change
+cancels in the slot 0 row as it does in the table row. ``scn_clear_rows_slot0``
+therefore leaves the straight route nine blocks before the branch, through
+three detour blocks that jump just as the straight ones do. Its one taken
+bit lands on bit 6 of the table row, where the low path bit of the last
+detour block cancels it. The slot 0 row folds the global history into six
+bits, so the taken bit lands on its bit 0 instead. The branch holds slot 0
+from its first pass, and it reads row 32 of bank 1 on the detour and row 33
+on the straight route.
+
+The model tests replay each file through the reference model with one byte
+of its own trained rows kept, and every one of the 32 bytes of slots 0 to 3
+gives a mismatch. The scenarios run fails for each of the 32 faults that
+hold one byte of the clear mask low. The slot 0 pair is replayed first,
+while the macros still hold their power-up zeros. Later in the list, bytes
+that a faulty clear keeps from earlier files (-5 in byte 0, for example)
+cancel what the first replay trains, and bytes 0, 1 and 3 pass. Before
+``scn_clear_rows_slot0``, bytes 0, 1, 3, 4 and 5 of slot 0 were missed,
+and ``scn_threshold`` caught bytes 2, 6 and 7 through rows left by earlier
+files.
 
 The other survivors reach no port or macro pin:
 

@@ -7,9 +7,11 @@ resolution on its south edge. This note lists what you need to place, connect,
 time and power it. Port behaviour is described in the interface guide, and
 the function in the specification.
 
-Every figure in this note comes from run signoff-3, the routed block of a
-clean checkout of commit 79fbced, which gave ``SIGNOFF PASS``, and from the
-views built from that block. You can print all of them from a run's build
+Every figure in this note comes from run signoff-4, the release run of
+Periclase-BPU 1.0 (a clean checkout of commit b410090, ``SIGNOFF PASS``),
+and from the views built from its routed block. That block is the one of run
+signoff-3, because no layout input changed between the two commits, and the
+script below printed the same figures from both builds. You can print all of them from a run's build
 folder::
 
    python3 scripts/integration_figures.py build
@@ -28,8 +30,9 @@ Views
 
 ``make views`` writes the hand-off set into ``build/bpu/views/`` from the
 routed block. The LEF and the two timing models are also kept in the
-repository under ``views/``. Those copies come from the routed block of run
-signoff-3.
+repository under ``views/``. Those copies were written from the routed block
+of run signoff-3, and run signoff-4 built the same three files byte for
+byte.
 
 =========  ===================  ==================================================
 view       file                 contents
@@ -65,7 +68,7 @@ The abstract has 396 signal pins and two supply pins. Signal pins are placed
 on routing tracks, 0.096 um apart at the closest, as 0.084 x 0.024 um shapes
 on M4 (west) and 0.024 x 0.084 um shapes on M5 (north and south). Positions
 along an edge are pin centres, in y from the south on the west edge and in x
-from the west on the north and south edges (run signoff-3).
+from the west on the north and south edges (run signoff-4).
 
 =====  =====  ====  ===================  ============================================
 edge   layer  pins  span (um)            order along the edge
@@ -144,7 +147,7 @@ shapes on M9:
 You can route over the block only on M9, in the direction of the straps and
 between them. The gap between neighbouring straps is 1.9 um. Beside a channel
 strap it narrows to between 0.556 and 0.944 um, and the two ring sides in
-each margin are 0.2 um apart (run signoff-3).
+each margin are 0.2 um apart (run signoff-4).
 
 Clocks
 ------
@@ -186,7 +189,7 @@ hclk   FF      88.2 ps       58 within       ``u_regs.config_acknowledge`` at
 =====  ======  ============  ==============  ======================================
 
 Sign-off allows a port register 58.8 ps from the mean on ``clk`` and 125 ps
-on ``hclk``, and no register is over (run signoff-3). The
+on ``hclk``, and no register is over (run signoff-4). The
 timing models count latency from the clock pin with no driver, as the next
 section gives it, so with your own driver of ``clk`` in place of
 ``BUFx2_ASAP7_75t_L`` the arrival at the port registers moves by the
@@ -204,7 +207,7 @@ add the real driver of each port at the top. Setup and hold count from the
 clock port and therefore include the block's clock latency, which is given
 from the port to the earliest and to the latest register.
 
-The worst figures of each clock, from the models of run signoff-3's block,
+The worst figures of each clock, from the models of run signoff-4's block,
 are below. Clock to output is read at 4 fF. Latency is that of the rising
 clock edge, on which every register of the block is clocked.
 
@@ -275,7 +278,7 @@ Eight chains are stitched by clock net. Hold ``scan_en`` low in functional
 mode, and ``scan_out`` is then 0. While ``scan_en`` is high, clock gates pass
 the clock and the macros are disabled. Both clocks run at 10 ns in shift
 mode. The chain lengths below are counted on the final netlist of run
-signoff-3, from each ``scan_out`` gate back through SI and QN to
+signoff-4, from each ``scan_out`` gate back through SI and QN to
 ``scan_in``, and every one of the 10,990 flops is on a chain.
 
 =====  =================  ==================  =======  ======
@@ -312,7 +315,7 @@ Static drop
 
 The drop budget is 3% of the supply per rail, and it is shared between the
 block and the core's grid above it, because their drops add. Sign-off's
-static analysis of run signoff-3 used the 0.7 V typical supply and 50.0 mW
+static analysis of run signoff-4 used the 0.7 V typical supply and 50.0 mW
 for the block, the power of the sustained workload given below.
 
 ====  ============  ========================================================
@@ -325,7 +328,7 @@ VSS   2.01%         ``u_perceptron.u_px_s2_b1.u_macro`` at (158.836, 48.48)
 ====  ============  ========================================================
 
 The block therefore leaves 0.93% of the supply (6.5 mV) to the core's grid
-above it (run signoff-3).
+above it (run signoff-4).
 
 Workload power
 ~~~~~~~~~~~~~~
@@ -347,7 +350,7 @@ idle       1.242 mW          9.5%
 =========  ================  ============
 
 The specification allows at most 45% at partial load and 15% idle, so both
-ratios are met (run signoff-3).
+ratios are met (run signoff-4).
 
 Sign-off's power check covers the whole workload from 1,519 to 12,176 ns in
 one figure, at TT in functional mode, with the macros:

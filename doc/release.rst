@@ -84,16 +84,38 @@ Known limits
   functional mode holds both at 0. No model of shift mode is delivered.
 * Macro power is not reported for the partial-load and idle windows, only
   for the whole workload.
+* Setup inside the block is met by 3.5 ps at SS. The worst path ends at the
+  read address of a perceptron macro, whose setup comes from its typical
+  view with a 10% derate.
+* The ECO stage repairs a routed block, but its detailed route has not yet
+  ended on one, so a late fix costs a new route from global routing.
 
 Release run
 -----------
 
-**To be completed from the release run.** This section will give the commit,
-the run name, the sign-off verdict and the figures of the integration notes
-from that run.
+Release 1.0 is commit b410090. Run signoff-4 made it from a clean checkout of
+that commit, with an empty home folder and an empty ``build/``, at 12
+threads:
 
-The release run has not been made yet. The committed views and the figures
-of the integration notes come from run signoff-3 (commit 79fbced), which gave
-``SIGNOFF PASS``. That commit listed no view for sign-off's rebuilt check, so
-it cannot serve as the release run. ``signoff run --only rebuilt`` on its
-build, with the views and entries committed afterwards, passed 3 of 3.
+==============================================  ==================================
+step                                            result
+==============================================  ==================================
+``make signoff RECORD=1``                       ``SIGNOFF PASS``, 30 checks passed,
+                                                frozen, antenna, levels and record
+                                                not applicable; the project's five
+                                                checks passed
+``signoff run signoff/bpu.toml --release``      ``SIGNOFF PASS``, 31 checks passed,
+                                                frozen, antenna and levels not
+                                                applicable, release flag set
+==============================================  ==================================
+
+The views that the run built are the ones committed under ``views/``, and
+sign-off's ``rebuilt`` check passed 3 of 3. The figures of the integration
+notes were printed from this run's build. The run is described in
+``runs/signoff-4.rst``.
+
+Commits after the release change the testbench, the test cases and the
+documents only. The testbench of commit a3d5514 starts two runs from a
+random state, repeats every reset offset of ``reset_transfer`` at three
+``hclk`` phases and checks the slot 0 row clear. The release run did not read
+it.

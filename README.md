@@ -11,8 +11,9 @@ standard cells and ten SRAM macros.
 
 ![Routed block](doc/images/bpu_routed.png)
 
-The picture is the routed block of run signoff-3 (`build/bpu/6_final.odb`
-from a clean checkout of commit 79fbced), drawn by `scripts/unit_picture.py`.
+The picture is the routed block of run signoff-4, the release run
+(`build/bpu/6_final.odb` from a clean checkout of commit b410090), drawn by
+`scripts/unit_picture.py`.
 The macros are dark grey: block-table bank 0 and the perceptron macros of
 slots 0 and 1 in the west, bank 1 and slots 2 and 3 in the east. Registers
 are coloured by unit: prediction queue orange (north), update queue and
@@ -26,27 +27,25 @@ The RTL is frozen at commit 46f02d2 (see the RTL freeze section of
 `doc/spec.rst`). The core outline is fixed at 182.574 x 122.040 um (22,281
 um2) and the die at 186.894 x 126.360 um (23,616 um2).
 
-`make signoff RECORD=1` from a clean checkout of commit 79fbced, with an
-empty home folder and an empty build folder, gave **`SIGNOFF PASS`** (run
-signoff-3, `runs/signoff-3.rst`): 29 checks passed, with frozen, antenna,
-rebuilt, levels and record not applicable, and `signoff/pending` empty. The
-project's five checks (floorplan and SLVT, clock tree with clock-pin slew,
-reset X-check, scan shift, power ratios) passed in the same run. The
-figures below come from that run unless the row says otherwise.
+Release 1.0 is commit b410090. `make signoff RECORD=1` from a clean
+checkout of it, with an empty home folder and an empty build folder, gave
+**`SIGNOFF PASS`** (run signoff-4, `runs/signoff-4.rst`): 30 checks passed,
+including `rebuilt` on the committed abstract and timing models, with
+frozen, antenna, levels and record not applicable, and `signoff/pending`
+empty. The project's five checks (floorplan and SLVT, clock tree with
+clock-pin slew, reset X-check, scan shift, power ratios) passed in the same
+run. `signoff run signoff/bpu.toml --release` from the same checkout then
+gave **`SIGNOFF PASS`** with 31 checks passed and nothing open. The figures
+below come from run signoff-4 unless the row says otherwise. Its routed block is the
+one of run signoff-3, because no layout input changed and the flow repeats
+exactly at 12 threads.
 
-What the run did not cover, and what is still open:
+What is still open:
 
-* Commit 79fbced listed no view for sign-off's rebuilt check. The abstract
-  and the timing models of run signoff-3 were committed afterwards with
-  their `[[rebuilt]]` entries, and `signoff run --only rebuilt` on the
-  signoff-3 build passed. A full run of a commit that holds both has not
-  been made, so release 1.0 has not been made either.
-* The testbench merged after the run (commit c257fd0) catches 29 of 30
-  mutants and 19 of 20 in control logic in CI. The full run read the
-  earlier bench (27 of 30 and 18 of 20).
 * Setup at SS is met by 3.5 ps on a path from `redirect_tag_q[1]` into a
   perceptron macro's read address. The macro is clocked 41 ps ahead of the
-  launching register and has a derated typical-only setup of 55 ps.
+  launching register and has a derated typical-only setup of 55 ps
+  (`runs/signoff-3.rst`).
 * The ECO stage is on and passed the routed block on unchanged, because
   nothing missed. On a block with a hold miss its repair works (-2.9 to
   +3.1 ps at FF), but its detailed route works over the whole block: a
@@ -55,33 +54,55 @@ What the run did not cover, and what is still open:
   `runs/eco-2.rst`). Hold is closed upstream instead.
 * The DRC deck samples 50 of the die's 247 windows, and figures on paths
   through the SRAM macros rest on their typical-only views.
+* The testbench work merged after the release commit (commit a3d5514:
+  random starts in two runs, three `hclk` phases for every reset offset of
+  `reset_transfer`, and the slot 0 row clear) was not read by the release
+  run. `signoff run --only lock,design,bench,coverage,mutants,gatesim` on
+  that commit, with the routed block of run signoff-3, passed every check:
+  bench 16 of 16 items, gate-level simulation 24 of 24 items, 29 of 30
+  and 19 of 20 mutants, 99.8% of lines and 97.7% of branches.
+* Reset cases that no test covers are listed in the Resets section of
+  `doc/spec.rst`: the response of a counter read that both resets end, and a
+  counter snapshot that the core reset leaves unchanged.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 850 MHz (1.176 ns) | +3.5 ps setup at SS (routed, extracted, 5% OCV, 10% on the macros, 35 ps uncertainty); +268.3 ps at TT, +315.0 ps at FF | run signoff-3 |
-| fabric clock `hclk` | 400 MHz, asynchronous | +971.4 ps setup at SS (flow's own extraction, whose `clk` figures equal sign-off's) | run signoff-3 |
-| hold | met at every corner | +24.5, +13.9 and +6.0 ps at SS, TT and FF in `func`; +15.1, +11.6 and +6.0 ps in `shift` | run signoff-3 |
-| throughput | 1,000 blocks in 1,000 cycles | 1000 (`FIGURE blocks_per_kcycle`), also on the final netlist | run signoff-3 (bench, gatesim) |
-| redirect to first prediction | at most 5 cycles | 4 (`FIGURE redirect_cycles`) | run signoff-3 |
-| standard cells | about 47,000, `IN_FLIGHT` 12 to 16 | 44,650 after synthesis and scan at `IN_FLIGHT` 16, the value nearest 47,000; 45,582 placed after the tree and repair, of which 692 are hold buffers | runs/in-flight-size.rst, run signoff-3 |
-| utilization | 54%, 3:2 outline | 53.6% at the floorplan, 55.2% routed by the floorplan check, 55.7% by sign-off (cell area 7,611.6 um2) | run signoff-3 |
-| SLVT share | at most 28% of cells | 3.1% | run signoff-3 |
-| insertion delay, skew of `clk` | at most 350 ps, 80 ps at SS | 306.5 ps, 52.6 ps (`scripts/clock_check.sh` on the extracted block) | run signoff-3 |
-| clock-pin slew | at most 60 ps at TT | 49.9 ps (sign-off); 58.2, 49.9 and 47.2 ps at SS, TT and FF (`scripts/clock_check.sh`) | run signoff-3 |
-| static IR drop | at most 3% per rail | 2.07% (14.5 mV), with the SRAM powers of the limits and 246 feed points a rail | run signoff-3 |
-| idle and partial-load power | at most 15% and 45% of full load | idle 9.5%, partial load 39.7% (1.242 and 5.178 of 13.045 mW, standard cells, TT, `scripts/power_ratios.sh` on the routed netlist and SPEF) | run signoff-3 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 in the full run; 29 of 30, 19 of 20 with the later testbench | run signoff-3, CI on c257fd0 |
-| coverage | 90% of lines and branches | 99.8% of lines, 97.4% of branches | run signoff-3 |
-| routing and DRC | no violation | router: no marker; DRC: no judged marker (50 of 247 windows sampled); LVS passes | run signoff-3 |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS` (29 passed), every project check passed | run signoff-3 |
+| core clock `clk` | 850 MHz (1.176 ns) | +3.5 ps setup at SS (routed, extracted, 5% OCV, 10% on the macros, 35 ps uncertainty); +268.3 ps at TT, +315.0 ps at FF | run signoff-4 |
+| fabric clock `hclk` | 400 MHz, asynchronous | +971.4 ps setup at SS (flow's own extraction, whose `clk` figures equal sign-off's) | run signoff-4 |
+| hold | met at every corner | +24.5, +13.9 and +6.0 ps at SS, TT and FF in `func`; +15.1, +11.6 and +6.0 ps in `shift` | run signoff-4 |
+| throughput | 1,000 blocks in 1,000 cycles | 1000 (`FIGURE blocks_per_kcycle`), also on the final netlist | run signoff-4 (bench, gatesim) |
+| redirect to first prediction | at most 5 cycles | 4 (`FIGURE redirect_cycles`) | run signoff-4 |
+| standard cells | about 47,000, `IN_FLIGHT` 12 to 16 | 44,650 after synthesis and scan at `IN_FLIGHT` 16, the value nearest 47,000; 45,582 placed after the tree and repair, of which 692 are hold buffers | runs/in-flight-size.rst, run signoff-4 |
+| utilization | 54%, 3:2 outline | 53.6% at the floorplan, 55.2% routed by the floorplan check, 55.7% by sign-off (cell area 7,611.6 um2) | run signoff-4 |
+| SLVT share | at most 28% of cells | 3.1% | run signoff-4 |
+| insertion delay, skew of `clk` | at most 350 ps, 80 ps at SS | 306.5 ps, 52.6 ps (`scripts/clock_check.sh` on the extracted block) | run signoff-4 |
+| clock-pin slew | at most 60 ps at TT | 49.9 ps (sign-off); 58.2, 49.9 and 47.2 ps at SS, TT and FF (`scripts/clock_check.sh`) | run signoff-4 |
+| static IR drop | at most 3% per rail | 2.07% (14.5 mV), with the SRAM powers of the limits and 246 feed points a rail | run signoff-4 |
+| idle and partial-load power | at most 15% and 45% of full load | idle 9.5%, partial load 39.7% (1.242 and 5.178 of 13.045 mW, standard cells, TT, `scripts/power_ratios.sh` on the routed netlist and SPEF) | run signoff-4 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | run signoff-4 |
+| coverage | 90% of lines and branches | 99.8% of lines, 97.4% of branches; 97.7% of branches with the testbench of commit a3d5514 | run signoff-4, commit a3d5514 |
+| routing and DRC | no violation | router: no marker; DRC: no judged marker (50 of 247 windows sampled); LVS passes | run signoff-4 |
+| hand-off views | committed LEF and Liberty equal the built ones | the committed abstract and both models equal the built ones (`rebuilt`, 3 of 3) | run signoff-4 |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS` (30 passed), every project check passed; `--release`: `SIGNOFF PASS` (31 passed) | run signoff-4 |
 
 ## Release
 
-Release 1.0 has not been made. It needs one `make signoff RECORD=1` from a
-clean checkout of a commit that holds the committed views and their
-`[[rebuilt]]` entries, and then `signoff run signoff/bpu.toml --release`.
-The views, the integration notes (`doc/integration.rst`) and the release
-notes (`doc/release.rst`) are in place, with the figures of run signoff-3.
+Release 1.0 of Periclase-BPU is commit b410090, released by run signoff-4
+(`runs/signoff-4.rst`). From a clean checkout of that commit, `make signoff
+RECORD=1` gave `SIGNOFF PASS` (30 checks passed, the project's five checks
+passed), and `signoff run signoff/bpu.toml --release` then gave
+`SIGNOFF PASS` with 31 checks passed (frozen, antenna and levels not
+applicable) and the release flag set in its report. The views built by the
+run equal the committed ones under `views/`. The release notes
+(`doc/release.rst`) list what is handed over, how each view is built and
+the known limits, and the integration notes (`doc/integration.rst`) give
+pins, clocks, resets, scan, supply and power from this run.
+
+What stays open at the release is listed under Status: the 3.5 ps setup
+margin at SS, the ECO route on a routed block (DR21), the sampled DRC
+windows and typical-only SRAM views, and the reset cases that no test
+covers. The commits after b410090 change the testbench, the test cases and
+the documents only.
 
 ## Running
 

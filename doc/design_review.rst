@@ -256,7 +256,10 @@ Bench runs are given by their plusargs, and scenarios are the files
        eco-2, at twelve threads, passed 596 and 549 markers, nearly all
        M1 and M2 spacing away from the changed nets, and stopped with
        DRT-1231 in the third pass. A routed block that had no marker reads
-       back with hundreds, so each round costs about a full route, and no
+       back with hundreds: one router pass on signoff-4's block, with
+       nothing changed and the stored access points kept, took 25 minutes
+       and found 491 M1 and M2 spacing markers on unchanged wiring (run
+       readback-1). Each round therefore costs about a full route, and no
        round has ended in three attempts. The stage is on
        (``ECO_ENABLE = 1``) and passes a block with no miss on unchanged,
        and global route repairs hold with 10 ps to spare so that none is

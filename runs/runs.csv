@@ -16,3 +16,4 @@ cts-3,groute,16,0.9,0.0,968.7,2.6,0,,7828.1,48808,,cts-3.rst
 signoff-2,signoff,16,5.6,0.0,977.2,-2.9,0,0,8149.1,53187,58.1,signoff-2.rst
 signoff-3,signoff,16,3.5,0.0,971.4,6.0,0,0,7611.6,45582,55.7,signoff-3.rst
 signoff-4,signoff,16,3.5,0.0,971.4,6.0,0,0,7611.6,45582,55.7,signoff-4.rst
+readback-1,route,16,,,,,,491,,,,readback-1.rst

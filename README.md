@@ -116,8 +116,9 @@ lock,design,bench,coverage,mutants`, the reference model's tests, the flow
 through placement with its own checks (unconstrained endpoints, unmatched
 constraints, illegal macros, unconnected supplies), `signoff run --early` on
 the placed database, and the floorplan and scan check, and ends with a tally
-line. It took 15.5 minutes with the machine otherwise idle (clean clone of commit
-1f32542, empty home folder).
+line. It took 15.5 minutes with the machine otherwise idle (clean clone of
+commit 1f32542, empty home folder), and 20.5 minutes on commit a3d5514 with
+the release check and a router run beside it, where all five steps passed.
 
 `make signoff` builds the block to GDS and runs the sign-off tool in both
 modes at every corner, beside the project's own checks (clock tree, reset

@@ -900,7 +900,11 @@ between the clocks                                                       and fab
                                                                          offsets, during a configuration write and
                                                                          during a counter read. Both resets at each
                                                                          of 24 ``clk`` offsets of a configuration
-                                                                         write and of a counter read. After both
+                                                                         write and of a counter read. A read that
+                                                                         both resets meet is abandoned, answers
+                                                                         ERROR after the core reset has fallen, or
+                                                                         answers OKAY with a count that the counter
+                                                                         held during the read. After both
                                                                          resets during a read, all eight counters
                                                                          read 0, and ``PREDICTIONS`` then matches
                                                                          the records taken since the reset.
@@ -928,9 +932,14 @@ random starts of ``resets`` fail ``oldest_select_matches`` at the first
 
 These cases are not covered:
 
-* When both resets meet a counter read, either of them can end the read
-  first, so that read is checked only for its length and not for its
-  response.
+* When both resets meet a counter read, the testbench knows the exact count
+  only for ``PREDICTIONS``. The other counters are held between 0 and the
+  redirects or updates sampled since the core reset, and ``TRAININGS`` and
+  ``TABLE_WRITES`` at 0 while nothing can train or allocate. No read in
+  these runs answers ERROR. The two resets fall within about one ``hclk``
+  period of each other, and a read counts as abandoned from the first
+  ``hclk`` edge at which ``hresetn`` is low, which comes before the core
+  reset can reach the response through its synchronizer.
 * A counter snapshot left unchanged by the core reset cannot be seen at the
   ports, because a read answered OKAY loads a new snapshot before it
   captures one.

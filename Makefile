@@ -242,10 +242,16 @@ $(OUT)/5_route.odb: $(STAMPS)/route $(CELL_LIBS)
 	$(call run,5_route,env $(ROUTE_SETTINGS) $(OPENROAD) flow/droute.tcl)
 	@grep "^droute:" $(LOGS)/5_route.log
 
+ifeq ($(ECO_FINAL),1)
+# An ECO's final stages start from the database that its own stage wrote
+$(OUT)/5_eco.odb:
+	@test -f $@ || { echo "flow: $@ is missing; run its ECO stage first"; exit 1; }
+else
 $(OUT)/5_eco.odb: $(STAMPS)/eco $(CELL_LIBS) $(FAST_LIBS)
 	$(call run,5_eco,env ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
 	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_ENABLE=$(ECO_ENABLE) $(ROUTE_SETTINGS) FAST_LIBS="$(FAST_LIBS)" $(OPENROAD) flow/eco.tcl)
 	@grep "^eco:" $(LOGS)/5_eco.log
+endif
 
 $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef: $(STAMPS)/final $(CELL_LIBS) $(FAST_LIBS)
 	$(call run,6_final,env FILL_CELLS="$(FILL_CELLS)" FAST_LIBS="$(FAST_LIBS)" $(OPENROAD) flow/final.tcl)
@@ -274,11 +280,85 @@ run-tcl: $(CELL_LIBS) $(FAST_LIBS)
 SIGNOFF_JOBS ?= $(THREADS)
 RECORD       ?= 0
 .PHONY: signoff feed-points
-signoff: $(OUT)/6_final.gds views
+# 1.0 is signed off on its own, so that a failed ECO leaves its verdict alone.
+.PHONY: signoff-base signoff-eco1
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-base: $(OUT)/6_final.gds views
 	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) RECORD=$(RECORD) bash scripts/signoff.sh
+
+signoff-eco1: eco1
+	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) RECORD=$(RECORD) SIGNOFF_CONFIG=signoff/bpu_eco1.toml \
+	  SIGNOFF_BLOCK=$(ECO1) SIGNOFF_DESIGN=eco/eco1.json SIGNOFF_BENCH=$(ECO1)/src/tb/bpu_tb.sv \
+	  bash scripts/signoff.sh
 
 # Feed points on the M9 straps for sign-off's static drop
 feed-points: $(OUT)/2_floorplan.odb
 	env FEED_DB=$(OUT)/2_floorplan.odb FEED_OUT=signoff/bpu.sources.toml $(OPENROAD) scripts/feed_points.tcl
 
 include flow/views.mk
+
+# ECO 1.1 on the routed block of release 1.0
+ECO1         = build/eco1
+ECO1_RTL     = $(patsubst rtl/%,$(ECO1)/src/rtl/%,$(RTL_FILES))
+ECO1_PATCHES = $(wildcard eco/eco1_*.patch)
+
+.PHONY: eco1 eco1-src eco1-synth eco1-place eco1-route
+$(ECO1)/%: private LOGS = $(ECO1)/logs
+$(ECO1)/%: private REPORTS = $(ECO1)/reports
+eco1-src:
+	@bash scripts/eco_sources.sh eco1
+
+$(ECO1)/stamps/synth: eco1-src FORCE
+	@scripts/stamp.sh $@ $(ECO1_RTL) flow/synth.tcl $(ABC_SCRIPT) \
+	  "$(SYNTH_VT) $(SYNTH_PERIOD_PS) $(ABC_DRIVER) $(ABC_LOAD_FF) $(DONT_USE) $(PARAMETERS) $(ECO1_RTL)"
+
+eco1-synth: $(ECO1)/1_synth.v
+$(ECO1)/1_synth.v: $(ECO1)/stamps/synth $(SYNTH_LIBS)
+	$(call run,eco1_synth,env OUT=$(ECO1) REPORTS=$(REPORTS) RTL_FILES="$(ECO1_RTL)" \
+	  CELL_LIBS="$(SYNTH_LIBS)" DFF_LIB=$(DFF_LIB) ABC_SCRIPT=$(ABC_SCRIPT) ABC_DRIVER=$(ABC_DRIVER) \
+	  ABC_LOAD_FF=$(ABC_LOAD_FF) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
+	  PARAMETERS="$(PARAMETERS)" $(YOSYS) flow/synth.tcl)
+	@grep -E "Number of cells|Chip area" $(REPORTS)/synth_stat.txt | tail -n 2
+
+# Changed points and their cones, from 1.0's netlist and the patched one
+ECO1_MACRO_LIBS = $(MACRO_LIBS)
+$(ECO1)/stamps/patch: $(ECO1)/1_synth.v $(OUT)/1_synth.v FORCE
+	@scripts/stamp.sh $@ $(OUT)/1_synth.v $(ECO1)/1_synth.v scripts/eco_patch.py "$(SYNTH_LIBS) $(ECO1_MACRO_LIBS)"
+
+$(ECO1)/patch/patch.tcl: $(ECO1)/stamps/patch $(SYNTH_LIBS)
+	$(call run,eco1_compare,$(PYTHON) -u scripts/eco_patch.py --base $(OUT)/1_synth.v \
+	  --patched $(ECO1)/1_synth.v --libs $(SYNTH_LIBS) $(ECO1_MACRO_LIBS) --out $(ECO1)/patch)
+	@grep "^eco_patch:" $(LOGS)/eco1_compare.log | grep -v "eco_patch: changed"
+
+# Patch, place and repair on 1.0's routed block
+$(ECO1)/stamps/place: $(ECO1)/patch/patch.tcl $(OUT)/6_final.odb $(OUT)/6_final.spef FORCE
+	@scripts/stamp.sh $@ $(ECO1)/patch/patch.tcl $(OUT)/6_final.odb $(OUT)/6_final.spef \
+	  flow/setup.tcl flow/eco1_patch.tcl $(SDC) "$(ECO_HOLD_MARGIN) $(ROUTE_SETTINGS) $(THREADS)"
+
+$(ECO1)/5_eco_place.odb: $(ECO1)/stamps/place $(CELL_LIBS) $(FAST_LIBS)
+	$(call run,eco1_place,env ECO_BASE=$(OUT)/6_final.odb ECO_SPEF=$(OUT)/6_final.spef \
+	  ECO_PATCH=$(ECO1)/patch/patch.tcl ECO_OUT=$@ ECO_REPORTS=$(REPORTS) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ROUTE_SETTINGS) FAST_LIBS="$(FAST_LIBS)" $(OPENROAD) flow/eco1_patch.tcl)
+	@grep "^eco1:" $(LOGS)/eco1_place.log
+
+eco1-place: $(ECO1)/5_eco_place.odb
+
+# Route the changed nets
+$(ECO1)/stamps/route: $(ECO1)/5_eco_place.odb FORCE
+	@scripts/stamp.sh $@ $(ECO1)/5_eco_place.odb flow/setup.tcl flow/eco1_route.tcl flow/eco_route.tcl \
+	  "$(ROUTE_SETTINGS) $(THREADS)"
+
+eco1-route: $(ECO1)/5_eco.odb
+$(ECO1)/5_eco.odb: $(ECO1)/stamps/route $(CELL_LIBS)
+	$(call run,eco1_route,env ECO_IN=$(ECO1)/5_eco_place.odb ECO_OUT=$@ ECO_REPORTS=$(REPORTS) \
+	  $(ROUTE_SETTINGS) $(OPENROAD) flow/eco1_route.tcl)
+	@grep "^eco_route:\|^eco1:" $(LOGS)/eco1_route.log
+
+# Fill, GDS and views of the ECO block, by the flow's own final stages
+eco1: $(ECO1)/5_eco.odb
+	@$(MAKE) --no-print-directory OUT=$(ECO1) ECO_FINAL=1 $(ECO1)/6_final.gds views

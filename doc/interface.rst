@@ -453,6 +453,12 @@ Only word transfers are supported.
      - RO
      - 0
      - 32-bit event count, ``i`` from 0 to 7
+   * - 0x030
+     - ``ID``
+     - RO, from 1.1
+     - 0x00100101
+     - [7:0] minor revision (1), [15:8] major revision (1),
+       [20:16] ``IN_FLIGHT`` (16 in this build)
 
 All other bits are reserved. ``PREDICT_EN`` at 0 forces every lookup to miss,
 ``TRAIN_EN`` at 0 stops perceptron training, ``ALLOC_EN`` at 0 stops block
@@ -460,6 +466,12 @@ table writes, and ``COUNT_EN`` at 0 holds every counter. ``CORE_RESET`` reads
 1 while the core is in reset, as seen through a synchronizer on ``hclk``.
 ``CONFIG_BUSY`` reads 1 while a configuration transfer to the core is waiting
 or in progress.
+
+``ID`` identifies the revision and the in-flight depth, so that software and
+the core's performance monitor can tell a derivative built with another
+``IN_FLIGHT`` apart. Its value is fixed on the fabric side, so a read answers
+at once even while ``CORE_RESET`` is 1. Release 1.0 has no ``ID`` register
+and answers a transfer at 0x030 with ERROR, as for any unmapped address.
 
 .. list-table::
    :header-rows: 1
@@ -503,9 +515,10 @@ The counters wrap at 2\ :sup:`32` and reset to 0 with the core.
    * - transfer
      - response
      - data phase
-   * - read of ``CONTROL``, ``THRESHOLD``, ``STATUS`` or ``COUNTER_CLEAR``
+   * - read of ``CONTROL``, ``THRESHOLD``, ``STATUS``, ``COUNTER_CLEAR`` or
+       ``ID``
      - OKAY
-     - no wait state
+     - no wait state, also while ``CORE_RESET`` is 1
    * - read of a counter, core out of reset
      - OKAY
      - at most 16 ``hclk`` cycles
@@ -516,13 +529,14 @@ The counters wrap at 2\ :sup:`32` and reset to 0 with the core.
      - OKAY
      - waits until the previous configuration transfer is acknowledged,
        within the same bound as a counter read
-   * - write of ``STATUS`` or a counter
+   * - write of ``STATUS``, a counter or ``ID``
      - ERROR
      - at once
    * - write with a reserved bit set
      - ERROR
      - at once
-   * - address above 0x02C, ``ahb_hsize`` other than 010, or
+   * - address above 0x030 (above 0x02C in 1.0), ``ahb_hsize`` other
+       than 010, or
        ``ahb_haddr[1:0]`` not 00
      - ERROR
      - at once

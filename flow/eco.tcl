@@ -59,19 +59,24 @@ set setup_before [expr {min([worst slow max], [worst fast max])}]
 
 # Keep the routed block when nothing misses
 # The routed file is copied rather than written again, so the database
-# stays byte for byte the router's.
+# stays byte for byte the router's. A copy keeps its source's date, which
+# is older than the stage's stamp, so the copies are dated now.
+proc keep_routed {} {
+  foreach extension {spef odb} {
+    file copy -force $::out/5_route.$extension $::out/5_eco.$extension
+    file mtime $::out/5_eco.$extension [clock seconds]
+  }
+}
 if {![misses]} {
   puts "eco: no setup, hold or electrical miss, so the routed block is kept"
-  file copy -force $out/5_route.spef $out/5_eco.spef
-  file copy -force $out/5_route.odb $out/5_eco.odb
+  keep_routed
   exit
 }
 
 # Keep the routed block when the ECO is switched off
 if {!$::env(ECO_ENABLE)} {
   puts "eco: switched off, so the routed block is kept with the misses above"
-  file copy -force $out/5_route.spef $out/5_eco.spef
-  file copy -force $out/5_route.odb $out/5_eco.odb
+  keep_routed
   exit
 }
 

@@ -22,6 +22,7 @@ THRESHOLD = 0x004
 STATUS = 0x008
 COUNTER_CLEAR = 0x00C
 COUNTER_BASE = 0x010
+ID = 0x030
 
 PREDICT_EN = 1 << 0
 TRAIN_EN = 1 << 1
@@ -376,10 +377,11 @@ def block_table_write(word, checkpoint, update, regions, pointer):
 
 class BpuModel:
 
-    def __init__(self, in_flight=16):
+    def __init__(self, in_flight=16, revision=(1, 1)):
         if not 12 <= in_flight <= 16:
             raise ValueError("IN_FLIGHT must be 12 to 16")
         self.in_flight = in_flight
+        self.revision = revision
         self.control = CONTROL_RESET
         self.threshold = THRESHOLD_RESET
         self.reset()
@@ -585,6 +587,10 @@ class BpuModel:
             return True, 0
         if COUNTER_BASE <= address < COUNTER_BASE + 32:
             return True, self.counters[(address - COUNTER_BASE) // 4]
+        # ID came with revision 1.1
+        if address == ID and self.revision >= (1, 1):
+            major, minor = self.revision
+            return True, self.in_flight << 16 | major << 8 | minor
         return False, 0
 
     # inspection

@@ -36,7 +36,7 @@ start_time=$(date +%s)
 
 # Check the inputs
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
-bench=tb/bpu_tb.sv
+bench=${POWER_BENCH:-tb/bpu_tb.sv}
 macro_models="tb/macros/fakeram_256x128.v tb/macros/fakeregfile_64x64.v"
 macro_libs="$platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeregfile_64x64.lib"
 for file in "$netlist" "$odb" $bench tb/power_window.sv $macro_models $macro_libs constraints/func.sdc; do
@@ -50,7 +50,7 @@ else
 fi
 
 # Lay out the work area
-root=build/powercheck
+root=${POWER_WORK:-build/powercheck}
 work=$root/$(basename "$netlist" .v)
 mkdir -p "$root/lib" "$work"
 echo "power: netlist $netlist, database $odb, work area $work"

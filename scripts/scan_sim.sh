@@ -21,7 +21,7 @@ case $fault in
   *) echo "scan_sim: --fault takes cut or bypass"; exit 2 ;;
 esac
 
-work=build/simcheck/scan_sim${fault:+_$fault}
+work=${SCAN_WORK:-build/simcheck/scan_sim}${fault:+_$fault}
 rm -rf "$work"
 mkdir -p "$work"
 start=$(date +%s)

@@ -1,11 +1,22 @@
 #!/bin/bash
-# Sign-off run of bpu
+# Sign-off run of a bpu block
 # Runs the sign-off tool and every project check on the routed block, even
 # after a failure, then prints the tally. The project checks run beside the
 # sign-off tool, one after another, with their logs in build/signoff-checks.
 
 cd "$(dirname "$0")/.."
-logs=build/signoff-checks
+config=${SIGNOFF_CONFIG:-signoff/bpu.toml}
+name=$(basename "$config" .toml)
+block=${SIGNOFF_BLOCK:-build/bpu}
+design=${SIGNOFF_DESIGN:-design.json}
+bench=${SIGNOFF_BENCH:-tb/bpu_tb.sv}
+if [ "$name" = bpu ]; then
+  logs=build/signoff-checks
+  scratch=
+else
+  logs=build/signoff-checks-$name
+  scratch=-$name
+fi
 rm -rf "$logs"
 mkdir -p "$logs"
 
@@ -24,11 +35,14 @@ check() {
 
 # Project checks on the final database and netlist
 (
-  check floorplan make check CHECK_DB=build/bpu/6_final.odb
-  check clocks env CHECK_DB=build/bpu/6_final.odb CHECK_SPEF=build/bpu/6_final.spef scripts/clock_check.sh
-  check xcheck scripts/xcheck.sh build/bpu/6_final.v
-  check scan scripts/scan_sim.sh build/bpu/6_final.v build/bpu/6_final.odb
-  check power scripts/power_ratios.sh build/bpu/6_final.v build/bpu/6_final.odb build/bpu/6_final.spef
+  check floorplan make check CHECK_DB=$block/6_final.odb
+  check clocks env CHECK_DB=$block/6_final.odb CHECK_SPEF=$block/6_final.spef \
+    CHECK_WORK=build/clockcheck$scratch scripts/clock_check.sh
+  check xcheck env DESIGN_JSON=$design XCHECK_WORK=build/simcheck$scratch/xcheck \
+    scripts/xcheck.sh $block/6_final.v
+  check scan env SCAN_WORK=build/simcheck$scratch/scan_sim scripts/scan_sim.sh $block/6_final.v $block/6_final.odb
+  check power env POWER_BENCH=$bench POWER_WORK=build/powercheck$scratch \
+    scripts/power_ratios.sh $block/6_final.v $block/6_final.odb $block/6_final.spef
 ) &
 checks=$!
 
@@ -38,7 +52,7 @@ record=()
 [ "${RECORD:-0}" = 1 ] && record=(--record)
 start=$(date +%s)
 echo "signoff: signoff run started"
-signoff run signoff/bpu.toml "${record[@]}" -j "${SIGNOFF_JOBS:-8}" --out build/signoff/bpu > "$logs/signoff.log" 2>&1
+signoff run "$config" "${record[@]}" -j "${SIGNOFF_JOBS:-8}" --out build/signoff/$name > "$logs/signoff.log" 2>&1
 verdict=$(grep -o "^SIGNOFF [A-Z]*" "$logs/signoff.log" | tail -n 1)
 if [ "$verdict" = "SIGNOFF PASS" ]; then
   echo "pass  signoff run, $verdict ($(( $(date +%s) - start )) s)" > "$logs/signoff.result"

@@ -14,8 +14,8 @@ for arg in "$@"; do
   esac
 done
 
-work=build/simcheck/xcheck
-[ $fault -eq 1 ] && work=build/simcheck/xcheck_fault
+work=${XCHECK_WORK:-build/simcheck/xcheck}
+[ $fault -eq 1 ] && work=${work}_fault
 rm -rf "$work"
 mkdir -p "$work"
 start=$(date +%s)
@@ -60,7 +60,7 @@ simulate() {
 # RTL files, so Yosys elaborates the RTL without synthesis and writes plain
 # Verilog. The clock gate cell and the macros stay black boxes here and get
 # their models at compile time.
-rtl_files=$(python3 scripts/design_json.py design.json files)
+rtl_files=$(python3 scripts/design_json.py ${DESIGN_JSON:-design.json} files)
 macros="tb/macros/fakeram_256x128.v tb/macros/fakeregfile_64x64.v"
 cat > "$work/black_boxes.v" <<'EOF'
 (* blackbox *) module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK); endmodule

@@ -288,6 +288,17 @@ def test_register_writes(address, data, okay):
     assert model.write_register(address, data) == okay
 
 
+@pytest.mark.parametrize("in_flight,revision,expected", [
+    (16, (1, 1), (True, 0x00100101)), (12, (1, 1), (True, 0x000C0101)), (16, (1, 0), (False, 0)),
+])
+def test_id_register(in_flight, revision, expected):
+    model = bpu.BpuModel(in_flight, revision)
+    assert model.read_register(bpu.ID) == expected
+    assert model.read_register(bpu.ID + 4) == (False, 0)
+    assert not model.write_register(bpu.ID, expected[1])
+    assert model.read_register(bpu.ID) == expected
+
+
 def test_generated_cases_are_current(tmp_path):
     generator = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model", "gen_cases.py")
     cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")

@@ -1,0 +1,89 @@
+# Scratch route of the ECO nets of bpu
+
+source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
+set start [clock seconds]
+proc progress {text} {
+  puts "eco_route_scratch: $text at [expr {[clock seconds] - $::start}] s"
+}
+
+# Read the block from its DEF
+# The routed .odb carries access points and guides of the nets that are
+# held here, and the router crashed on it.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(ECO_ROUTE_DEF)
+set block [ord::get_db_block]
+progress "read [llength [$block getNets]] nets"
+
+set routed {}
+set channel [open $::env(ECO_ROUTE_NETS)]
+foreach name [split [string trim [read $channel]] \n] {
+  dict set routed $name 1
+}
+close $channel
+
+# Hold every other net as special wiring
+# Each wire segment, via and patch becomes a special box of its own, so the
+# router neither moves nor checks it against its neighbours, and sees it as
+# a fixed shape beside the nets that it routes.
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set iterator [odb::dbWirePathItr]
+set held 0
+set boxes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set special [odb::dbSWire_create $net ROUTED]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set point [$path_shape cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr boxes
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held
+}
+progress "held $held nets as $boxes special boxes"
+foreach name [dict keys $routed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    puts "eco_route_scratch: FAIL net $name is missing or special"
+    exit 1
+  }
+}
+
+# Route the listed nets
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -allow_congestion -verbose
+progress "global route done"
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1
+progress "detailed route done"
+
+# Write the routed wires
+set channel [open $::env(ECO_ROUTE_WIRES) w]
+eco_route_write_vias $block $channel
+foreach name [dict keys $routed] {
+  eco_route_write_wire [$block findNet $name] $channel
+}
+close $channel
+progress "wrote [dict size $routed] wires"

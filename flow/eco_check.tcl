@@ -8,20 +8,43 @@ set dbu [$block getDbUnitsPerMicron]
 set start [clock seconds]
 
 # Pick the tiles that the listed wires cross
-# check_drc over the whole block took 44 GB, so it is run tile by tile.
+# check_drc over the whole block took 44 GB, so it is run tile by tile. The
+# tiles are written to CHECK_TILES, or read from it when it exists, so that
+# two blocks can be checked on the same tiles.
 set tile [expr {25 * $dbu}]
 set die [$block getDieArea]
-set tiles {}
-set channel [open $::env(CHECK_NETS)]
-while {[gets $channel line] >= 0} {
-  lassign $line name x1 y1 x2 y2
-  for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
-    for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
-      dict set tiles "$x $y" 1
+if {[file exists $::env(CHECK_TILES)]} {
+  set channel [open $::env(CHECK_TILES)]
+  set tiles [read $channel]
+  close $channel
+} else {
+  set tiles {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  set channel [open $::env(CHECK_NETS)]
+  foreach name [split [string trim [read $channel]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco_check: net $name has no wire"
+    }
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        for {set x [expr {[$shape xMin] / $tile}]} {$x <= [$shape xMax] / $tile} {incr x} {
+          for {set y [expr {[$shape yMin] / $tile}]} {$y <= [$shape yMax] / $tile} {incr y} {
+            dict set tiles "$x $y" 1
+          }
+        }
+      }
     }
   }
+  close $channel
+  set channel [open $::env(CHECK_TILES) w]
+  puts $channel $tiles
+  close $channel
 }
-close $channel
 puts "eco_check: [dict size $tiles] tiles of 25 um"
 
 # Check each tile and gather its markers

@@ -59,15 +59,22 @@ proc eco_route_write_wire {net channel} {
   puts $channel "end"
 }
 
-# Write the definition of every block via that the wires use
-proc eco_route_write_vias {block channel} {
-  foreach via [$block getVias] {
-    set boxes {}
-    foreach box [$via getBoxes] {
-      lappend boxes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-    puts $channel [list blockvia [$via getName] $boxes]
+# Write the definitions of the block vias that a wire file uses
+proc eco_route_write_vias {block wires channel} {
+  set names {}
+  foreach {line name} [regexp -all -inline -line {^via \d+ (\S+)$} $wires] {
+    dict set names $name 1
   }
+  foreach name [dict keys $names] {
+    puts $channel [list blockvia $name [eco_route_via_boxes [$block findVia $name]]]
+  }
+}
+proc eco_route_via_boxes {via} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lsort $boxes
 }
 
 # Find a non-default rule's layer rule in the block or the technology
@@ -99,17 +106,12 @@ proc eco_route_read_wires {block file} {
         set via [$block findVia $name]
         if {$via eq "NULL"} {
           set via [odb::dbVia_create $block $name]
-          foreach {layer x1 y1 x2 y2} $boxes {
+          foreach box $boxes {
+            lassign $box layer x1 y1 x2 y2
             odb::dbBox_create $via [$tech findLayer $layer] $x1 $y1 $x2 $y2
           }
-        } else {
-          set present {}
-          foreach box [$via getBoxes] {
-            lappend present [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-          }
-          if {$present ne $boxes} {
-            error "eco_route: via $name differs between the route and the block"
-          }
+        } elseif {[eco_route_via_boxes $via] ne $boxes} {
+          error "eco_route: via $name differs between the route and the block"
         }
       }
       net {
@@ -195,13 +197,46 @@ proc eco_route_markers {report} {
   return $count
 }
 
+# Find the nets beside the listed ones in a router report
+proc eco_route_neighbours {block report nets} {
+  set listed {}
+  foreach name $nets {
+    dict set listed $name 1
+  }
+  set found {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![string match "srcs:*" [string trim $line]]} {
+      continue
+    }
+    foreach source [lrange [split [string trim $line] " "] 1 end] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $listed $name]} {
+        dict set found $name 1
+      }
+    }
+  }
+  close $channel
+  dict keys $found
+}
+
 # Route the listed nets and leave every other net's wiring as it is
 # The nets are routed in a scratch session read from a DEF of the block, in
 # which every other net's wiring is special wiring. The router then sees the
 # untouched wiring as fixed shapes and works only on the listed nets. In this
-# session the router reads back about 500 spacing markers on wiring it had
-# left clean, and each incremental pass covers the whole block.
-proc eco_route {nets reports_dir} {
+# session it would read back spacing markers on the clock nets' tapered
+# wires and sweep the whole block in each incremental pass.
+#
+# A marker between a listed net and a held one cannot be mended while the
+# held net stays fixed. Such a neighbour is routed again with the listed
+# nets in a further round, at most two rounds later. The first rounds stop
+# after round_passes router passes, because the router spends its remaining
+# passes on markers that it cannot move.
+proc eco_route {nets reports_dir {round_passes 10}} {
   set block [ord::get_db_block]
   file mkdir $reports_dir
   set report $reports_dir/eco_route_drc.rpt
@@ -216,70 +251,87 @@ proc eco_route {nets reports_dir} {
   }
 
   # Check the listed nets
-  set list_file $reports_dir/eco_route_nets.txt
-  set channel [open $list_file w]
   foreach name $nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      close $channel
       error "eco_route: net $name is not in the block"
     }
     if {[$net isSpecial]} {
-      close $channel
       error "eco_route: net $name is special wiring"
     }
-    puts $channel $name
   }
-  close $channel
 
   # Write the block for the scratch session
   set def $reports_dir/eco_route_in.def
   write_def $def
 
-  # Route in the scratch session
-  set ::env(ECO_ROUTE_DEF) $def
-  set ::env(ECO_ROUTE_NETS) $list_file
-  set ::env(ECO_ROUTE_WIRES) $reports_dir/eco_route_wires.txt
-  set ::env(ECO_ROUTE_DRC) $report
-  set log $reports_dir/eco_route.log
-  file delete -force $::env(ECO_ROUTE_WIRES)
-  puts "eco_route: routing [llength $nets] nets in a scratch session, log $log"
-  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-                $::eco_route_dir/eco_route_scratch.tcl > $log 2>@1} message]} {
-    set channel [open $log]
-    set lines [lrange [split [read $channel] \n] end-20 end]
+  # Route in the scratch session, adding neighbours in later rounds
+  set routed $nets
+  set rounds 3
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set list_file $reports_dir/eco_route_nets_$round.txt
+    set channel [open $list_file w]
+    puts $channel [join $routed \n]
     close $channel
-    puts [join $lines \n]
-    error "eco_route: the scratch route failed, see $log"
-  }
-  if {![file exists $::env(ECO_ROUTE_WIRES)]} {
-    error "eco_route: the scratch route wrote no wires, see $log"
+    set ::env(ECO_ROUTE_DEF) $def
+    set ::env(ECO_ROUTE_NETS) $list_file
+    set ::env(ECO_ROUTE_WIRES) $reports_dir/eco_route_wires.txt
+    set ::env(ECO_ROUTE_DRC) $report
+    set ::env(ECO_ROUTE_END_ITER) [expr {$round < $rounds ? $round_passes : 64}]
+    set log $reports_dir/eco_route_$round.log
+    file delete -force $::env(ECO_ROUTE_WIRES) $report
+    puts "eco_route: round $round routes [llength $routed] nets in a scratch session, log $log"
+    if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+                  $::eco_route_dir/eco_route_scratch.tcl > $log 2>@1} message]} {
+      set channel [open $log]
+      set lines [lrange [split [read $channel] \n] end-20 end]
+      close $channel
+      puts [join $lines \n]
+      error "eco_route: the scratch route failed in round $round, see $log"
+    }
+    if {![file exists $::env(ECO_ROUTE_WIRES)]} {
+      error "eco_route: the scratch route wrote no wires in round $round, see $log"
+    }
+    set markers [eco_route_markers $report]
+    set channel [open $log]
+    set passes [regexp -all -inline {Number of violations = (\d+)} [read $channel]]
+    close $channel
+    puts "eco_route: round $round, markers by pass [lmap {line count} $passes {set count}]"
+    if {!$markers} {
+      break
+    }
+    set neighbours [eco_route_neighbours $block $report $routed]
+    if {![llength $neighbours] || $round == $rounds} {
+      break
+    }
+    puts "eco_route: round $round leaves $markers markers, [llength $neighbours] neighbours join: [lrange $neighbours 0 9]"
+    lappend routed {*}$neighbours
   }
 
   # Splice the routed wires into the block
   set spliced [eco_route_read_wires $block $::env(ECO_ROUTE_WIRES)]
-  if {[lsort $spliced] ne [lsort $nets]} {
-    error "eco_route: the scratch route returned [llength $spliced] of [llength $nets] nets"
+  if {[lsort $spliced] ne [lsort $routed]} {
+    error "eco_route: the scratch route returned [llength $spliced] of [llength $routed] nets"
   }
 
   # Check that each wire came across as the router wrote it
   set copy $reports_dir/eco_route_spliced.txt
   set channel [open $copy w]
-  foreach name $nets {
+  foreach name $spliced {
     eco_route_write_wire [$block findNet $name] $channel
   }
   close $channel
   set channel [open $::env(ECO_ROUTE_WIRES)]
-  set routed [lsearch -all -inline -not -glob [split [read $channel] \n] blockvia*]
+  set written [lsearch -all -inline -not -glob [split [read $channel] \n] blockvia*]
   close $channel
   set channel [open $copy]
-  set written [split [read $channel] \n]
+  set read_back [split [read $channel] \n]
   close $channel
-  if {$routed ne $written} {
+  if {$written ne $read_back} {
     error "eco_route: a spliced wire differs from the routed one, compare $copy with $::env(ECO_ROUTE_WIRES)"
   }
   set unrouted {}
-  foreach name $nets {
+  foreach name $routed {
     if {[[$block findNet $name] getWire] eq "NULL"} {
       lappend unrouted $name
     }
@@ -288,7 +340,9 @@ proc eco_route {nets reports_dir} {
     error "eco_route: [llength $unrouted] nets came back without wires: [lrange $unrouted 0 9]"
   }
 
-  set markers [eco_route_markers $report]
-  puts "eco_route: $markers markers, [llength $nets] nets rerouted"
+  set channel [open $reports_dir/eco_route_nets.txt w]
+  puts $channel [join $routed \n]
+  close $channel
+  puts "eco_route: $markers markers, [llength $routed] nets rerouted"
   return $markers
 }

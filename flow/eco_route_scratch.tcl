@@ -6,14 +6,23 @@ proc progress {text} {
   puts "eco_route_scratch: $text at [expr {[clock seconds] - $::start}] s"
 }
 
+# Read the Liberty views
+# Global routing tells a clock net that reaches register clock pins from
+# one that does not by the cells' Liberty, and keeps only the latter on the
+# clock layers, as the flow's own global route does.
+foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+
 # Read the block from its DEF
-# The routed .odb carries access points and guides of the nets that are
-# held here, and the router crashed on it.
+# The closing notes of sign-off (ECOs) report that the router crashed when
+# the held nets came from the .odb.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(ECO_ROUTE_DEF)
+
 set block [ord::get_db_block]
 progress "read [llength [$block getNets]] nets"
 
@@ -63,11 +72,17 @@ foreach net [$block getNets] {
   incr held
 }
 progress "held $held nets as $boxes special boxes"
+# Drop the listed nets' own wires
+# A neighbour that joins in a later round still has its wire in the DEF.
 foreach name [dict keys $routed] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} {
     puts "eco_route_scratch: FAIL net $name is missing or special"
     exit 1
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 
@@ -76,14 +91,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -allow_congestion -verbose
 progress "global route done"
-detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter $::env(ECO_ROUTE_END_ITER) -verbose 1
 progress "detailed route done"
 
-# Write the routed wires
-set channel [open $::env(ECO_ROUTE_WIRES) w]
-eco_route_write_vias $block $channel
+# Write the routed wires and the block vias that they use
+set wires_file $::env(ECO_ROUTE_WIRES).wires
+set channel [open $wires_file w]
 foreach name [dict keys $routed] {
   eco_route_write_wire [$block findNet $name] $channel
 }
+close $channel
+set channel [open $wires_file]
+set wires [read $channel]
+close $channel
+file delete $wires_file
+set channel [open $::env(ECO_ROUTE_WIRES) w]
+eco_route_write_vias $block $wires $channel
+puts -nonewline $channel $wires
 close $channel
 progress "wrote [dict size $routed] wires"

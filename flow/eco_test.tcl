@@ -106,7 +106,7 @@ if {$count > 0} {
     }
   }
   lappend targets {*}[flop_outputs $block u_regs.* 14]
-  foreach unit {u_history.* u_update.* u_pred_queue.* u_target.*} {
+  foreach unit {u_history.* u_update.* u_pred_queue.* u_target.* u_perceptron.*} {
     lappend targets {*}[flop_outputs $block $unit 3]
   }
   set targets [lrange [lsort -unique $targets] 0 [expr {$count - 1}]]
@@ -130,6 +130,14 @@ foreach net [$block getNets] {
   }
 }
 
+# Lock the placed cells, so that only the new ones move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set number 0
 foreach name $targets {
   set net [get_nets -quiet $name]
@@ -143,13 +151,6 @@ foreach name $targets {
 progress "inserted $number buffers"
 
 # Legalize the new cells with the placed cells locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -196,6 +197,12 @@ progress "[llength $nets] nets lose their wires"
 
 # Route the changed nets
 set markers [eco_route $nets $test_reports]
+set channel [open $test_reports/eco_route_nets.txt]
+set rerouted [split [string trim [read $channel]] \n]
+close $channel
+foreach name $rerouted {
+  dict set changed $name 1
+}
 progress "routed"
 
 # Fill the rows and connect the supplies
@@ -235,25 +242,19 @@ puts "eco_test: untouched vias $vias before, $vias_after after, patches $patches
 set new_length 0
 set new_vias 0
 set new_patches 0
-foreach name $nets {
+foreach name $rerouted {
   lassign [wire_figures [[$block findNet $name] getWire]] length vias patches
   incr new_length $length
   incr new_vias $vias
   incr new_patches $patches
 }
-puts [format "eco_test: rerouted nets %d, wire length %.3f um, vias %d, patches %d" [llength $nets] [expr {$new_length / double($dbu)}] $new_vias $new_patches]
+puts [format "eco_test: rerouted nets %d, wire length %.3f um, vias %d, patches %d" [llength $rerouted] [expr {$new_length / double($dbu)}] $new_vias $new_patches]
 if {[llength $differ]} {
   puts "eco_test: FAIL untouched nets changed: [lrange $differ 0 19]"
 }
 
-# Write the patched block and the boxes around the rerouted nets
+# Write the patched block
 write_db $::env(ECO_TEST_OUT)
-set channel [open $test_reports/eco_test_nets.txt w]
-foreach name $nets {
-  set box [[[$block findNet $name] getWire] getBBox]
-  puts $channel [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-close $channel
 progress "wrote $::env(ECO_TEST_OUT)"
 if {[llength $differ] || $markers} {
   exit 1

@@ -233,9 +233,9 @@ proc eco_route_neighbours {block report nets} {
 #
 # A marker between a listed net and a held one cannot be mended while the
 # held net stays fixed. Such a neighbour is routed again with the listed
-# nets in a further round, at most two rounds later. The first rounds stop
-# after round_passes router passes, because the router spends its remaining
-# passes on markers that it cannot move.
+# nets in the next round, and there are at most three rounds. Rounds before
+# the last stop after round_passes router passes, because the router spends
+# its remaining passes on markers that it cannot move.
 proc eco_route {nets reports_dir {round_passes 10}} {
   set block [ord::get_db_block]
   file mkdir $reports_dir
@@ -244,8 +244,9 @@ proc eco_route {nets reports_dir {round_passes 10}} {
 
   # Pass a block with no changed net unchanged
   if {![llength $nets]} {
-    set channel [open $report w]
-    close $channel
+    foreach file [list $report $reports_dir/eco_route_nets.txt] {
+      close [open $file w]
+    }
     puts "eco_route: 0 markers, 0 nets rerouted"
     return 0
   }
@@ -300,9 +301,14 @@ proc eco_route {nets reports_dir {round_passes 10}} {
     if {!$markers} {
       break
     }
-    set neighbours [eco_route_neighbours $block $report $routed]
-    if {![llength $neighbours] || $round == $rounds} {
+    if {$round == $rounds} {
       break
+    }
+    set neighbours [eco_route_neighbours $block $report $routed]
+    if {![llength $neighbours]} {
+      puts "eco_route: round $round leaves $markers markers on no held net, so the last round routes the same nets"
+      set round [expr {$rounds - 1}]
+      continue
     }
     puts "eco_route: round $round leaves $markers markers, [llength $neighbours] neighbours join: [lrange $neighbours 0 9]"
     lappend routed {*}$neighbours

@@ -15,8 +15,8 @@ foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
 }
 
 # Read the block from its DEF
-# The closing notes of sign-off (ECOs) report that the router crashed when
-# the held nets came from the .odb.
+# Sign-off's closing notes (section ECOs) saw the router crash when the held
+# nets were read from the .odb.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
@@ -72,6 +72,7 @@ foreach net [$block getNets] {
   incr held
 }
 progress "held $held nets as $boxes special boxes"
+
 # Drop the listed nets' own wires
 # A neighbour that joins in a later round still has its wire in the DEF.
 foreach name [dict keys $routed] {

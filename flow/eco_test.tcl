@@ -65,6 +65,10 @@ set wires_before [describe_wires $block]
 progress "described [dict size $wires_before] wires"
 
 # Take the fill out
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
 remove_fillers
 
 # Insert the ECO buffers
@@ -210,6 +214,22 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 progress "filled"
+
+# Compare the cells with the block as read
+set kept 0
+set moved {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    incr kept
+  } else {
+    lappend moved $name
+  }
+}
+puts "eco_test: cells [dict size $cells_before] before, [llength [$block getInsts]] after, $kept in place, [llength $moved] moved or changed, $added new"
 
 # Compare every other net's wiring with the block as read
 set wires_after [describe_wires $block]

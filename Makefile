@@ -215,7 +215,7 @@ $(STAMPS)/route: $(OUT)/5_groute.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/5_groute.odb flow/setup.tcl flow/droute.tcl "$(ROUTE_SETTINGS) $(THREADS)"
 
 $(STAMPS)/eco: $(OUT)/5_route.odb FORCE
-	@scripts/stamp.sh $@ $(OUT)/5_route.odb flow/setup.tcl flow/eco.tcl flow/extract.tcl $(SDC) \
+	@scripts/stamp.sh $@ $(OUT)/5_route.odb flow/setup.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route_scratch.tcl flow/extract.tcl $(SDC) \
 	  "$(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_ROUNDS) $(ECO_ENABLE) $(ROUTE_SETTINGS) $(THREADS)"
 
 $(STAMPS)/final: $(OUT)/5_eco.odb FORCE
@@ -350,7 +350,7 @@ eco1-place: $(ECO1)/5_eco_place.odb
 
 # Route the changed nets
 $(ECO1)/stamps/route: $(ECO1)/5_eco_place.odb FORCE
-	@scripts/stamp.sh $@ $(ECO1)/5_eco_place.odb flow/setup.tcl flow/eco1_route.tcl flow/eco_route.tcl \
+	@scripts/stamp.sh $@ $(ECO1)/5_eco_place.odb flow/setup.tcl flow/eco1_route.tcl flow/eco_route.tcl flow/eco_route_scratch.tcl \
 	  "$(ROUTE_SETTINGS) $(THREADS)"
 
 eco1-route: $(ECO1)/5_eco.odb

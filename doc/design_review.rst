@@ -295,3 +295,66 @@ Bench runs are given by their plusargs, and scenarios are the files
        clone of the change before it was brought to main).
      - ``RSZ-0032`` line of the clock-tree and global-route logs;
        ``scripts/scan_sim.sh`` on the final netlist
+
+ECO 1.1
+-------
+
+The plan for ECO 1.1, which adds the ``ID`` register to the routed block of
+release 1.0, was reviewed in the same way. Its five faults and their fixes
+follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``ahb_hrdata`` is combinational from ``state`` and ``word_select``, so
+       the ``ID`` value changes only logic in front of output ports. A copy
+       of register cones alone reads 0x00000000 at 0x030 and fails
+       equivalence on ``ahb_hrdata``.
+     - high
+     - ``scripts/eco_patch.py`` compares 1.0's synthesized netlist with the
+       patched one at every register, output port, clock-gate enable and
+       macro input (23,785 points), and finds five changed: ``D`` of
+       ``state[0]`` and ``state[3]``, and ``ahb_hrdata`` bits 0, 8 and 20.
+       The cones of the output bits are connected at the input of the port
+       buffers that the flow inserted.
+     - ``eco1_compare`` and ``eco1_place`` logs, sign-off ``equiv`` of the
+       ECO configuration, ``+test=config`` on the patched bench
+   * - E2
+     - A stopped ECO route would take 1.0's verdict with it, because both
+       blocks came out of one ``make signoff``.
+     - high
+     - ``make signoff`` signs off 1.0 (``signoff-base``) before and apart
+       from the ECO (``signoff-eco1``). The ECO's route stage writes its
+       best block even with markers left and prints their count, so that
+       fill, GDS and views follow and only the routing and DRC checks of the
+       ECO configuration fail.
+     - ``Makefile`` targets ``signoff-base`` and ``signoff-eco1``
+   * - E3
+     - ECO views written under ``views/`` would match 1.0's ``rebuilt``
+       patterns and break its comparison.
+     - medium
+     - The ECO's LEF and Liberty models are committed under
+       ``views/eco1/``, which ``views/*.lef`` and ``views/*.lib`` do not
+       reach, and its own configuration compares them.
+     - ``rebuilt`` of both configurations
+   * - E4
+     - The routed block is filled, so no site is free for a new cell.
+     - high
+     - The ECO removes the fillers before it places the new cells with
+       every other cell locked, and fills again after the route.
+     - ``eco1_place`` log, sign-off ``placement`` and ``frozen``
+   * - E5
+     - With 1.0's RTL locked, mutants and coverage run in CI on RTL that can
+       no longer change, while the patched RTL goes unchecked.
+     - medium
+     - CI applies the patches and runs lock, design, bench, coverage and
+       mutants on the ECO configuration, and only lock, design and bench on
+       1.0, whose testbench can still change.
+     - ``scripts/ci.sh``

@@ -840,6 +840,18 @@ run                                 checks
                                     end
 ==================================  ==================================================
 
+From release 1.1 the testbench patch of ECO 1.1 (``eco/eco1_tb.patch``)
+extends two of these runs with the ``ID`` register. ``+test=config`` reads
+``ID`` with the core running and held in reset, writes it five times and
+checks that every write answers ERROR and changes no register or counter,
+reads 0x02C, and expects ERROR at 0x034, 0x038, the aliases of ``ID`` at
+0x070, 0x430 and 0x830, a byte read and an unaligned read.
+``+test=resets`` reads ``ID`` after the power-up resets, in the first
+transfer after ``hresetn`` rises with the core still in reset, and after
+both resets. Every ``ID`` read must answer OKAY with no wait state and
+0x00100101, and its ``IN_FLIGHT`` field must match the tag wrap seen in the
+records.
+
 Macro accesses
 ~~~~~~~~~~~~~~
 

@@ -2,6 +2,7 @@
 
 set input $::env(OUT)/5_route.odb
 source flow/setup.tcl
+source flow/eco_route.tcl
 file mkdir $reports
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -167,7 +168,7 @@ while {[misses] && $round < $::env(ECO_ROUNDS)} {
       }
     }
   }
-  set rerouted 0
+  set rerouted {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -178,54 +179,16 @@ while {[misses] && $round < $::env(ECO_ROUNDS)} {
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
-      incr rerouted
+      lappend rerouted $name
     }
   }
-  puts "eco: round $round, [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again"
+  puts "eco: round $round, [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $rerouted] nets to route again"
   global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt -verbose
 
-  # Route the changed nets
-  # The router can stop with DRT-1231 on a pin of an untouched net beside a
-  # new cell. Such a net loses its wires as well and the route runs again.
-  foreach attempt {1 2 3} {
-    utl::teeFileBegin $reports/5_eco_route.log
-    set failed [catch {
-      detailed_route -output_drc $reports/5_eco_drc.rpt -save_guide_updates -verbose 1
-    } message]
-    utl::teeFileEnd
-    if {!$failed} {
-      break
-    }
-    set file [open $reports/5_eco_route.log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {![llength $pins] || $attempt == 3} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set net [[$block findITerm $pin] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "eco: [$net getName] at $pin loses its wires and is routed again"
-    }
-  }
+  # Route the changed nets with every other net held
+  set violations [eco_route $rerouted $reports/5_eco_route]
   check_placement -verbose
   global_connect
-
-  # Count the router's violations
-  if {![file exists $reports/5_eco_drc.rpt]} {
-    error "the router wrote no violation report"
-  }
-  set violations 0
-  set file [open $reports/5_eco_drc.rpt]
-  foreach line [split [read $file] \n] {
-    if {[string match "violation type*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $file
   puts "eco: round $round, $violations router violations left"
   if {$violations} {
     write_db $out/5_eco_failed.odb

@@ -139,7 +139,7 @@ foreach entry $eco_points {
   lappend orphans [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
-  puts "eco1: [$iterm getInst] [[$iterm getMTerm] getName] now on [$net getName]"
+  puts "eco1: $point now on [$net getName]"
 }
 
 # Sweep the logic left without loads

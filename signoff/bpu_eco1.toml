@@ -10,6 +10,15 @@ synth = "build/eco1/1_synth.v"
 odb = "build/eco1/6_final.odb"
 gds = "build/eco1/6_final.gds"
 
+# The ECO on 1.0's routed block
+# The swept cells are the ones that the changed points left without loads,
+# as build/eco1/reports/eco1_swept.txt lists them.
+[frozen]
+start = "build/bpu/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = []
+reason = "ECO 1.1 sweeps the 1.0 logic that only the changed points of the ID register read"
+
 # Modes
 [[mode]]
 name = "func"

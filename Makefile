@@ -303,6 +303,9 @@ feed-points: $(OUT)/2_floorplan.odb
 include flow/views.mk
 
 # ECO 1.1 on the routed block of release 1.0
+# The ECO's final stages run in a make of their own with OUT set to the ECO's
+# folder, which leaves out these rules.
+ifneq ($(ECO_FINAL),1)
 ECO1         = build/eco1
 ECO1_RTL     = $(patsubst rtl/%,$(ECO1)/src/rtl/%,$(RTL_FILES))
 ECO1_PATCHES = $(wildcard eco/eco1_*.patch)
@@ -362,3 +365,4 @@ $(ECO1)/5_eco.odb: $(ECO1)/stamps/route $(CELL_LIBS)
 # Fill, GDS and views of the ECO block, by the flow's own final stages
 eco1: $(ECO1)/5_eco.odb
 	@$(MAKE) --no-print-directory OUT=$(ECO1) ECO_FINAL=1 $(ECO1)/6_final.gds views
+endif

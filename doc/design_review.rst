@@ -264,7 +264,16 @@ Bench runs are given by their plusargs, and scenarios are the files
        (``ECO_ENABLE = 1``) and passes a block with no miss on unchanged,
        and global route repairs hold with 10 ps to spare so that none is
        left.
-     - ECO stage log, sign-off slack at the fast corner
+       Fixed by the ECO route (``flow/eco_route.tcl``). Every read-back
+       marker sits on the tapered pin wiring of a clock net with the tree's
+       non-default rule, which the database does not mark as tapered (run
+       eco-3). The changed nets are now routed in a scratch session in
+       which every other net far from them is special wiring, and their
+       wires are spliced back. A synthetic ECO of 40 buffers routed to no
+       marker in 12.5 minutes with every other wire unchanged (run eco-4),
+       and ECO 1.1 routed its changed nets in runs eco-5 and eco-6.
+     - ECO stage log, sign-off slack at the fast corner; runs eco-4 to
+       eco-6
    * - DR22
      - Scan stitching by location put neighbours behind different clock
        gates. In the first full run with the tree of DR20, 9,290 of the

@@ -34,7 +34,10 @@ target                 writes                       work
 ``make gds``           ``6_final.gds``              GDS merged with the cell layouts
 ``make views``         ``views/``                   abstract, timing models at SS and FF,
                                                     copies of GDS, netlists, SPEF and SDC
-``make signoff``       ``build/signoff/bpu/``       sign-off run and the project checks
+``make signoff``       ``build/signoff/bpu*/``      sign-off of 1.0 and of ECO 1.1, each with
+                                                    the project checks
+``make eco1``          ``build/eco1/``              functional ECO 1.1 on 1.0's routed block,
+                                                    through GDS and views
 ``make check``         (nothing)                    floorplan and scan targets
 ``make early``         ``build/signoff-early/``     sign-off's early run on ``3_place.odb``
 ``make image``         ``3_place.png``              picture of the placed block (KLayout)
@@ -296,15 +299,62 @@ ones with Steiner estimates. ``repair_timing`` backs out a hold buffer that
 slows its driver's slew by more than 20%, so the few endpoints it leaves get
 a ``BUFx2_ASAP7_75t_R`` (``ECO_HOLD_BUFFER``) in front of their own pin. The
 stage then destroys the wires of every net whose pins changed or moved,
-routes those nets globally and in detail, writes ``5_eco.odb``, extracts it
-into ``5_eco.spef`` and times the block again. It repeats this for up to
+routes those nets with the ECO route below, writes ``5_eco.odb``, extracts
+it into ``5_eco.spef`` and times the block again. It repeats this for up to
 ``ECO_ROUNDS`` rounds while anything misses, and fails if the router leaves
-a violation.
+a marker.
 
-Note that the incremental route still runs the router's pin access and its
-first pass over the whole block. With three threads, pin access takes 14
-minutes, and the first pass was a fifth done after 20 minutes, by which time
-the router held 18.5 GB. No round has yet been run to the end.
+ECO route
+---------
+
+A routed block cannot be handed back to the router as it is. The clock
+tree's non-default rule (36 nm spacing on M1 to M3) is tapered to the
+default at each pin, but the database does not mark the tapered wiring, so
+a router session that reads the block back finds about 490 spacing markers
+between clock pin wiring and the supply rails, and its passes sweep the
+whole block (runs readback-1 and eco-3). ``flow/eco_route.tcl`` therefore
+routes the changed nets in a scratch session of its own
+(``flow/eco_route_scratch.tcl``), read from a DEF of the block, in which
+every other net is special wiring. The router sees that wiring as fixed
+shapes and works on the listed nets alone. Their wires are copied back into
+the block opcode by opcode, and the copy is checked against the router's
+output. A marker left against a held net brings that net into the next
+round, for at most three rounds. Both the timing ECO and ECO 1.1 use it.
+
+Functional ECO 1.1
+------------------
+
+Release 1.0's RTL and constraints are locked. ECO 1.1 adds the ``ID``
+register as patches (``eco/eco1_rtl.patch`` and ``eco/eco1_tb.patch``),
+which ``scripts/eco_sources.sh`` applies to a copy of ``rtl/`` and ``tb/``
+under ``build/eco1/src/``. ``make eco1`` then runs these stages on 1.0's
+routed block as ``make`` builds it:
+
+=======================  ==========================================================
+stage                    work
+=======================  ==========================================================
+``eco1_synth``           synthesis of the patched RTL with ``flow/synth.tcl``
+``eco1_compare``         ``scripts/eco_patch.py``: both netlists cut at registers,
+                         macros, clock gates and ports; points whose cones differ
+                         in structure are swept together in ABC, and the rest are
+                         proved one by one in Yosys; the cones of the changed
+                         points are written as ``patch/patch.tcl``
+``eco1_place``           ``flow/eco1_patch.tcl``: fillers removed, the cones added
+                         with new names, each changed point moved onto its cone (an
+                         output port at the input of its port buffer), the logic
+                         that only the changed points read swept, the new cells
+                         legalized with every other cell locked, repair with every
+                         1.0 cell held, and the wires of every changed net dropped
+``eco1_route``           ``flow/eco1_route.tcl``: the ECO route; the best block is
+                         written even with markers left, and their count printed
+final, GDS, views        the flow's own stages, in a ``make`` of their own with
+                         ``OUT=build/eco1``
+=======================  ==========================================================
+
+The ECO is signed off with ``signoff/bpu_eco1.toml``, which holds the same
+limits, the patched design (``eco/eco1.json``) and a ``[frozen]`` table that
+starts from 1.0's routed block. Its LEF and timing models are committed
+under ``views/eco1/``.
 
 Final views and GDS
 -------------------
@@ -370,11 +420,18 @@ new routed block you copy them over::
 
    cp build/bpu/views/bpu.lef build/bpu/views/bpu_*.lib views/
 
+The ECO block's views go to their own folder in the same way::
+
+   cp build/eco1/views/bpu.lef build/eco1/views/bpu_*.lib views/eco1/
+
 Sign-off
 --------
 
-``make signoff`` builds the block to GDS and runs ``scripts/signoff.sh``,
-which runs every step even after a failure and ends with a tally:
+``make signoff`` signs off release 1.0 first (``make signoff-base``) and
+ECO 1.1 after it (``make signoff-eco1``), so that a failed ECO leaves 1.0's
+verdict alone. Each builds its block to GDS and runs ``scripts/signoff.sh``
+with its own configuration, which runs every step even after a failure and
+ends with a tally:
 
 * ``signoff run signoff/bpu.toml``, every check of the sign-off tool in both
   modes (``func`` and ``shift``) at every corner. The block is flat, so the

@@ -224,6 +224,95 @@ proc eco_route_neighbours {block report nets} {
   dict keys $found
 }
 
+# Check the spliced block around the rerouted nets with the router's checker
+# The check runs in a session read from a DEF of the block, as the scratch
+# route does. It returns one pair for each marker that touches a rerouted
+# net: that net and the held net beside it, which is empty when the marker
+# names no other signal net.
+proc eco_route_check {block nets reports_dir check} {
+  set wanted {}
+  foreach name $nets {
+    dict set wanted $name 1
+  }
+  set xmin {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set box [$path_shape cget -shape]
+        if {$xmin eq ""} {
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] xmin ymin xmax ymax
+        } else {
+          set xmin [expr {min($xmin, [$box xMin])}]
+          set ymin [expr {min($ymin, [$box yMin])}]
+          set xmax [expr {max($xmax, [$box xMax])}]
+          set ymax [expr {max($ymax, [$box yMax])}]
+        }
+      }
+    }
+  }
+  if {$xmin eq ""} {
+    return {}
+  }
+  set margin [$block getDbUnitsPerMicron]
+  set def $reports_dir/eco_route_check.def
+  write_def $def
+  set script $reports_dir/eco_route_check.tcl
+  set report $reports_dir/eco_route_check_$check.rpt
+  file delete -force $report
+  set channel [open $script w]
+  puts $channel "read_lef $::env(TECH_LEF)"
+  puts $channel "foreach lef {$::env(CELL_LEFS) $::env(MACRO_LEFS)} { read_lef \$lef }"
+  puts $channel "read_def $def"
+  puts $channel "drt::check_drc -box {[expr {$xmin - $margin}] [expr {$ymin - $margin}] [expr {$xmax + $margin}] [expr {$ymax + $margin}]} -output_file $report -marker_name eco_check"
+  close $channel
+  set log $reports_dir/eco_route_check_$check.log
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $script > $log 2>@1}]} {
+    error "eco_route: the check of the spliced block failed, see $log"
+  }
+  if {![file exists $report]} {
+    error "eco_route: the check wrote no report $report"
+  }
+  set offenders {}
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach line $lines {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    set names [lsort -unique [lmap token $sources {expr {[string match net:* $token] ? [string range $token 4 end] : [continue]}}]]
+    set mine [lmap name $names {expr {[dict exists $wanted $name] ? $name : [continue]}}]
+    if {![llength $mine] || [llength $names] < 2} {
+      continue
+    }
+    set others [lmap name $names {expr {[dict exists $wanted $name] ? [continue] : $name}}]
+    set signal {}
+    foreach name $others {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set name [string map {\\[ [ \\] ]} $name]
+        set net [$block findNet $name]
+      }
+      if {$net eq "NULL"} {
+        error "eco_route: the check names net $name, which is not in the block"
+      }
+      if {![$net isSpecial]} {
+        lappend signal $name
+      }
+    }
+    lappend offenders [list [lindex $mine 0] [lindex $signal 0]]
+  }
+  return $offenders
+}
+
 # Route the listed nets and leave every other net's wiring as it is
 # The nets are routed in a scratch session read from a DEF of the block, in
 # which every other net's wiring is special wiring. The router then sees the
@@ -266,89 +355,142 @@ proc eco_route {nets reports_dir {round_passes 10}} {
   set def $reports_dir/eco_route_in.def
   write_def $def
 
-  # Route in the scratch session, adding neighbours in later rounds
+  # Route, splice and check, keeping the nets that the check names
+  # The scratch router does not judge corner spacing between its wires and
+  # the held special wiring, which the router's checker finds on the spliced
+  # block. A held net that meets a rerouted one there stays ordinary wiring
+  # in the next route, so that the router judges the pair and moves either.
   set routed $nets
-  set rounds 3
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set list_file $reports_dir/eco_route_nets_$round.txt
-    set channel [open $list_file w]
-    puts $channel [join $routed \n]
-    close $channel
-    set ::env(ECO_ROUTE_DEF) $def
-    set ::env(ECO_ROUTE_NETS) $list_file
-    set ::env(ECO_ROUTE_WIRES) $reports_dir/eco_route_wires.txt
-    set ::env(ECO_ROUTE_DRC) $report
-    set ::env(ECO_ROUTE_END_ITER) [expr {$round < $rounds ? $round_passes : 64}]
-    set log $reports_dir/eco_route_$round.log
-    file delete -force $::env(ECO_ROUTE_WIRES) $report
-    puts "eco_route: round $round routes [llength $routed] nets in a scratch session, log $log"
-    if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-                  $::eco_route_dir/eco_route_scratch.tcl > $log 2>@1} message]} {
-      set channel [open $log]
-      set lines [lrange [split [read $channel] \n] end-20 end]
+  set keep {}
+  set retries 0
+  set checks 2
+  for {set check 0} {$check <= $checks} {incr check} {
+    # Route in the scratch session, adding neighbours in later rounds
+    set rounds 3
+    for {set round 1} {$round <= $rounds} {incr round} {
+      set list_file $reports_dir/eco_route_nets_$round.txt
+      set channel [open $list_file w]
+      puts $channel [join $routed \n]
       close $channel
-      puts [join $lines \n]
-      error "eco_route: the scratch route failed in round $round, see $log"
+      set ::env(ECO_ROUTE_DEF) $def
+      set ::env(ECO_ROUTE_NETS) $list_file
+      set ::env(ECO_ROUTE_WIRES) $reports_dir/eco_route_wires.txt
+      set ::env(ECO_ROUTE_DRC) $report
+      set ::env(ECO_ROUTE_END_ITER) [expr {$round < $rounds ? $round_passes : 64}]
+      set keep [lmap name $keep {expr {$name in $routed ? [continue] : $name}}]
+      set ::env(ECO_ROUTE_KEEP) $reports_dir/eco_route_keep.txt
+      set channel [open $::env(ECO_ROUTE_KEEP) w]
+      puts $channel [join $keep \n]
+      close $channel
+      set log $reports_dir/eco_route_$round.log
+      file delete -force $::env(ECO_ROUTE_WIRES) $::env(ECO_ROUTE_WIRES).moved $report
+      puts "eco_route: round $round routes [llength $routed] nets in a scratch session, log $log"
+      if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+                    $::eco_route_dir/eco_route_scratch.tcl > $log 2>@1} message]} {
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+
+        # Hold a kept net again when one of its pins has no access point
+        set dropped {}
+        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+          set iterm [$block findITerm $pin]
+          if {$iterm ne "NULL" && [[$iterm getNet] getName] in $keep} {
+            lappend dropped [[$iterm getNet] getName]
+          }
+        }
+        if {[llength $dropped] && $retries < 3} {
+          incr retries
+          set keep [lmap name $keep {expr {$name in $dropped ? [continue] : $name}}]
+          puts "eco_route: round $round stopped on pins without access points, so [join $dropped { }] are held again"
+          incr round -1
+          continue
+        }
+        set lines [lrange [split $text \n] end-20 end]
+        puts [join $lines \n]
+        error "eco_route: the scratch route failed in round $round, see $log"
+      }
+      if {![file exists $::env(ECO_ROUTE_WIRES)]} {
+        error "eco_route: the scratch route wrote no wires in round $round, see $log"
+      }
+      set markers [eco_route_markers $report]
+      set channel [open $log]
+      set passes [regexp -all -inline {Number of violations = (\d+)} [read $channel]]
+      close $channel
+      puts "eco_route: round $round, markers by pass [lmap {line count} $passes {set count}]"
+      if {!$markers} {
+        break
+      }
+      if {$round == $rounds} {
+        break
+      }
+      set neighbours [eco_route_neighbours $block $report $routed]
+      if {![llength $neighbours]} {
+        puts "eco_route: round $round leaves $markers markers on no held net, so the last round routes the same nets"
+        set round [expr {$rounds - 1}]
+        continue
+      }
+      puts "eco_route: round $round leaves $markers markers, [llength $neighbours] neighbours join: [lrange $neighbours 0 9]"
+      lappend routed {*}$neighbours
     }
-    if {![file exists $::env(ECO_ROUTE_WIRES)]} {
-      error "eco_route: the scratch route wrote no wires in round $round, see $log"
+
+    # Splice the routed wires into the block
+    set spliced [eco_route_read_wires $block $::env(ECO_ROUTE_WIRES)]
+    set extra [lmap name $spliced {expr {$name in $routed ? [continue] : $name}}]
+    if {[llength $spliced] - [llength $extra] != [llength $routed] || [lsort $extra] ne [lsort $keep]} {
+      error "eco_route: the scratch route returned [expr {[llength $spliced] - [llength $extra]}] of [llength $routed] nets and [llength $extra] of [llength $keep] kept ones"
     }
-    set markers [eco_route_markers $report]
-    set channel [open $log]
-    set passes [regexp -all -inline {Number of violations = (\d+)} [read $channel]]
+    set channel [open $::env(ECO_ROUTE_WIRES).moved]
+    set moved [lsearch -all -inline -not [split [read $channel] \n] {}]
     close $channel
-    puts "eco_route: round $round, markers by pass [lmap {line count} $passes {set count}]"
-    if {!$markers} {
+    if {[llength $moved]} {
+      puts "eco_route: the router also moved [llength $moved] kept nets: [lrange $moved 0 9]"
+    }
+
+    # Check that each wire came across as the router wrote it
+    set copy $reports_dir/eco_route_spliced.txt
+    set channel [open $copy w]
+    foreach name $spliced {
+      eco_route_write_wire [$block findNet $name] $channel
+    }
+    close $channel
+    set channel [open $::env(ECO_ROUTE_WIRES)]
+    set written [lsearch -all -inline -not -glob [split [read $channel] \n] blockvia*]
+    close $channel
+    set channel [open $copy]
+    set read_back [split [read $channel] \n]
+    close $channel
+    if {$written ne $read_back} {
+      error "eco_route: a spliced wire differs from the routed one, compare $copy with $::env(ECO_ROUTE_WIRES)"
+    }
+    set unrouted {}
+    foreach name $routed {
+      if {[[$block findNet $name] getWire] eq "NULL"} {
+        lappend unrouted $name
+      }
+    }
+    if {[llength $unrouted]} {
+      error "eco_route: [llength $unrouted] nets came back without wires: [lrange $unrouted 0 9]"
+    }
+
+    set changed [concat $routed [lmap name $keep {expr {$name in $moved ? $name : [continue]}}]]
+    set offenders [eco_route_check $block $changed $reports_dir $check]
+    set others [lsort -unique [lmap pair $offenders {lindex $pair 1}]]
+    set others [lsearch -all -inline -not $others {}]
+    puts "eco_route: check $check finds [llength $offenders] markers on rerouted nets beside [llength $others] held nets"
+    if {![llength $offenders]} {
       break
     }
-    if {$round == $rounds} {
+    if {$check == $checks || ![llength $others]} {
+      set markers [expr {$markers + [llength $offenders]}]
       break
     }
-    set neighbours [eco_route_neighbours $block $report $routed]
-    if {![llength $neighbours]} {
-      puts "eco_route: round $round leaves $markers markers on no held net, so the last round routes the same nets"
-      set round [expr {$rounds - 1}]
-      continue
-    }
-    puts "eco_route: round $round leaves $markers markers, [llength $neighbours] neighbours join: [lrange $neighbours 0 9]"
-    lappend routed {*}$neighbours
-  }
-
-  # Splice the routed wires into the block
-  set spliced [eco_route_read_wires $block $::env(ECO_ROUTE_WIRES)]
-  if {[lsort $spliced] ne [lsort $routed]} {
-    error "eco_route: the scratch route returned [llength $spliced] of [llength $routed] nets"
-  }
-
-  # Check that each wire came across as the router wrote it
-  set copy $reports_dir/eco_route_spliced.txt
-  set channel [open $copy w]
-  foreach name $spliced {
-    eco_route_write_wire [$block findNet $name] $channel
-  }
-  close $channel
-  set channel [open $::env(ECO_ROUTE_WIRES)]
-  set written [lsearch -all -inline -not -glob [split [read $channel] \n] blockvia*]
-  close $channel
-  set channel [open $copy]
-  set read_back [split [read $channel] \n]
-  close $channel
-  if {$written ne $read_back} {
-    error "eco_route: a spliced wire differs from the routed one, compare $copy with $::env(ECO_ROUTE_WIRES)"
-  }
-  set unrouted {}
-  foreach name $routed {
-    if {[[$block findNet $name] getWire] eq "NULL"} {
-      lappend unrouted $name
-    }
-  }
-  if {[llength $unrouted]} {
-    error "eco_route: [llength $unrouted] nets came back without wires: [lrange $unrouted 0 9]"
+    lappend keep {*}[lmap name $others {expr {$name in $keep ? [continue] : $name}}]
   }
 
   set channel [open $reports_dir/eco_route_nets.txt w]
-  puts $channel [join $routed \n]
+  puts $channel [join $changed \n]
   close $channel
-  puts "eco_route: $markers markers, [llength $routed] nets rerouted"
+  puts "eco_route: $markers markers, [llength $changed] nets rerouted"
   return $markers
 }

@@ -33,6 +33,26 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 
+# Keep the nets that a check named as ordinary wiring
+# The router judges corner spacing only against the corners of ordinary
+# wiring, so a held net that met a rerouted one in a check stays ordinary.
+# It keeps its wire unless the router has to move it.
+set kept {}
+set kept_names {}
+if {[info exists ::env(ECO_ROUTE_KEEP)] && [file exists $::env(ECO_ROUTE_KEEP)]} {
+  set channel [open $::env(ECO_ROUTE_KEEP)]
+  foreach name [split [string trim [read $channel]] \n] {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL" || [dict exists $routed $name]} {
+      continue
+    }
+    lappend kept $net
+    dict set kept_names $name 1
+  }
+  close $channel
+}
+progress "kept [llength $kept] nets beside the listed ones as ordinary wiring"
+
 # Hold every other net as special wiring
 # Each wire segment, via and patch becomes a special box of its own, so the
 # router neither moves nor checks it against its neighbours, and sees it as
@@ -43,7 +63,7 @@ set iterator [odb::dbWirePathItr]
 set held 0
 set boxes 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
+  if {[$net isSpecial] || [dict exists $routed [$net getName]] || [dict exists $kept_names [$net getName]]} {
     continue
   }
   set wire [$net getWire]
@@ -87,6 +107,13 @@ foreach name [dict keys $routed] {
   }
 }
 
+# Record the kept nets' wires
+set channel [open $::env(ECO_ROUTE_WIRES).before w]
+foreach net $kept {
+  eco_route_write_wire $net $channel
+}
+close $channel
+
 # Route the listed nets
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -102,6 +129,45 @@ foreach name [dict keys $routed] {
   eco_route_write_wire [$block findNet $name] $channel
 }
 close $channel
+
+# Add the kept nets, and list those that the router moved
+proc wire_texts {file} {
+  set channel [open $file]
+  set texts {}
+  foreach line [split [read $channel] \n] {
+    if {[string match "net *" $line]} {
+      set key $line
+      set text {}
+    }
+    append text $line \n
+    if {$line eq "end"} {
+      dict set texts $key $text
+    }
+  }
+  close $channel
+  return $texts
+}
+set channel [open $::env(ECO_ROUTE_WIRES).after w]
+foreach net $kept {
+  eco_route_write_wire $net $channel
+}
+close $channel
+set before [wire_texts $::env(ECO_ROUTE_WIRES).before]
+set after [wire_texts $::env(ECO_ROUTE_WIRES).after]
+set moved {}
+set channel [open $wires_file a]
+dict for {key text} $after {
+  puts -nonewline $channel $text
+  if {[dict get $before $key] ne $text} {
+    lappend moved [string range $key 4 end]
+  }
+}
+close $channel
+set channel [open $::env(ECO_ROUTE_WIRES).moved w]
+puts $channel [join $moved \n]
+close $channel
+file delete $::env(ECO_ROUTE_WIRES).before $::env(ECO_ROUTE_WIRES).after
+progress "[llength $moved] of [llength $kept] kept nets were moved by the router"
 set channel [open $wires_file]
 set wires [read $channel]
 close $channel

@@ -13,6 +13,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from model_ports import read_arcs, worst  # noqa: E402
 
 CORNERS = ("SS", "TT", "FF")
+
+# Folders of the block, its sign-off report and its project checks
+BLOCK = "bpu"
+REPORT = "bpu"
+CHECKS = "signoff-checks"
 CLOCKS = ("clk", "hclk")
 SCAN_CHAINS = 8
 
@@ -55,7 +60,7 @@ def port_and_bit(name):
 
 # Sign-off report
 def read_report(build):
-    path = need(build / "signoff" / "bpu" / "report.json")
+    path = need(build / "signoff" / REPORT / "report.json")
     try:
         report = json.loads(path.read_text())
     except json.JSONDecodeError as error:
@@ -82,9 +87,9 @@ def item(report, check, name):
 
 
 def run_section(report):
-    odb = report.get("inputs", {}).get("build/bpu/6_final.odb")
+    odb = report.get("inputs", {}).get(f"build/{BLOCK}/6_final.odb")
     if not odb:
-        raise BadInput("no hash of build/bpu/6_final.odb in report.json")
+        raise BadInput(f"no hash of build/{BLOCK}/6_final.odb in report.json")
     say(f"sign-off {report.get('version', '?')}, verdict {report['verdict']}, 6_final.odb sha256 {odb[:12]}")
 
 
@@ -168,7 +173,7 @@ def pin_section(views, build, pin_table):
     say(f"abstract {size[0]:.3f} x {size[1]:.3f} um, {len(pins)} pins")
 
     # Check the abstract against the routed block
-    placed = read_def_pins(build / "bpu" / "6_final.def")
+    placed = read_def_pins(build / BLOCK / "6_final.def")
     signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
     if set(signals) != {name for name in placed if name not in ("VDD", "VSS")}:
         raise BadInput("the LEF's signal pins differ from those of 6_final.def")
@@ -405,7 +410,7 @@ def clock_port(net, inputs, cells, drivers):
 
 
 def scan_section(build):
-    path = build / "bpu" / "6_final.v"
+    path = build / BLOCK / "6_final.v"
     inputs, cells, drivers = read_netlist(path)
     flops = [name for name, (master, _) in cells.items() if master.startswith("SDFH")]
     say(f"netlist {len(cells)} instances, {len(flops)} scan flops")
@@ -456,7 +461,7 @@ def read_sources(path):
 
 
 def supply_section(report, build):
-    ir = build / "signoff" / "bpu" / "ir"
+    ir = build / "signoff" / REPORT / "ir"
     volts = None
     for net in ("VDD", "VSS"):
         volts, points = read_sources(ir / f"{net}.tcl")
@@ -487,7 +492,7 @@ def supply_section(report, build):
 
 # Power
 def power_section(report, build, limits_path):
-    log = need(build / "signoff-checks" / "power.log").read_text()
+    log = need(build / CHECKS / "power.log").read_text()
     corner = search(r"power: \d+ standard-cell libraries at (\w+)", log, "corner in power.log").group(1)
     netlist = search(r"power: netlist (\S+),", log, "netlist in power.log").group(1)
     spef = search(r"power: parasitics from (\S+) on", log, "parasitics in power.log").group(1)
@@ -517,7 +522,7 @@ def power_section(report, build, limits_path):
         f"macros {macros:.3f} mW")
 
     # Macros by master
-    table = need(build / "signoff" / "bpu" / "power" / "instances.tsv")
+    table = need(build / "signoff" / REPORT / "power" / "instances.tsv")
     by_master = collections.defaultdict(lambda: [0, 0.0])
     with open(table) as file:
         for row in csv.DictReader(file, delimiter="\t"):
@@ -544,8 +549,12 @@ def main():
     parser.add_argument("--views", type=Path, help="hand-off views (default BUILD/bpu/views)")
     parser.add_argument("--limits", type=Path, help="limits file (default BUILD/../signoff/bpu.limits.toml)")
     parser.add_argument("--pins", type=Path, help="also write every signal pin, edge by edge, to this CSV file")
+    parser.add_argument("--eco", help="read an ECO's block, report and checks (eco1) in place of 1.0's")
     args = parser.parse_args()
-    views = args.views or args.build / "bpu" / "views"
+    global BLOCK, REPORT, CHECKS
+    if args.eco:
+        BLOCK, REPORT, CHECKS = args.eco, f"bpu_{args.eco}", f"signoff-checks-bpu_{args.eco}"
+    views = args.views or args.build / BLOCK / "views"
     limits = args.limits or args.build.resolve().parent / "signoff" / "bpu.limits.toml"
 
     try:

@@ -1,6 +1,7 @@
 # Placement picture by unit
 #
-# Run inside OpenROAD's Python: openroad -python scripts/unit_picture.py DB PNG
+# Run inside OpenROAD's Python: openroad -python scripts/unit_picture.py DB PNG [PREFIX]
+# Cells whose names start with PREFIX are drawn last, in black with a halo.
 
 import struct
 import sys
@@ -11,6 +12,7 @@ import odb
 
 database_path = sys.argv[1]
 picture_path = sys.argv[2]
+highlight = sys.argv[3] if len(sys.argv) > 3 else None
 pixels_per_um = 5
 
 # Read the placed database
@@ -39,12 +41,12 @@ other = (150, 150, 150)
 macro_colour = (70, 70, 70)
 
 
-def paint(instance, colour):
+def paint(instance, colour, halo=0):
     box = instance.getBBox()
-    x0 = int((box.xMin() - die.xMin()) / units * pixels_per_um)
-    x1 = int((box.xMax() - die.xMin()) / units * pixels_per_um)
-    y0 = int((box.yMin() - die.yMin()) / units * pixels_per_um)
-    y1 = int((box.yMax() - die.yMin()) / units * pixels_per_um)
+    x0 = max(int((box.xMin() - die.xMin()) / units * pixels_per_um) - halo, 0)
+    x1 = min(int((box.xMax() - die.xMin()) / units * pixels_per_um) + halo, width - 1)
+    y0 = max(int((box.yMin() - die.yMin()) / units * pixels_per_um) - halo, 0)
+    y1 = min(int((box.yMax() - die.yMin()) / units * pixels_per_um) + halo, height - 1)
     image[height - 1 - y1:height - y0, x0:max(x1, x0 + 1)] = colour
 
 
@@ -69,6 +71,14 @@ for instance in block.getInsts():
     if instance.getMaster().isBlock():
         paint(instance, macro_colour)
 
+# Mark the highlighted cells
+marked = 0
+if highlight:
+    for instance in block.getInsts():
+        if instance.getName().startswith(highlight):
+            paint(instance, (0, 0, 0), halo=2)
+            marked += 1
+
 # Write the PNG
 raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 
@@ -86,4 +96,6 @@ with open(picture_path, "wb") as picture:
 
 for prefix, _ in colours:
     print(f"picture: {prefix} {counts.get(prefix, 0)} cells")
+if highlight:
+    print(f"picture: {marked} cells named {highlight}* marked")
 print(f"picture: wrote {picture_path} ({width} x {height})")

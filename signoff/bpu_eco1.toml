@@ -16,7 +16,13 @@ gds = "build/eco1/6_final.gds"
 [frozen]
 start = "build/bpu/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
+except = [
+  "_51458_", "_51470_", "_51519_", "_51520_", "_51521_", "_51522_",
+  "_54868_", "_54869_", "_54870_", "_54871_", "_54872_", "_54874_",
+  "_54875_", "_54876_", "_54877_", "_54878_", "_54879_", "_54880_",
+  "_77375_", "_77376_", "_77377_", "_77378_", "_77379_", "_77380_",
+  "_77381_", "_77382_"
+]
 reason = "ECO 1.1 sweeps the 1.0 logic that only the changed points of the ID register read"
 
 # Modes

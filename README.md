@@ -9,6 +9,12 @@ clock holds the threshold, the enables and eight event counters. It is
 hardened in ASAP7 at 850 MHz as one flat block, `bpu`, of about 45,000
 standard cells and ten SRAM macros.
 
+Release 1.1 adds a read-only `ID` register at 0x030 of the AHB-Lite slave
+(revision 1.1 and the in-flight depth, 0x00100101), made as a functional
+ECO on the routed block of release 1.0 (ECO 1.1). Nothing else changes: the
+RTL and constraints of 1.0 are locked, and the ECO's RTL and testbench
+changes are patches under `eco/`.
+
 ![Routed block](doc/images/bpu_routed.png)
 
 The picture is the routed block of run signoff-4, the release run

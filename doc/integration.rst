@@ -375,3 +375,37 @@ figures are estimates.
 Macro power by window is not available. The power check reports standard
 cells only, and sign-off reports one figure for the whole workload, so the
 macros' share of the idle and partial-load windows has not been measured.
+
+Changes in 1.1
+--------------
+
+Release 1.1 adds the ``ID`` register by an ECO on the routed block of 1.0.
+Pins, outline, supply pins and obstructions are unchanged, and the
+abstract under ``views/eco1/`` equals 1.0's. The new logic sits in front of
+``ahb_hrdata`` bits 0, 8 and 20 and the fabric state register, so the
+``hclk`` arcs of the AHB-Lite ports moved. The ``clk`` arcs are unchanged
+except the hold of ``hresetn`` at FF. The figures below come from run
+eco-7 and its views, printed with
+``python3 scripts/integration_figures.py build --eco eco1``. That run was
+made on a working build and is not a release run.
+
+=============================  ==========================  ==========================
+figure                         1.0 (run signoff-4)         1.1 (run eco-7)
+=============================  ==========================  ==========================
+``hclk`` setup, SS             331.7 ps (ahb_haddr[5])     340.3 ps (ahb_hwrite)
+``hclk`` setup, FF             173.0 ps (ahb_hwdata[20])   179.5 ps (ahb_hwrite)
+``hclk`` hold, SS              37.8 ps (hresetn)           45.7 ps (hresetn)
+``hclk`` hold, FF              41.6 ps (rst_n)             47.5 ps (hresetn)
+``hclk`` data input hold, SS   34.6 ps (ahb_haddr[4])      26.5 ps (ahb_hwdata[5])
+``hclk`` data input hold, FF   33.1 ps (ahb_haddr[4])      27.4 ps (ahb_hwdata[5])
+``hclk`` to output, SS         565.5 ps (ahb_hrdata[23])   559.2 ps (ahb_hrdata[0])
+``hclk`` to output, FF         307.8 ps (ahb_hrdata[28])   315.6 ps (ahb_hrdata[0])
+``hclk`` latency, SS           110.5 to 128.6 ps           111.0 to 129.6 ps
+``hclk`` latency, FF           72.8 to 87.2 ps             73.2 to 87.6 ps
+``clk`` hold, FF               115.0 ps (redirect_tag[3])  117.6 ps (hresetn)
+=============================  ==========================  ==========================
+
+Power did not move measurably. The project's power check read 13.045,
+5.178 and 1.243 mW of standard-cell power in the full, partial and idle
+windows (1.242 mW idle for 1.0), and sign-off's total stayed at 49.99 mW.
+The static drop stayed at 2.07%.

@@ -87,8 +87,9 @@ Known limits
 * Setup inside the block is met by 3.5 ps at SS. The worst path ends at the
   read address of a perceptron macro, whose setup comes from its typical
   view with a 10% derate.
-* The ECO stage repairs a routed block, but its detailed route has not yet
-  ended on one, so a late fix costs a new route from global routing.
+* The ECO stage repairs a routed block, but its detailed route had not yet
+  ended on one at this release, so a late fix cost a new route from global
+  routing. The route of ECO 1.1 now serves it (see below).
 
 Release run
 -----------
@@ -119,3 +120,41 @@ documents only. The testbench of commit a3d5514 starts two runs from a
 random state, repeats every reset offset of ``reset_transfer`` at three
 ``hclk`` phases and checks the slot 0 row clear. The release run did not read
 it.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only ``ID`` register at 0x030 (0x00100101: minor
+and major revision 1, ``IN_FLIGHT`` 16 in bits 20 to 16). Its RTL and
+testbench changes are the patches ``eco/eco1_rtl.patch`` and
+``eco/eco1_tb.patch``, and the block is 1.0's routed block with a
+functional ECO (``make eco1``). Pins, outline, clock tree and the placement
+of every 1.0 cell are kept. Reads of ``ID`` answer OKAY with no wait state,
+also while the core is in reset, writes answer ERROR, and every address
+above 0x030 answers ERROR.
+
+The views of 1.1 are built into ``build/eco1/views/`` with the same names
+as those of 1.0, and its abstract and timing models are committed under
+``views/eco1/``. The abstract equals 1.0's. The models differ on the
+``hclk`` arcs of the AHB-Lite ports, as the integration notes give.
+
+================================  =================================================
+view                              make target
+================================  =================================================
+all views of 1.1                  ``make eco1``
+GDS, LEF, Liberty, netlists,      ``build/eco1/views/`` (``bpu.gds``, ``bpu.lef``,
+SPEF, SDC                         ``bpu_ss.lib``, ``bpu_ff.lib``, ``bpu.v``,
+                                  ``bpu_pg.v``, ``bpu.spef``, ``bpu_*.sdc``)
+================================  =================================================
+
+The known limits of 1.0 hold for 1.1 as well. The ECO route holds the nets
+that it does not route as special wiring, which the router does not judge
+for corner spacing, so it checks the spliced block with the router's
+checker and routes again where markers are found (run eco-7).
+
+Release 1.1 has not been made yet. Its release run is ``make signoff
+RECORD=1`` from a clean checkout, with an empty home folder and an empty
+``build/``, which must give ``SIGNOFF PASS`` on ``signoff/bpu.toml`` and on
+``signoff/bpu_eco1.toml`` with every project check passed on both blocks,
+followed by ``signoff run signoff/bpu_eco1.toml --release``. The ECO's
+figures so far come from run eco-7, made on a working build.

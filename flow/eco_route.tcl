@@ -355,15 +355,15 @@ proc eco_route {nets reports_dir {round_passes 10}} {
   set def $reports_dir/eco_route_in.def
   write_def $def
 
-  # Route, splice and check, keeping the nets that the check names
+  # Route, splice and check, and route again where the check finds markers
   # The scratch router does not judge corner spacing between its wires and
   # the held special wiring, which the router's checker finds on the spliced
-  # block. A held net that meets a rerouted one there stays ordinary wiring
-  # in the next route, so that the router judges the pair and moves either.
+  # block.
   set routed $nets
   set keep {}
+  set done {}
   set retries 0
-  set checks 2
+  set checks 4
   for {set check 0} {$check <= $checks} {incr check} {
     # Route in the scratch session, adding neighbours in later rounds
     set rounds 3
@@ -481,12 +481,27 @@ proc eco_route {nets reports_dir {round_passes 10}} {
     if {![llength $offenders]} {
       break
     }
-    if {$check == $checks || ![llength $others]} {
+    if {$check == $checks} {
       set markers [expr {$markers + [llength $offenders]}]
       break
     }
-    lappend keep {*}[lmap name $others {expr {$name in $keep ? [continue] : $name}}]
+
+    # Start the next route from the spliced block
+    # Only the rerouted nets that a marker names are routed again. Every
+    # other rerouted net and the held nets that the markers name stay
+    # ordinary wiring, so that the router judges their corners too.
+    foreach name $changed {
+      dict set done $name 1
+    }
+    set routed [lsort -unique [lmap pair $offenders {lindex $pair 0}]]
+    set keep [lsort -unique [concat $others [lmap name [dict keys $done] {expr {$name in $routed ? [continue] : $name}}]]]
+    set def $reports_dir/eco_route_in_[expr {$check + 1}].def
+    write_def $def
   }
+  foreach name $changed {
+    dict set done $name 1
+  }
+  set changed [dict keys $done]
 
   set channel [open $reports_dir/eco_route_nets.txt w]
   puts $channel [join $changed \n]

@@ -17,3 +17,8 @@ signoff-2,signoff,16,5.6,0.0,977.2,-2.9,0,0,8149.1,53187,58.1,signoff-2.rst
 signoff-3,signoff,16,3.5,0.0,971.4,6.0,0,0,7611.6,45582,55.7,signoff-3.rst
 signoff-4,signoff,16,3.5,0.0,971.4,6.0,0,0,7611.6,45582,55.7,signoff-4.rst
 readback-1,route,16,,,,,,491,,,,readback-1.rst
+eco-3,route,16,,,,,,491,,,,eco-3.rst
+eco-4,eco,16,,,,,,0,,,,eco-4.rst
+eco-5,eco1,16,3.5,0.0,961.2,6.0,,12,7618.4,45663,,eco-5.rst
+eco-6,eco1,16,,,,,,5,,,,eco-6.rst
+eco-7,eco1,16,3.5,0.0,963.2,6.0,,0,7618.4,45663,,eco-7.rst

@@ -25,6 +25,31 @@ except = [
 ]
 reason = "ECO 1.1 sweeps the 1.0 logic that only the changed points of the ID register read"
 
+# Targets of the ECO, from its patch (run eco-7)
+# The patch adds the 107 cells of the five changed cones and sweeps the 26
+# that only the old cones read, so 232 nets change their pins. Repair may
+# add a tenth more cells, and the route may move a fifth more nets beside
+# the changed ones. No cell of 1.0 moves or changes size.
+[[goal]]
+figure = "cells_added"
+max = 118
+
+[[goal]]
+figure = "cells_removed"
+max = 26
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 278
+
 # Modes
 [[mode]]
 name = "func"

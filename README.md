@@ -46,18 +46,32 @@ below come from run signoff-4 unless the row says otherwise. Its routed block is
 one of run signoff-3, because no layout input changed and the flow repeats
 exactly at 12 threads.
 
+ECO 1.1, the `ID` register, is built by `make eco1` on that routed block
+and signed off by `make signoff-eco1` with `signoff/bpu_eco1.toml`, which
+holds the same limits. The ECO compares 1.0's synthesized netlist with the
+patched one point by point, finds five changed points (two state bits and
+three `ahb_hrdata` bits, 107 cells in their cones), copies their cones into
+the routed block, sweeps 26 cells that only the old cones read, and routes
+the 206 changed nets with every other net held, in 25.5 minutes at 12
+threads (runs eco-5 to eco-7, `runs/eco-7.rst`). The ECO block passed sign-off on a working build (run eco-7, below).
+
+Release 1.1 has not been made yet. It needs `make signoff RECORD=1` from a
+clean checkout, which signs off 1.0 and then the ECO in one run of about
+3.5 hours, and `signoff run signoff/bpu_eco1.toml --release` after it.
+
 What is still open:
 
 * Setup at SS is met by 3.5 ps on a path from `redirect_tag_q[1]` into a
   perceptron macro's read address. The macro is clocked 41 ps ahead of the
   launching register and has a derated typical-only setup of 55 ps
   (`runs/signoff-3.rst`).
-* The ECO stage is on and passed the routed block on unchanged, because
-  nothing missed. On a block with a hold miss its repair works (-2.9 to
-  +3.1 ps at FF), but its detailed route works over the whole block: a
-  routed block reads back with hundreds of M1 and M2 spacing markers, and
-  none of three attempts has ended (design review DR21, `runs/eco-1.rst`,
-  `runs/eco-2.rst`). Hold is closed upstream instead.
+* Release 1.1 (above).
+* The ECO route holds every net that it does not route as special wiring,
+  and the router does not judge corner spacing against special wiring. The
+  route therefore checks the spliced block with the router's checker and
+  routes again where that finds markers, which took four checks in run
+  eco-7. The timing ECO stage uses the same route but has not run on a
+  block with a miss since, because 1.0 has none.
 * The DRC deck samples 50 of the die's 247 windows, and figures on paths
   through the SRAM macros rest on their typical-only views.
 * The testbench work merged after the release commit (commit a3d5514:
@@ -68,8 +82,11 @@ What is still open:
   bench 16 of 16 items, gate-level simulation 24 of 24 items, 29 of 30
   and 19 of 20 mutants, 99.8% of lines and 97.7% of branches.
 * Reset cases that no test covers are listed in the Resets section of
-  `doc/spec.rst`: the response of a counter read that both resets end, and a
-  counter snapshot that the core reset leaves unchanged.
+  `doc/spec.rst`. The response of a counter read that both resets meet is
+  now checked against the outcomes that the interface allows, but in
+  `reset_transfer` no such read answers ERROR, and only two OKAY reads see
+  the core reset fall during the read. A counter snapshot that the core
+  reset leaves unchanged is not covered.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -90,6 +107,33 @@ What is still open:
 | routing and DRC | no violation | router: no marker; DRC: no judged marker (50 of 247 windows sampled); LVS passes | run signoff-4 |
 | hand-off views | committed LEF and Liberty equal the built ones | the committed abstract and both models equal the built ones (`rebuilt`, 3 of 3) | run signoff-4 |
 | sign-off | SIGNOFF PASS | `SIGNOFF PASS` (30 passed), every project check passed; `--release`: `SIGNOFF PASS` (31 passed) | run signoff-4 |
+
+### ECO 1.1 against 1.0
+
+The figures of ECO 1.1 come from run eco-7 (`runs/eco-7.rst`): the ECO
+stages and `make signoff-eco1 RECORD=1` on a working build of the commit
+that records the run, with `build/bpu/` holding the routed block of run
+signoff-4. Its verdict on `signoff/bpu_eco1.toml` was **`SIGNOFF PASS`**
+(30 checks passed, including frozen, equiv, routing, rebuilt on
+`views/eco1/` and the ECO's goals), and the project's five checks passed
+on the ECO block. It is not the release run of 1.1.
+
+| target | specification | 1.0 (run signoff-4) | 1.1 ECO (run eco-7) |
+|---|---|---|---|
+| core clock `clk`, setup at SS | 850 MHz | +3.5 ps | +3.5 ps |
+| fabric clock `hclk`, setup at SS | 400 MHz | +971.4 ps | +963.2 ps |
+| hold, `func` SS, TT, FF | met | +24.5, +13.9, +6.0 ps | +24.5, +13.9, +6.0 ps |
+| hold, `shift` SS, TT, FF | met | +15.1, +11.6, +6.0 ps | +15.7, +12.0, +6.0 ps |
+| clock-pin slew at TT | at most 60 ps | 49.9 ps | 49.9 ps |
+| static IR drop | at most 3% | 2.07% | 2.07% |
+| idle and partial-load power | at most 15% and 45% | 9.5%, 39.7% | 9.5%, 39.7% |
+| cell area, placed cells | 54% utilization | 7,611.6 um2, 45,582 | 7,618.4 um2, 45,663 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 99.8%, 97.4% | 29 of 30, 19 of 20; 99.8%, 97.7% |
+| routing and DRC | no violation | none (50 of 247 windows) | none (50 of 247 windows) |
+| ECO: cells added, removed, moved, resized | goals 118, 26, 0, 0 | | 107, 26, 0, 0 |
+| ECO: nets rerouted | goal 278 | | 239 |
+| ECO route | ends with no marker within an hour at 12 threads | | 0 markers, 25.5 min, 5.5 GB |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF PASS` (working build) |
 
 ## Release
 
@@ -117,21 +161,25 @@ The test command is:
     make ci
 
 `.ci/run` installs what the checks need beyond the machine image and calls
-it. It runs `signoff run signoff/bpu.toml --only
-lock,design,bench,coverage,mutants`, the reference model's tests, the flow
-through placement with its own checks (unconstrained endpoints, unmatched
-constraints, illegal macros, unconnected supplies), `signoff run --early` on
-the placed database, and the floorplan and scan check, and ends with a tally
-line. It took 15.5 minutes with the machine otherwise idle (clean clone of
-commit 1f32542, empty home folder), and 20.5 minutes on commit a3d5514 with
-the release check and a router run beside it, where all five steps passed.
+it. It runs `signoff run signoff/bpu.toml --only lock,design,bench` on
+1.0, whose RTL is locked, applies the ECO's patches (`make eco1-src`) and
+runs `signoff run signoff/bpu_eco1.toml --only
+lock,design,bench,coverage,mutants` on the patched RTL, then the reference
+model's tests, the flow through placement with its own checks
+(unconstrained endpoints, unmatched constraints, illegal macros,
+unconnected supplies), `signoff run --early` on the placed database, and
+the floorplan and scan check, and ends with a tally line. On commit ddfdb10
+it took 18.6 minutes from a clean clone with an empty home folder, with an
+ECO route running beside it, and all seven steps passed.
 
-`make signoff` builds the block to GDS and runs the sign-off tool in both
-modes at every corner, beside the project's own checks (clock tree, reset
-X-check, scan shift, power ratios, floorplan and SLVT). It takes several
-hours, most of it in detailed routing (1.9 hours at 12 threads in run
-signoff-3, 3 hours in all), and it builds the hand-off views
-(`make views`) before the sign-off run.
+`make signoff` builds 1.0's block to GDS and runs the sign-off tool in
+both modes at every corner, beside the project's own checks (clock tree,
+reset X-check, scan shift, power ratios, floorplan and SLVT), and then does
+the same for ECO 1.1 (`make eco1`, `signoff/bpu_eco1.toml`). 1.0 is
+signed off first and apart, so that a failed ECO leaves its verdict alone.
+The run takes several hours, most of it in 1.0's detailed routing (1.9
+hours at 12 threads in run signoff-3, 3 hours in all for 1.0). The ECO's
+stages took about 35 minutes and its sign-off 18 minutes in run eco-7.
 
 The project needs these tools of the machine image: the `signoff` command,
 which is the project's sign-off, Yosys with `read_slang`, OpenROAD,
@@ -148,7 +196,7 @@ folder outside the checkout if you want results to outlive it.
 |---|---|
 | `doc/spec.rst` | the specification, with floorplan, clocking and the derivation of the main sizes |
 | `doc/interface.rst` | what is seen at the ports and registers, and every case where requests meet |
-| `doc/design_review.rst` | the review of the plan and of the runs, DR1 to DR22 |
+| `doc/design_review.rst` | the review of the plan and of the runs, DR1 to DR22, and of the ECO plan, E1 to E5 |
 | `doc/integration.rst` | views, pins, clocks, resets, power and scan for integration |
 | `doc/release.rst` | the release notes: views handed over, how to build them, known limits |
 | `rtl/` | the RTL, one module per file |
@@ -157,7 +205,9 @@ folder outside the checkout if you want results to outlive it.
 | `tests/cases/` | generated vectors and scenario files |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `views/` | the abstract and the SS and FF timing models handed to integration, generated by `make views` |
+| `views/eco1/` | the abstract and timing models of ECO 1.1, generated by `make eco1` |
+| `eco/` | the RTL and testbench patches of ECO 1.1 and its design file |
 | `flow/`, `Makefile` | the implementation flow |
 | `scripts/` | CI and sign-off drivers and the project's own checks |
-| `signoff/` | the sign-off configuration, the specification's limits, the feed points and the open items |
+| `signoff/` | the sign-off configurations of 1.0 and ECO 1.1, the specification's limits, the feed points and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |

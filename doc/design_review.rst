@@ -271,9 +271,11 @@ Bench runs are given by their plusargs, and scenarios are the files
        which every other net far from them is special wiring, and their
        wires are spliced back. A synthetic ECO of 40 buffers routed to no
        marker in 12.5 minutes with every other wire unchanged (run eco-4),
-       and ECO 1.1 routed its changed nets in runs eco-5 and eco-6.
+       and ECO 1.1 routed its 206 changed nets to no marker in 25.5
+       minutes, with a check of the spliced block by the router's checker
+       after each route (run eco-7).
      - ECO stage log, sign-off slack at the fast corner; runs eco-4 to
-       eco-6
+       eco-7
    * - DR22
      - Scan stitching by location put neighbours behind different clock
        gates. In the first full run with the tree of DR20, 9,290 of the
@@ -358,7 +360,8 @@ follow.
      - high
      - The ECO removes the fillers before it places the new cells with
        every other cell locked, and fills again after the route.
-     - ``eco1_place`` log, sign-off ``placement`` and ``frozen``
+     - ``eco1_place`` log, sign-off ``placement`` and ``frozen`` (run
+       eco-7)
    * - E5
      - With 1.0's RTL locked, mutants and coverage run in CI on RTL that can
        no longer change, while the patched RTL goes unchecked.

@@ -319,7 +319,18 @@ every other net is special wiring. The router sees that wiring as fixed
 shapes and works on the listed nets alone. Their wires are copied back into
 the block opcode by opcode, and the copy is checked against the router's
 output. A marker left against a held net brings that net into the next
-round, for at most three rounds. Both the timing ECO and ECO 1.1 use it.
+round, for at most three rounds.
+
+The scratch router does not judge corner spacing between its wires and the
+special wiring, so after each splice the route runs the router's checker
+(``drt::check_drc``) on the spliced block around the rerouted nets. Where
+it finds markers, the next route starts from the spliced block and routes
+only the rerouted nets that the markers name, with the other rerouted nets
+and the held nets that the markers name kept as ordinary wiring, so that
+the router judges their corners too. A kept net whose pin has no access
+point among the special wiring (DRT-1231) is held again. The route stops
+after four such checks and reports the markers that are left. Both the
+timing ECO and ECO 1.1 use it (run eco-7).
 
 Functional ECO 1.1
 ------------------

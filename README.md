@@ -151,8 +151,17 @@ pins, clocks, resets, scan, supply and power from this run.
 What stays open at the release is listed under Status: the 3.5 ps setup
 margin at SS, the ECO route on a routed block (DR21), the sampled DRC
 windows and typical-only SRAM views, and the reset cases that no test
-covers. The commits after b410090 change the testbench, the test cases and
-the documents only.
+covers. The commits after b410090 add ECO 1.1 (patches, stages, sign-off
+configuration, views under `views/eco1/`), give the flow's timing ECO stage
+the new ECO route, and change the testbench, the model and the documents.
+1.0's RTL and constraints are locked and its routed block rebuilds
+unchanged: the timing ECO stage finds no miss on it and passes it through.
+
+Release 1.1 has not been made. Its release run is `make signoff RECORD=1`
+from a clean checkout, which must give `SIGNOFF PASS` on both
+configurations with every project check passed on both blocks, followed by
+`signoff run signoff/bpu_eco1.toml --release`. The release notes give its
+views and limits.
 
 ## Running
 

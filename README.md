@@ -154,8 +154,10 @@ windows and typical-only SRAM views, and the reset cases that no test
 covers. The commits after b410090 add ECO 1.1 (patches, stages, sign-off
 configuration, views under `views/eco1/`), give the flow's timing ECO stage
 the new ECO route, and change the testbench, the model and the documents.
-1.0's RTL and constraints are locked and its routed block rebuilds
-unchanged: the timing ECO stage finds no miss on it and passes it through.
+1.0's RTL and constraints are locked. The timing ECO stage, rerun with the
+new route on 1.0's routed block of run signoff-4, found no miss and passed
+the block through with the same content, so the final stage did not run
+again. A clean rebuild of 1.0 was not run after these commits.
 
 Release 1.1 has not been made. Its release run is `make signoff RECORD=1`
 from a clean checkout, which must give `SIGNOFF PASS` on both

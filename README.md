@@ -179,9 +179,11 @@ lock,design,bench,coverage,mutants` on the patched RTL, then the reference
 model's tests, the flow through placement with its own checks
 (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and
-the floorplan and scan check, and ends with a tally line. On commit ddfdb10
-it took 18.6 minutes from a clean clone with an empty home folder, with an
-ECO route running beside it, and all seven steps passed.
+the floorplan and scan check, and ends with a tally line. From a clean
+clone with an empty home folder, all seven steps passed in 18.6 minutes on
+commit ddfdb10, with an ECO route running beside it, and in 19.5 minutes
+on commit afbb91f with the machine otherwise idle. The commits after
+afbb91f change the README only.
 
 `make signoff` builds 1.0's block to GDS and runs the sign-off tool in
 both modes at every corner, beside the project's own checks (clock tree,

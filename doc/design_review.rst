@@ -273,9 +273,11 @@ Bench runs are given by their plusargs, and scenarios are the files
        marker in 12.5 minutes with every other wire unchanged (run eco-4),
        and ECO 1.1 routed its 206 changed nets to no marker in 25.5
        minutes, with a check of the spliced block by the router's checker
-       after each route (run eco-7).
+       after each route (run eco-7). The release run of 1.1 repeated that
+       route from a clean checkout with the same result in 28.6 minutes
+       (run signoff-5).
      - ECO stage log, sign-off slack at the fast corner; runs eco-4 to
-       eco-7
+       eco-7 and signoff-5
    * - DR22
      - Scan stitching by location put neighbours behind different clock
        gates. In the first full run with the tree of DR20, 9,290 of the
@@ -346,7 +348,8 @@ follow.
        best block even with markers left and prints their count, so that
        fill, GDS and views follow and only the routing and DRC checks of the
        ECO configuration fail.
-     - ``Makefile`` targets ``signoff-base`` and ``signoff-eco1``
+     - ``Makefile`` targets ``signoff-base`` and ``signoff-eco1``; run
+       signoff-5 gave both verdicts from one ``make signoff``
    * - E3
      - ECO views written under ``views/`` would match 1.0's ``rebuilt``
        patterns and break its comparison.
@@ -354,7 +357,7 @@ follow.
      - The ECO's LEF and Liberty models are committed under
        ``views/eco1/``, which ``views/*.lef`` and ``views/*.lib`` do not
        reach, and its own configuration compares them.
-     - ``rebuilt`` of both configurations
+     - ``rebuilt`` of both configurations (run signoff-5)
    * - E4
      - The routed block is filled, so no site is free for a new cell.
      - high

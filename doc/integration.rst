@@ -385,12 +385,12 @@ abstract under ``views/eco1/`` equals 1.0's. The new logic sits in front of
 ``ahb_hrdata`` bits 0, 8 and 20 and the fabric state register, so the
 ``hclk`` arcs of the AHB-Lite ports moved. The ``clk`` arcs are unchanged
 except the hold of ``hresetn`` at FF. The figures below come from run
-eco-7 and its views, printed with
-``python3 scripts/integration_figures.py build --eco eco1``. That run was
-made on a working build and is not a release run.
+signoff-5, the release run of 1.1, and its views, printed with
+``python3 scripts/integration_figures.py build --eco eco1``; that script
+printed the same figures on the build of run eco-7.
 
 =============================  ==========================  ==========================
-figure                         1.0 (run signoff-4)         1.1 (run eco-7)
+figure                         1.0 (run signoff-4)         1.1 (run signoff-5)
 =============================  ==========================  ==========================
 ``hclk`` setup, SS             331.7 ps (ahb_haddr[5])     340.3 ps (ahb_hwrite)
 ``hclk`` setup, FF             173.0 ps (ahb_hwdata[20])   179.5 ps (ahb_hwrite)

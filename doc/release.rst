@@ -152,9 +152,16 @@ that it does not route as special wiring, which the router does not judge
 for corner spacing, so it checks the spliced block with the router's
 checker and routes again where markers are found (run eco-7).
 
-Release 1.1 has not been made yet. Its release run is ``make signoff
-RECORD=1`` from a clean checkout, with an empty home folder and an empty
-``build/``, which must give ``SIGNOFF PASS`` on ``signoff/bpu.toml`` and on
-``signoff/bpu_eco1.toml`` with every project check passed on both blocks,
-followed by ``signoff run signoff/bpu_eco1.toml --release``. The ECO's
-figures so far come from run eco-7, made on a working build.
+Release 1.1 is commit e941e1b, released by run signoff-5. From a clean
+checkout of that commit, with an empty home folder and an empty
+``build/``, ``make signoff RECORD=1`` gave ``SIGNOFF PASS`` on
+``signoff/bpu.toml`` and on ``signoff/bpu_eco1.toml``, 30 checks passed on
+each, with the project's five checks passed on both blocks.
+``signoff run signoff/bpu_eco1.toml --release`` from the same checkout then
+gave ``SIGNOFF PASS`` with 31 checks passed (antenna, levels and faults not applicable). Both configurations judge the
+specification's limits in ``signoff/bpu.limits.toml``; the ECO's
+configuration adds its ``[frozen]`` table and goals (cells added at most
+118, removed at most 26, none moved or resized, nets rerouted at most 278;
+the run gave 107, 26, 0, 0 and 239). The ECO block of run signoff-5 equals
+that of run eco-7, and its built abstract and models equal those under
+``views/eco1/``.

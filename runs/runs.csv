@@ -22,3 +22,5 @@ eco-4,eco,16,,,,,,0,,,,eco-4.rst
 eco-5,eco1,16,3.5,0.0,961.2,6.0,,12,7618.4,45663,,eco-5.rst
 eco-6,eco1,16,,,,,,5,,,,eco-6.rst
 eco-7,eco1,16,3.5,0.0,963.2,6.0,,0,7618.4,45663,,eco-7.rst
+signoff-5,signoff,16,3.5,0.0,971.4,6.0,0,0,7611.6,45582,55.7,signoff-5.rst
+signoff-5,eco1,16,3.5,0.0,963.2,6.0,,0,7618.4,45663,,signoff-5.rst

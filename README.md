@@ -53,11 +53,18 @@ patched one point by point, finds five changed points (two state bits and
 three `ahb_hrdata` bits, 107 cells in their cones), copies their cones into
 the routed block, sweeps 26 cells that only the old cones read, and routes
 the 206 changed nets with every other net held, in 25.5 minutes at 12
-threads (runs eco-5 to eco-7, `runs/eco-7.rst`). The ECO block passed sign-off on a working build (run eco-7, below).
+threads (runs eco-5 to eco-7, `runs/eco-7.rst`).
 
-Release 1.1 has not been made yet. It needs `make signoff RECORD=1` from a
-clean checkout, which signs off 1.0 and then the ECO in one run of about
-3.5 hours, and `signoff run signoff/bpu_eco1.toml --release` after it.
+Release 1.1 is commit e941e1b. `make signoff RECORD=1` from a clean
+checkout of it, with an empty home folder and an empty build folder, gave
+**`SIGNOFF PASS`** on `signoff/bpu.toml` and **`SIGNOFF PASS`** on
+`signoff/bpu_eco1.toml` (run signoff-5, `runs/signoff-5.rst`), 30 checks
+passed on each, and the project's five checks passed on both blocks.
+`signoff run signoff/bpu_eco1.toml --release` from the same checkout then
+gave **`SIGNOFF PASS`** with 31 checks passed (antenna, levels and faults
+not applicable) and the release flag set. In that run 1.0's routed block
+equals the one of run signoff-4 and the ECO block equals the one of run
+eco-7, DEF for DEF, so the figures below hold for both runs.
 
 What is still open:
 
@@ -65,7 +72,6 @@ What is still open:
   perceptron macro's read address. The macro is clocked 41 ps ahead of the
   launching register and has a derated typical-only setup of 55 ps
   (`runs/signoff-3.rst`).
-* Release 1.1 (above).
 * The ECO route holds every net that it does not route as special wiring,
   and the router does not judge corner spacing against special wiring. The
   route therefore checks the spliced block with the router's checker and
@@ -110,15 +116,15 @@ What is still open:
 
 ### ECO 1.1 against 1.0
 
-The figures of ECO 1.1 come from run eco-7 (`runs/eco-7.rst`): the ECO
-stages and `make signoff-eco1 RECORD=1` on a working build of the commit
-that records the run, with `build/bpu/` holding the routed block of run
-signoff-4. Its verdict on `signoff/bpu_eco1.toml` was **`SIGNOFF PASS`**
-(30 checks passed, including frozen, equiv, routing, rebuilt on
-`views/eco1/` and the ECO's goals), and the project's five checks passed
-on the ECO block. It is not the release run of 1.1.
+The figures of 1.1 come from run signoff-5 (`runs/signoff-5.rst`), the
+release run of 1.1, whose ECO stages printed the lines of run eco-7
+(`runs/eco-7.rst`) and whose ECO block equals eco-7's. Its verdict on
+`signoff/bpu_eco1.toml` was **`SIGNOFF PASS`** (30 checks passed,
+including frozen, equiv, routing, rebuilt on `views/eco1/` and the ECO's
+goals), and the project's five checks passed on the ECO block. The
+`hclk` setup figures come from the flow's own extraction.
 
-| target | specification | 1.0 (run signoff-4) | 1.1 ECO (run eco-7) |
+| target | specification | 1.0 (run signoff-4) | 1.1 (run signoff-5) |
 |---|---|---|---|
 | core clock `clk`, setup at SS | 850 MHz | +3.5 ps | +3.5 ps |
 | fabric clock `hclk`, setup at SS | 400 MHz | +971.4 ps | +963.2 ps |
@@ -132,8 +138,8 @@ on the ECO block. It is not the release run of 1.1.
 | routing and DRC | no violation | none (50 of 247 windows) | none (50 of 247 windows) |
 | ECO: cells added, removed, moved, resized | goals 118, 26, 0, 0 | | 107, 26, 0, 0 |
 | ECO: nets rerouted | goal 278 | | 239 |
-| ECO route | ends with no marker within an hour at 12 threads | | 0 markers, 25.5 min, 5.5 GB |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF PASS` (working build) |
+| ECO route | ends with no marker within an hour at 12 threads | | 0 markers, 28.6 min (25.5 min and 5.5 GB at the peak in run eco-7) |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` |
 
 ## Release
 
@@ -148,7 +154,7 @@ run equal the committed ones under `views/`. The release notes
 the known limits, and the integration notes (`doc/integration.rst`) give
 pins, clocks, resets, scan, supply and power from this run.
 
-What stays open at the release is listed under Status: the 3.5 ps setup
+What stayed open at release 1.0 is listed under Status: the 3.5 ps setup
 margin at SS, the ECO route on a routed block (DR21), the sampled DRC
 windows and typical-only SRAM views, and the reset cases that no test
 covers. The commits after b410090 add ECO 1.1 (patches, stages, sign-off
@@ -159,11 +165,20 @@ new route on 1.0's routed block of run signoff-4, found no miss and passed
 the block through with the same content, so the final stage did not run
 again. A clean rebuild of 1.0 was not run after these commits.
 
-Release 1.1 has not been made. Its release run is `make signoff RECORD=1`
-from a clean checkout, which must give `SIGNOFF PASS` on both
-configurations with every project check passed on both blocks, followed by
-`signoff run signoff/bpu_eco1.toml --release`. The release notes give its
-views and limits.
+Release 1.1 of Periclase-BPU is commit e941e1b, released by run signoff-5
+(`runs/signoff-5.rst`). From a clean checkout of that commit, with an
+empty home folder and an empty build folder, `make signoff RECORD=1` gave
+`SIGNOFF PASS` on `signoff/bpu.toml` (30 checks passed) and `SIGNOFF PASS`
+on `signoff/bpu_eco1.toml` (30 checks passed, frozen and the ECO's eight
+goals among them), with the project's five checks passed on both blocks,
+and left `runs/signoff.csv` unchanged. `signoff run signoff/bpu_eco1.toml
+--release` from the same checkout then gave `SIGNOFF PASS` with
+31 checks passed (antenna, levels and faults not applicable) and the release flag set in its report. 1.0's block of that run
+equals the one of release 1.0, and the views built for both blocks equal
+the committed ones under `views/` and `views/eco1/`. The release notes
+give 1.1's views and limits, and the integration notes say where 1.1's
+figures differ from 1.0's. The commits after e941e1b record the run and
+change the documents only.
 
 ## Running
 
@@ -182,17 +197,20 @@ unconnected supplies), `signoff run --early` on the placed database, and
 the floorplan and scan check, and ends with a tally line. From a clean
 clone with an empty home folder, all seven steps passed in 18.6 minutes on
 commit ddfdb10, with an ECO route running beside it, and in 19.5 minutes
-on commit afbb91f with the machine otherwise idle. The commits after
-afbb91f change the README only.
+on commit afbb91f with the machine otherwise idle. CI's own run on commit
+e941e1b, the release commit of 1.1, passed in 18.1 minutes. The commits
+after e941e1b change documents and run records only.
 
 `make signoff` builds 1.0's block to GDS and runs the sign-off tool in
 both modes at every corner, beside the project's own checks (clock tree,
 reset X-check, scan shift, power ratios, floorplan and SLVT), and then does
 the same for ECO 1.1 (`make eco1`, `signoff/bpu_eco1.toml`). 1.0 is
 signed off first and apart, so that a failed ECO leaves its verdict alone.
-The run takes several hours, most of it in 1.0's detailed routing (1.9
-hours at 12 threads in run signoff-3, 3 hours in all for 1.0). The ECO's
-stages took about 35 minutes and its sign-off 18 minutes in run eco-7.
+The run takes several hours, most of it in 1.0's detailed routing: 4 hours
+and 43 minutes in all at 12 threads in run signoff-5, of which 2.15 hours
+were detailed routing, 3 hours and 24 minutes 1.0 with its sign-off, 45
+minutes the ECO's stages and 34 minutes the ECO's sign-off (the sign-off
+tool's 20 minutes and the project's checks).
 
 The project needs these tools of the machine image: the `signoff` command,
 which is the project's sign-off, Yosys with `read_slang`, OpenROAD,

@@ -33,7 +33,10 @@ target                 writes                       work
 ``make final``         ``6_final.*``                fill, database, DEF, netlists, SPEF
 ``make gds``           ``6_final.gds``              GDS merged with the cell layouts
 ``make views``         ``views/``                   abstract, timing models at SS and FF,
-                                                    copies of GDS, netlists, SPEF and SDC
+                                                    SDC written by the timer, copies of
+                                                    GDS, netlists and SPEF
+``make sdc-compare``   ``sdc_compare/``             timing under each view SDC against
+                                                    its source at SS, TT and FF
 ``make signoff``       ``build/signoff/bpu*/``      sign-off of 1.0 and of ECO 1.1, each with
                                                     the project checks
 ``make eco1``          ``build/eco1/``              functional ECO 1.1 on 1.0's routed block,
@@ -400,8 +403,10 @@ file                source
 ``bpu.v``           copy of ``6_final.v``
 ``bpu_pg.v``        copy of ``6_final_pg.v``
 ``bpu.spef``        copy of ``6_final.spef``
-``bpu_func.sdc``    copy of ``constraints/func.sdc``
-``bpu_shift.sdc``   copy of ``constraints/shift.sdc``
+``bpu_func.sdc``    ``flow/sdc_view.tcl`` on ``constraints/func.sdc``, with
+                    ``6_final.spef`` at SS, TT and FF
+``bpu_shift.sdc``   ``flow/sdc_view.tcl`` on ``constraints/shift.sdc``, with
+                    ``6_final.spef`` at SS, TT and FF
 ==================  ==========================================================
 
 The abstract starts from ``write_abstract_lef -bloat_occupied_layers``, which
@@ -422,10 +427,77 @@ clock-to-output figure, which made the clock latency 30 to 34 ps longer at SS.
 The model is written before anything else is timed in the session, because
 a ``report_checks`` ahead of it moved clock to output by up to 12 ps.
 
-The LEF is written again when ``6_final.odb`` or its script changes, and the
+The SDC files in ``constraints/`` source sign-off's helper for their port
+budgets, so the view SDC files are written by the timer instead, one mode
+per OpenROAD session. ``flow/sdc_view.tcl`` loads SS, TT and FF, reads
+``6_final.spef`` at each, reads the mode's SDC with ``::clock_tree_built``
+set and writes it with ``write_sdc -no_timestamp``. Each budget keeps its
+``-reference_pin``, the clock pin of the register that ``at_mean_arrival``
+chose, because a latency resolved to a number is right at one corner only
+(the SS and FF means of ``clk`` are 98 ps apart). The script fails if a
+helper command is left in the file, or if a budget has no reference pin or
+one that is not a register clock pin.
+
+The helper takes the register nearest the mean at every corner in the
+session, and it measures the tree while the SDC is read. With SS alone the
+functional ``clk`` register lay 0.5 ps off the mean at FF, and without the
+SPEF it lay 5.7 ps off the routed mean at SS. The view is therefore written
+with all three corners and the SPEF loaded first. In shift mode the clock
+gates drop the rising edge (run clock-check-1), so only 130 ``clk``
+registers are candidates, and the best of them is still 0.48 ps off the
+mean at SS and 0.41 ps at FF.
+
+``write_sdc`` leaves out or changes the following, and the script deals
+with each:
+
+======================================  ========================================
+written by ``write_sdc``                in the view
+======================================  ========================================
+no units                                ``set_units -time ps -capacitance fF``
+                                        added, which warns a reader whose
+                                        libraries use other units
+SRAM derates once per loaded corner     repeats dropped
+derates without a type                  kept, since OpenSTA reads them as
+                                        ``-cell_delay`` and ``-net_delay``
+driving cells with input transition 0   kept, since 0 is the default
+unconditional propagated clocks         kept, since the view belongs to the
+                                        routed block
+no comments                             the reasons stay in ``constraints/``
+======================================  ========================================
+
+Uncertainty, the per-cell derates of the SRAMs, case analysis,
+``set_max_delay -ignore_clock_latency``, the hold false paths, driving
+cells and loads are written as the source gives them. The first line of
+each file marks it as generated.
+
+``make sdc-compare`` checks the views. It times the routed block under each
+view SDC and under its source at SS, TT and FF, each corner, mode and SDC
+in an OpenROAD session of its own with the block's SPEF, two sessions at a
+time with two threads each. For every clock it prints setup and hold WNS and
+TNS over all paths, over paths from the inputs and over paths to the
+outputs. WNS is the worst slack, also when it is positive, so that a moved
+budget shows on a block that meets timing. The port rows are needed because
+a budget off by 20 ps left the figures of all ``clk`` paths unchanged at SS
+(run sdc-views-1). The check fails when a figure differs by more than
+0.0005 ns, or when a session fails, a figure is missing or a line cannot be
+read. It took 8 min on the block of 1.1::
+
+   make sdc-compare OUT=build/eco1 ECO_FINAL=1
+
+The ECO block needs ``ECO_FINAL=1``, as in ``make eco1``, so that its
+``5_eco.odb`` is taken as built.
+
+Set ``COMPARE_VIEWS`` to time the SDC files of another folder, and
+``COMPARE_MODES`` or ``COMPARE_CORNERS`` to run part of the check. The shift
+view fails it by up to 1.6 ps, as the integration notes give (section
+Views).
+
+The LEF is written again when ``6_final.odb`` or its script changes, the
 models when the database, the SPEF, ``model.sdc``, ``flow/setup.tcl``,
-``flow/model.tcl`` or the library lists change. The copies follow their
-sources. The LEF and both models are also committed under ``views/``, and
+``flow/model.tcl`` or the library lists change, and each SDC view when the
+database, the SPEF, its mode's SDC, the helper, ``flow/sdc_view.tcl`` or
+the library lists change. The copies follow their sources. The LEF and
+both models are also committed under ``views/``, and
 sign-off's ``rebuilt`` check compares them with the built ones, so after a
 new routed block you copy them over::
 

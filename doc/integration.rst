@@ -49,12 +49,25 @@ netlist    ``bpu.v``            the final Verilog netlist with scan chains
 netlist    ``bpu_pg.v``         the same netlist with supply pins, for LVS
 SPEF       ``bpu.spef``         parasitics of the routed block, from the flow's
                                 one extraction
-SDC        ``bpu_func.sdc``     ``constraints/func.sdc``
-SDC        ``bpu_shift.sdc``    ``constraints/shift.sdc``
+SDC        ``bpu_func.sdc``     functional constraints, written by the timer from
+                                ``constraints/func.sdc`` on the routed block
+SDC        ``bpu_shift.sdc``    scan shift constraints, written by the timer from
+                                ``constraints/shift.sdc`` on the routed block
 =========  ===================  ==================================================
 
-The SDC files source ``/opt/signoff/sdc.tcl`` for the port budgets, so you
-need that file wherever you read them.
+The SDC files are self-contained and need no tool beyond your timer. Each
+port budget counts from the clock pin of one register of the block
+(``-reference_pin``), the register nearest the mean clock arrival at SS, TT
+and FF together, so the budgets follow the block's latency at every corner.
+Times are in ps and capacitances in fF, and ``set_units`` at the top of
+each file warns if your libraries use other units.
+
+In shift mode only the 130 ungated ``clk`` registers have a rising clock
+(the clock gates are held open by ``scan_en``), and no one of them lies
+within 0.5 ps of the mean at all three corners. The ``clk`` budgets of
+``bpu_shift.sdc`` therefore differ from ``constraints/shift.sdc`` read at
+one corner alone by up to 0.8 ps of setup and 1.6 ps of hold slack at FF
+(run sdc-views-1). The functional budgets agree within 0.2 ps.
 
 Placement and pins
 ------------------

@@ -7,6 +7,7 @@ VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 # clock port's too, so the models are written from a copy of the functional
 # constraints without set_driving_cell.
 MODEL_SDC      = $(OUT)/model.sdc
+TYPICAL_LIBS   = $(subst _SS_,_TT_,$(CELL_LIBS))
 
 VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef \
   $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
@@ -20,6 +21,12 @@ views: $(VIEW_FILES)
 # Stamps
 $(STAMPS)/abstract: $(OUT)/6_final.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/6_final.odb flow/abstract.tcl
+
+# The helper that the SDC sources chooses the reference pins, so it is
+# hashed too.
+$(STAMPS)/sdc_func $(STAMPS)/sdc_shift: $(STAMPS)/sdc_%: $(OUT)/6_final.odb $(OUT)/6_final.spef constraints/%.sdc FORCE
+	@scripts/stamp.sh $@ $(OUT)/6_final.odb $(OUT)/6_final.spef constraints/$*.sdc \
+	  /opt/signoff/sdc.tcl flow/sdc_view.tcl "$(CELL_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(MACRO_LIBS)"
 
 $(STAMPS)/model: $(OUT)/6_final.odb $(OUT)/6_final.spef $(MODEL_SDC) FORCE
 	@scripts/stamp.sh $@ $(OUT)/6_final.odb $(OUT)/6_final.spef $(MODEL_SDC) \
@@ -70,6 +77,23 @@ $(VIEWS)/$(DESIGN).spef: $(OUT)/6_final.spef
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc
+# Constraints, written by the timer at SS, TT and FF
+$(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/sdc_% | $(CELL_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)
 	@mkdir -p $(VIEWS)
-	cp $< $@
+	$(call run,7_sdc_$*,env VIEW_MODE=$* VIEW_SDC=$@ TYPICAL_LIBS="$(TYPICAL_LIBS)" \
+	  FAST_LIBS="$(FAST_LIBS)" $(VIEWS_OPENROAD) flow/sdc_view.tcl)
+	@grep "^sdc_view:" $(LOGS)/7_sdc_$*.log
+
+# Timing under each view SDC against its source, at SS, TT and FF
+# COMPARE_VIEWS names another folder of view SDCs, which must exist.
+COMPARE_VIEWS   ?= $(VIEWS)
+COMPARE_MODES   ?= func shift
+COMPARE_CORNERS ?= SS TT FF
+COMPARE_JOBS    ?= 2
+.PHONY: sdc-compare
+sdc-compare: $(foreach mode,$(COMPARE_MODES),$(COMPARE_VIEWS)/$(DESIGN)_$(mode).sdc) \
+  | $(CELL_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)
+	@env TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(PYTHON) -u scripts/sdc_compare.py --block $(OUT) --views $(COMPARE_VIEWS) \
+	  --work $(OUT)/sdc_compare --modes $(COMPARE_MODES) --corners $(COMPARE_CORNERS) \
+	  --jobs $(COMPARE_JOBS)

@@ -276,6 +276,33 @@ TWO_CORNERS ?= 0
 run-tcl: $(CELL_LIBS) $(FAST_LIBS)
 	env FAST_LIBS="$(if $(filter 1,$(TWO_CORNERS)),$(FAST_LIBS))" $(ROUTE_SETTINGS) $(OPENROAD) $(TCL)
 
+# Leakage by part, threshold and unit at SS, TT and FF
+# The tables are always rebuilt and name no database as a prerequisite,
+# because the final stage's rule would otherwise rebuild the block of an ECO
+# or a release copy whose stamps do not match this checkout.
+TT_LIBS = $(subst _SS_,_TT_,$(CELL_LIBS))
+LEAKAGE_OPENROAD = openroad -no_init -no_splash -exit -threads 1
+LEAKAGE_LIBS_ss = $(CELL_LIBS)
+LEAKAGE_LIBS_tt = $(TT_LIBS)
+LEAKAGE_LIBS_ff = $(FAST_LIBS)
+.PHONY: leakage
+leakage: $(REPORTS)/leakage_classes.tsv $(REPORTS)/leakage_ss.tsv $(REPORTS)/leakage_tt.tsv $(REPORTS)/leakage_ff.tsv
+	@for corner in SS TT FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  $(PYTHON) scripts/leakage_tables.py $(REPORTS)/leakage_classes.tsv $(REPORTS)/leakage_$$lower.tsv \
+	    --title "$(OUT)/6_final.odb at $$corner (macros at their typical view)" || exit 1; \
+	done > $(REPORTS)/leakage.rpt
+	@echo "leakage: tables in $(REPORTS)/leakage.rpt"
+
+$(REPORTS)/leakage_classes.tsv: FORCE
+	$(call run,leakage_classes,openroad -python -no_splash -exit scripts/leakage_classes.py $(OUT)/6_final.odb $@)
+	@grep "^leakage_classes: \(parts\|clock\|unattributed\)" $(LOGS)/leakage_classes.log
+
+$(REPORTS)/leakage_%.tsv: FORCE $(CELL_LIBS) $(TT_LIBS) $(FAST_LIBS)
+	$(call run,leakage_$*,env CELL_LIBS="$(LEAKAGE_LIBS_$*)" LEAKAGE_DB=$(OUT)/6_final.odb \
+	  LEAKAGE_SPEF=$(OUT)/6_final.spef LEAKAGE_TABLE=$@ $(LEAKAGE_OPENROAD) scripts/leakage_corner.tcl)
+	@grep "^leakage: \(standard\|macros\)" $(LOGS)/leakage_$*.log
+
 # Sign-off of the routed block
 SIGNOFF_JOBS ?= $(THREADS)
 RECORD       ?= 0

@@ -41,6 +41,8 @@ target                 writes                       work
                                                     the project checks
 ``make eco1``          ``build/eco1/``              functional ECO 1.1 on 1.0's routed block,
                                                     through GDS and views
+``make leakage``       ``reports/leakage*``         leakage by part, threshold and unit at
+                                                    SS, TT and FF
 ``make check``         (nothing)                    floorplan and scan targets
 ``make early``         ``build/signoff-early/``     sign-off's early run on ``3_place.odb``
 ``make image``         ``3_place.png``              picture of the placed block (KLayout)
@@ -506,6 +508,78 @@ new routed block you copy them over::
 The ECO block's views go to their own folder in the same way::
 
    cp build/eco1/views/bpu.lef build/eco1/views/bpu_*.lib views/eco1/
+
+Leakage by part
+---------------
+
+``make leakage`` splits the leakage of the routed block into macros, clock
+tree, logic and physical cells, and the logic by threshold and by unit, at
+SS, TT and FF. It works on the block of any ``OUT``, the ECO block for
+instance::
+
+   make -j3 leakage OUT=build/eco1
+
+Each OpenROAD session uses one thread. On 1.1's block the classes took
+about 15 s and each corner about 2 minutes, most of it in reading the SPEF.
+
+===========================  =================================================
+file in ``reports/``         content
+===========================  =================================================
+``leakage_classes.tsv``      part, threshold and unit of every instance, from
+                             ``scripts/leakage_classes.py`` on ``6_final.odb``
+``leakage_{ss,tt,ff}.tsv``   leakage of every instance at the corner, from
+                             ``scripts/leakage_corner.tcl`` with
+                             ``6_final.spef`` and ``constraints/func.sdc``
+``leakage.rpt``              the tables of ``scripts/leakage_tables.py`` at
+                             the three corners
+===========================  =================================================
+
+==========  ==================================================================
+part        instances
+==========  ==================================================================
+macro       the ten SRAM macros
+clock       every cell that drives a clock net (tree buffers and inverters,
+            clock gates), and the tree's dummy loads, whose inputs are on
+            clock nets and whose outputs are unconnected
+logic       every other standard cell, registers included
+physical    tap and fill cells
+==========  ==================================================================
+
+The threshold is the suffix of the master (``_R``, ``_L`` or ``_SL``). A
+cell belongs to a unit when its name starts with the unit's name and a
+hierarchy separator, so the cells of ``u_history.u_restore_index`` count as
+``u_history``, and wrappers such as ``u_update_gate`` and ``u_core_reset``
+count as ``top``. A logic cell that the tools named (``_NNNNN_``, or repair
+buffers such as ``place*``, ``hold*``, ``rebuffer*`` and ``eco1_cell_*``) is
+traced forward through combinational cells to the first registers, clock
+gates, macros and output ports, and takes the unit that holds most of them.
+Output ports count as ``top``, and a tie goes to the unit that comes first
+in the tables. A cell that reaches none of them is listed as unattributed.
+``u_index`` is only instantiated inside ``u_history``, so its row stays
+empty.
+
+You can compare two blocks, or the same block before and after a change,
+with the classes and leakage tables of each::
+
+   python3 scripts/leakage_tables.py before/leakage_classes.tsv before/leakage_tt.tsv \
+     --after-classes after/leakage_classes.tsv --after-leakage after/leakage_tt.tsv
+
+The script also reads the instance table of sign-off's power step, which
+has a ``cell`` column in place of ``master``. It stops on an instance that
+is missing from either file, a master without a known threshold suffix, a
+row that it cannot read, and an empty file.
+
+The macros have a typical view only, so they give the same 1,289 uW at
+every corner, and the fill and tap cells have no Liberty view and are given
+0 W. The timer weights each ``when`` state of a cell's leakage by the state
+probability of its pins. The flow's sessions take those from the timer's
+default activity, and sign-off takes them from the simulated workload, so
+the two differ. On 1.1's block at TT, the flow gives 101.3 uW of
+standard-cell leakage against sign-off's 133.8 uW (clock tree 43.4 against
+66.8 uW), so you should compare tables from the same source only. The
+corner session checks its sum against the report's groups of standard
+cells, because ``report_power`` adds its total in single precision with the
+macros in it, which puts the total 0.1 uW above its own groups at TT.
 
 Sign-off
 --------

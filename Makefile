@@ -181,6 +181,7 @@ ECO_ROUNDS       = 2
 ECO_ENABLE       = 1
 GROUTE_ADJUSTMENT = M2:0.5 M3:0.4 M4:0.3 M5:0.3 M6:0.2 M7:0.2
 FAST_LIBS  = $(subst _SS_,_FF_,$(CELL_LIBS))
+TYPICAL_LIBS = $(subst _SS_,_TT_,$(CELL_LIBS))
 FILL_CELLS = $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 GDS_FILES  = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -280,10 +281,9 @@ run-tcl: $(CELL_LIBS) $(FAST_LIBS)
 # The tables are always rebuilt and name no database as a prerequisite,
 # because the final stage's rule would otherwise rebuild the block of an ECO
 # or a release copy whose stamps do not match this checkout.
-TT_LIBS = $(subst _SS_,_TT_,$(CELL_LIBS))
 LEAKAGE_OPENROAD = openroad -no_init -no_splash -exit -threads 1
 LEAKAGE_LIBS_ss = $(CELL_LIBS)
-LEAKAGE_LIBS_tt = $(TT_LIBS)
+LEAKAGE_LIBS_tt = $(TYPICAL_LIBS)
 LEAKAGE_LIBS_ff = $(FAST_LIBS)
 .PHONY: leakage
 leakage: $(REPORTS)/leakage_classes.tsv $(REPORTS)/leakage_ss.tsv $(REPORTS)/leakage_tt.tsv $(REPORTS)/leakage_ff.tsv
@@ -298,7 +298,7 @@ $(REPORTS)/leakage_classes.tsv: FORCE
 	$(call run,leakage_classes,openroad -python -no_splash -exit scripts/leakage_classes.py $(OUT)/6_final.odb $@)
 	@grep "^leakage_classes: \(parts\|clock\|unattributed\)" $(LOGS)/leakage_classes.log
 
-$(REPORTS)/leakage_%.tsv: FORCE $(CELL_LIBS) $(TT_LIBS) $(FAST_LIBS)
+$(REPORTS)/leakage_%.tsv: FORCE $(CELL_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)
 	$(call run,leakage_$*,env CELL_LIBS="$(LEAKAGE_LIBS_$*)" LEAKAGE_DB=$(OUT)/6_final.odb \
 	  LEAKAGE_SPEF=$(OUT)/6_final.spef LEAKAGE_TABLE=$@ $(LEAKAGE_OPENROAD) scripts/leakage_corner.tcl)
 	@grep "^leakage: \(standard\|macros\)" $(LOGS)/leakage_$*.log
@@ -307,20 +307,44 @@ $(REPORTS)/leakage_%.tsv: FORCE $(CELL_LIBS) $(TT_LIBS) $(FAST_LIBS)
 SIGNOFF_JOBS ?= $(THREADS)
 RECORD       ?= 0
 .PHONY: signoff feed-points
-# 1.0 is signed off on its own, so that a failed ECO leaves its verdict alone.
-.PHONY: signoff-base signoff-eco1
+# Each block is signed off on its own, so that a failed ECO leaves the
+# earlier verdicts alone. A block's sign-off runs beside the next block's
+# build.
+.PHONY: signoff-base signoff-eco1 signoff-eco1-only signoff-eco2 signoff-eco2-only release-digests
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory $(OUT)/6_final.gds views || exit 1; \
+	$(MAKE) --no-print-directory signoff-base > build/signoff-base.out 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco1 || status=1; \
+	wait $$base || status=1; cat build/signoff-base.out; \
+	$(MAKE) --no-print-directory signoff-eco1-only > build/signoff-eco1.out 2>&1 & eco1=$$!; \
+	$(MAKE) --no-print-directory eco2 || status=1; \
+	wait $$eco1 || status=1; cat build/signoff-eco1.out; \
+	$(MAKE) --no-print-directory signoff-eco2-only || status=1; \
 	exit $$status
+
+# 1.2 alone, on blocks of 1.0 and 1.1 that equal their releases DEF for DEF
+signoff-eco2: eco2
+	@$(MAKE) --no-print-directory release-digests
+	@$(MAKE) --no-print-directory signoff-eco2-only
+
+release-digests:
+	@sha256sum -c runs/release.sha256 | sed "s/^/release: /"
 
 signoff-base: $(OUT)/6_final.gds views
 	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) RECORD=$(RECORD) bash scripts/signoff.sh
 
 signoff-eco1: eco1
+	@$(MAKE) --no-print-directory signoff-eco1-only
+
+signoff-eco1-only:
 	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) RECORD=$(RECORD) SIGNOFF_CONFIG=signoff/bpu_eco1.toml \
 	  SIGNOFF_BLOCK=$(ECO1) SIGNOFF_DESIGN=eco/eco1.json SIGNOFF_BENCH=$(ECO1)/src/tb/bpu_tb.sv \
+	  bash scripts/signoff.sh
+
+signoff-eco2-only:
+	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) RECORD=$(RECORD) SIGNOFF_CONFIG=signoff/bpu_eco2.toml \
+	  SIGNOFF_BLOCK=build/eco2 SIGNOFF_DESIGN=eco/eco1.json SIGNOFF_BENCH=build/eco1/src/tb/bpu_tb.sv \
 	  bash scripts/signoff.sh
 
 # Feed points on the M9 straps for sign-off's static drop
@@ -392,4 +416,56 @@ $(ECO1)/5_eco.odb: $(ECO1)/stamps/route $(CELL_LIBS)
 # Fill, GDS and views of the ECO block, by the flow's own final stages
 eco1: $(ECO1)/5_eco.odb
 	@$(MAKE) --no-print-directory OUT=$(ECO1) ECO_FINAL=1 $(ECO1)/6_final.gds views
+endif
+
+# Threshold swap 1.2 on the routed block of ECO 1.1
+ifneq ($(ECO_FINAL),1)
+ECO2              = build/eco2
+# Every path through a swapped cell keeps 20 ps of setup slack at SS, above
+# the 35 ps uncertainty, so that the swap leaves no wall of paths at zero.
+ECO2_SETUP_MARGIN = 20
+# An endpoint already under the margin may lose up to 1 ps, through the
+# clock pins of swapped registers, but no endpoint may newly fall under it.
+ECO2_UNDER_LOSS   = 1.0
+# 1.1's worst setup slack of 3.494 ps less the 0.5 ps of the setup goal
+ECO2_SETUP_FLOOR  = 3.0
+ECO2_STEPS        = SL L L R
+ECO2_PASSES       = 4 2 1.25
+ECO2_ROUNDS       = 20
+ECO2_SLEW_FACTOR  = 1.25
+ECO2_THREADS      = 6
+ECO2_SETTINGS = ECO2_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO2_UNDER_LOSS=$(ECO2_UNDER_LOSS) ECO2_SETUP_FLOOR=$(ECO2_SETUP_FLOOR) ECO2_STEPS="$(ECO2_STEPS)" ECO2_PASSES="$(ECO2_PASSES)" \
+  ECO2_ROUNDS=$(ECO2_ROUNDS) ECO2_SLEW_FACTOR=$(ECO2_SLEW_FACTOR) ECO2_SHIFT_THREADS=$(ECO2_THREADS)
+
+.PHONY: eco2 eco2-swap
+$(ECO2)/%: private LOGS = $(ECO2)/logs
+$(ECO2)/%: private REPORTS = $(ECO2)/reports
+
+# Leakage and delay of each cell's twins
+$(ECO2)/twins.tcl: scripts/vt_twins.py | $(CELL_LIBS) $(TYPICAL_LIBS)
+	$(call run,eco2_twins,$(PYTHON) scripts/vt_twins.py --slow $(CELL_LIBS) --typical $(TYPICAL_LIBS) --out $@)
+	@grep "^vt_twins:" $(LOGS)/eco2_twins.log | tail -n 2
+
+# Swap on 1.1's routed block, timed with its own extraction in both modes
+$(ECO2)/stamps/swap: $(ECO2)/twins.tcl FORCE
+	@scripts/stamp.sh $@ $(ECO1)/6_final.odb $(ECO1)/6_final.spef $(ECO2)/twins.tcl flow/setup.tcl \
+	  flow/eco2.tcl flow/eco2_check.tcl flow/eco2_shift.tcl $(SDC) constraints/shift.sdc "$(ECO2_SETTINGS) $(ECO2_THREADS)"
+
+eco2-swap: $(ECO2)/5_eco.odb
+$(ECO2)/5_eco.odb: $(ECO2)/stamps/swap $(CELL_LIBS) $(FAST_LIBS)
+	$(call run,eco2_swap,env OUT=$(ECO2) REPORTS=$(REPORTS) ECO_BASE=$(ECO1)/6_final.odb \
+	  ECO_SPEF=$(ECO1)/6_final.spef ECO2_TWINS=$(ECO2)/twins.tcl ECO2_SHIFT_SDC=constraints/shift.sdc \
+	  $(ECO2_SETTINGS) FAST_LIBS="$(FAST_LIBS)" \
+	  openroad -no_init -no_splash -exit -threads $(ECO2_THREADS) flow/eco2.tcl)
+	@grep "^eco2:" $(LOGS)/eco2_swap.log | grep -v "no twin"
+
+# Fill, GDS, timing in both modes and views of the swapped block
+# The final stages are the flow's own. Timing, views and leakage tables run
+# side by side.
+eco2: eco1
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco2-swap && \
+	$(MAKE) --no-print-directory OUT=$(ECO2) ECO_FINAL=1 $(ECO2)/6_final.gds && \
+	$(MAKE) --no-print-directory -j3 OUT=$(ECO2) ECO_FINAL=1 block-timing views leakage && \
+	echo "eco2: stage done in $$(( $$(date +%s) - start )) s"
 endif

@@ -7,7 +7,6 @@ VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 # clock port's too, so the models are written from a copy of the functional
 # constraints without set_driving_cell.
 MODEL_SDC      = $(OUT)/model.sdc
-TYPICAL_LIBS   = $(subst _SS_,_TT_,$(CELL_LIBS))
 
 VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef \
   $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
@@ -97,3 +96,12 @@ sdc-compare: $(foreach mode,$(COMPARE_MODES),$(COMPARE_VIEWS)/$(DESIGN)_$(mode).
 	  $(PYTHON) -u scripts/sdc_compare.py --block $(OUT) --views $(COMPARE_VIEWS) \
 	  --work $(OUT)/sdc_compare --modes $(COMPARE_MODES) --corners $(COMPARE_CORNERS) \
 	  --jobs $(COMPARE_JOBS)
+
+# Timing of the routed block under constraints/, at SS, TT and FF in both modes
+.PHONY: block-timing
+block-timing: | $(CELL_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)
+	@env TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(PYTHON) -u scripts/sdc_compare.py --sources-only --block $(OUT) --views $(VIEWS) \
+	  --work $(OUT)/block_timing --modes func shift --corners SS TT FF --jobs 4 \
+	  > $(REPORTS)/block_timing.rpt 2>&1 || { tail -n 20 $(REPORTS)/block_timing.rpt; exit 1; }
+	@grep -A 40 "under constraints" $(REPORTS)/block_timing.rpt | grep " all \|sdc_compare:"

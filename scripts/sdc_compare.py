@@ -28,7 +28,9 @@ def arguments():
     parser.add_argument("--work", required=True, help="folder for the session logs")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"], choices=sorted(CORNER_LIBS))
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-    parser.add_argument("--jobs", type=int, default=2, choices=[1, 2])
+    parser.add_argument("--jobs", type=int, default=2, choices=[1, 2, 4])
+    parser.add_argument("--sources-only", action="store_true",
+                        help="time the block under constraints/ alone and print the figures")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for one session")
     return parser.parse_args()
 
@@ -62,9 +64,11 @@ def main():
     # Check the inputs
     design = os.environ.get("DESIGN", "bpu")
     sdcs = {}
+    kinds = ("source",) if args.sources_only else KINDS
     for mode in args.modes:
         sdcs[mode, "source"] = f"constraints/{mode}.sdc"
-        sdcs[mode, "view"] = os.path.join(args.views, f"{design}_{mode}.sdc")
+        if not args.sources_only:
+            sdcs[mode, "view"] = os.path.join(args.views, f"{design}_{mode}.sdc")
     inputs = [os.path.join(args.block, "6_final.odb"), os.path.join(args.block, "6_final.spef"),
               "scripts/sdc_compare.tcl", *sdcs.values()]
     for path in inputs:
@@ -85,7 +89,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     # Run every corner, mode and SDC
-    sessions = [(corner, mode, kind) for mode in args.modes for corner in args.corners for kind in KINDS]
+    sessions = [(corner, mode, kind) for mode in args.modes for corner in args.corners for kind in kinds]
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(run_session, args, *session, sdcs[session[1], session[2]]): session
@@ -123,6 +127,35 @@ def main():
                     failures.append(f"{label} unparsed line: {line}")
                     continue
                 references[corner, mode, kind, match.group(4)] = match.group(5)
+
+    # Print the block's own figures when no view is compared
+    if args.sources_only:
+        print()
+        print("WNS and TNS in ns under constraints/")
+        row_format = "{:<6} {:<5} {:<5} {:<7} {:>10} {:>10} {:>10} {:>10}"
+        print(row_format.format("corner", "mode", "clock", "paths", "setup WNS", "setup TNS", "hold WNS", "hold TNS"))
+        for mode in args.modes:
+            for corner in args.corners:
+                for clock in CLOCKS:
+                    for scope in SCOPES:
+                        cells = []
+                        for check in CHECKS:
+                            value = figures.get((corner, mode, "source", clock, scope, check))
+                            if value is None:
+                                failures.append(f"{corner} {mode} {clock} {scope} {check} figure missing")
+                                cells += ["-", "-"]
+                                continue
+                            cells += ["none" if value[0] is None else f"{value[0]:.4f}", f"{value[1]:.4f}"]
+                        print(row_format.format(corner, mode, clock, scope, *cells))
+        print()
+        for text in failures:
+            print(f"FAIL {text}")
+        minutes = (time.time() - start) / 60
+        if failures:
+            print(f"sdc_compare: FAIL, {len(failures)} failures in {minutes:.1f} min, logs in {args.work}")
+            return 1
+        print(f"sdc_compare: every figure read in {minutes:.1f} min, logs in {args.work}")
+        return 0
 
     # Take the view's reference pins from its text
     for mode in args.modes:

@@ -437,7 +437,7 @@ ECO2_THREADS      = 6
 ECO2_SETTINGS = ECO2_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO2_UNDER_LOSS=$(ECO2_UNDER_LOSS) ECO2_SETUP_FLOOR=$(ECO2_SETUP_FLOOR) ECO2_STEPS="$(ECO2_STEPS)" ECO2_PASSES="$(ECO2_PASSES)" \
   ECO2_ROUNDS=$(ECO2_ROUNDS) ECO2_SLEW_FACTOR=$(ECO2_SLEW_FACTOR) ECO2_SHIFT_THREADS=$(ECO2_THREADS)
 
-.PHONY: eco2 eco2-swap
+.PHONY: eco2 eco2-swap eco2-residue
 $(ECO2)/%: private LOGS = $(ECO2)/logs
 $(ECO2)/%: private REPORTS = $(ECO2)/reports
 
@@ -466,6 +466,15 @@ eco2: eco1
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory eco2-swap && \
 	$(MAKE) --no-print-directory OUT=$(ECO2) ECO_FINAL=1 $(ECO2)/6_final.gds && \
-	$(MAKE) --no-print-directory -j3 OUT=$(ECO2) ECO_FINAL=1 block-timing views leakage && \
+	{ $(MAKE) --no-print-directory eco2-residue & residue=$$!; \
+	  $(MAKE) --no-print-directory -j3 OUT=$(ECO2) ECO_FINAL=1 block-timing views leakage; status=$$?; \
+	  wait $$residue || status=1; [ $$status -eq 0 ]; } && \
 	echo "eco2: stage done in $$(( $$(date +%s) - start )) s"
+
+# Logic left on LVT and SLVT, and what holds it there
+eco2-residue: private LOGS = $(ECO2)/logs
+eco2-residue: | $(CELL_LIBS)
+	$(call run,eco2_residue,env OUT=$(ECO2) ECO2_TWINS=$(ECO2)/twins.tcl $(ECO2_SETTINGS) \
+	  openroad -no_init -no_splash -exit -threads 4 flow/eco2_residue.tcl)
+	@grep "^residue:" $(ECO2)/logs/eco2_residue.log | tee $(ECO2)/reports/eco2_residue.rpt
 endif

@@ -373,3 +373,72 @@ follow.
        mutants on the ECO configuration, and only lock, design and bench on
        1.0, whose testbench can still change.
      - ``scripts/ci.sh``
+
+Leakage recovery 1.2
+--------------------
+
+The plan for the threshold swap 1.2 on the routed block of release 1.1 was
+reviewed in the same way. Its five faults and their fixes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A leakage target on sign-off's ``leakage_power_mw`` cannot be met by
+       any swap, because 1.289 mW of its 1.423 mW are the ten macros'
+       typical views, which no swap changes.
+     - high
+     - The target is set on the logic (standard cells outside the clock
+       tree) at TT, from sign-off's power instance table: at most half of
+       1.1's 67.00 uW. The goal on ``leakage_power_mw`` is derived from it
+       in ``signoff/bpu_eco2.toml``: 1.42276 mW less 0.03350 mW.
+     - ``goals`` of ``signoff/bpu_eco2.toml``; ``make leakage`` tables on
+       sign-off's instance table
+   * - L2
+     - Goals on figures that sign-off does not measure (endpoint counts,
+       TNS) fail as not run, and a WNS goal of exactly 1.1's figure fails
+       on a path that no swap touches.
+     - medium
+     - Goals name sign-off figures only. The WNS goal is 1.1's +3.494 ps
+       less 0.5 ps of room (+3.0 ps). Endpoint counts and slack bins are
+       given by the stage's report (``eco2.rpt``) and the run record.
+     - ``goals`` of ``signoff/bpu_eco2.toml``; ``eco2.rpt``
+   * - L3
+     - An SDC with the clock latencies resolved to numbers is right at one
+       corner only, by about 75 ps on ``clk``.
+     - high
+     - ``flow/sdc_view.tcl`` writes each view SDC with ``write_sdc`` after
+       reading ``constraints/`` with SS, TT and FF loaded, and keeps every
+       budget's reference clock pin. ``make sdc-compare`` times the block
+       under the view and under its source at every corner in both modes.
+     - ``make sdc-compare``, which fails on a view with ``clk``'s latency
+       resolved to a number (run sdc-views-1). The views themselves still
+       differ from ``constraints/`` by up to 1.6 ps on port paths (runs
+       sdc-views-1 and eco2-2), because the constraints choose another
+       reference register at each corner when read at one corner alone.
+   * - L4
+     - Checking every swap in every mode and corner one at a time, and a
+       third block behind two in one ``make signoff``, make the release
+       run longer than a working session.
+     - high
+     - Swaps go in batches, each verified in both modes at once in two
+       timer sessions side by side. ``make signoff`` signs off each block
+       beside the next block's build, and ``make signoff-eco2`` builds 1.0
+       and 1.1, checks their DEFs against the releases' digests
+       (``runs/release.sha256``) and signs off 1.2 alone.
+     - ``eco2_swap`` log (stage time), ``make signoff-eco2``
+   * - L5
+     - Leakage at SS and FF mixes the cells' corners with the macros'
+       typical views, and the flow's leakage weighs each cell's states by
+       default activity, not by the workload.
+     - medium
+     - Leakage at SS and FF is given by part from the flow's power report
+       and called an estimate. Sign-off's TT figure is the one that the
+       target uses.
+     - ``make leakage`` (``leakage.rpt``)

@@ -372,6 +372,75 @@ limits, the patched design (``eco/eco1.json``) and a ``[frozen]`` table that
 starts from 1.0's routed block. Its LEF and timing models are committed
 under ``views/eco1/``.
 
+Threshold swap 1.2
+------------------
+
+``make eco2`` recovers leakage on the routed block of ECO 1.1
+(``build/eco1/6_final.odb`` with its extraction) by swapping cells between
+their RVT, LVT and SLVT twins, which share footprint, pins and metal. No
+cell moves and no wire changes, so the block is timed with its own
+extracted parasitics throughout.
+
+=======================  ==========================================================
+stage                    work
+=======================  ==========================================================
+``eco2_twins``           ``scripts/vt_twins.py``: leakage of every cell at TT, and
+                         for each step between twins the largest delay ratio and
+                         setup growth at SS over the table points with input
+                         slews up to 80 ps
+``eco2_swap``            ``flow/eco2.tcl`` in ``func`` with ``flow/eco2_shift.tcl``
+                         beside it in ``shift``, both at SS and FF; the swapped
+                         block is written as ``5_eco.odb``
+final, GDS               the flow's own stages with ``OUT=build/eco2``: fill (no
+                         site is free, so none is added), supplies, DEF, netlists
+                         and extraction
+``block-timing``         the block under ``constraints/`` at SS, TT and FF in both
+                         modes, one session each (``reports/block_timing.rpt``)
+views, ``leakage``       the hand-off views, and leakage by part, threshold and
+                         unit at SS, TT and FF
+=======================  ==========================================================
+
+The clock tree (buffers, inverters, clock gates and dummy loads), the macros,
+taps and fill keep their masters. So do the 40 registers on the clock nets
+of the port budgets' reference registers, because a swapped register loads
+its clock net with another pin capacitance and moves the arrival that every
+port budget of its clock counts from. Registers elsewhere are logic and
+swap by ``swapMaster`` on the database, since the scan flops are in
+``DONT_USE``.
+
+The swap goes SLVT to LVT first and then LVT to RVT, each in three batches.
+A cell joins a batch when every path through it keeps 20 ps of setup slack
+at SS after its predicted growth times the batch factor (4, 2 and 1.25),
+which stands in for the other cells of the same path. The predicted growth is
+the cell's slowest arc times the Liberty delay ratio less one, times 1.25
+for the slower slew, or the growth of its setup time if that is larger.
+Each batch is ordered by leakage saved per ps of predicted growth, applied
+in both sessions, and checked in both modes: setup at SS and hold at SS and
+FF, with slew, capacitance and fanout limits. A setup miss is an endpoint
+that falls under 20 ps, or one already under 20 ps in 1.1 that loses more
+than 1 ps or falls under the 3.0 ps floor of the setup goal. For each miss
+the swaps on its worst path are backed out, least leakage per ps first,
+until their measured growth covers twice the shortfall. Swaps beside the
+path (on nets that the path's cells read or drive, and registers on the
+clock nets of its end registers) go back all at once when none is left on
+the path, because they act through loads and slews. The twentieth round
+backs out every swap on a path under 20 ps, and a batch that still misses
+goes back whole. ``reports/eco2.rpt`` gives the timing, endpoint counts and
+slack bins before and after, the swaps by direction and the logic leakage
+that the Liberty values give, and ``reports/eco2_swaps.txt`` lists every
+swap.
+
+Note that the two sessions read the parasitics before the constraints,
+because the constraints choose each budget's reference register by its
+clock arrival. With both corners in one session the choice can differ from
+sign-off's, which holds one corner at a time, so the final figures come from
+``block-timing`` and sign-off.
+
+The swap is signed off with ``signoff/bpu_eco2.toml``: 1.1's design and
+resynthesized netlist, a ``[frozen]`` table that starts from 1.1's routed
+block and keeps every routing and via layer, and goals derived from 1.1's
+figures. Its LEF and timing models are committed under ``views/eco2/``.
+
 Final views and GDS
 -------------------
 

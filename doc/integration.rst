@@ -422,3 +422,75 @@ Power did not move measurably. The project's power check read 13.045,
 5.178 and 1.243 mW of standard-cell power in the full, partial and idle
 windows (1.242 mW idle for 1.0), and sign-off's total stayed at 49.99 mW.
 The static drop stayed at 2.07%.
+
+Changes in 1.2
+--------------
+
+Version 1.2 swaps 38,535 logic cells of 1.1's routed block to their
+higher-threshold twins: 38,471 from LVT to RVT and 64 from SLVT to LVT. Pins,
+outline, supply pins, obstructions, placement, wiring and clock tree are
+1.1's, and the abstract under ``views/eco2/`` equals 1.1's. The figures
+below come from run eco2-2 on the working build and its views, printed with
+``python3 scripts/integration_figures.py build --eco eco2`` (1.1's with
+``--eco eco1`` on the build of run signoff-5). 1.2 is not released yet.
+
+Threshold mix and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Leakage is sign-off's at TT, from its power instance table. Logic is every
+standard cell outside the clock tree, whose buffers, clock gates and dummy
+loads keep their masters.
+
+===========================  =====================  =====================
+figure                       1.1 (run signoff-5)    1.2 (run eco2-2)
+===========================  =====================  =====================
+logic cells RVT, LVT, SLVT   876, 43,135, 90        39,347, 4,728, 26
+SLVT share of all cells      3.1%                   2.9%
+leakage, macros              1289.00 uW             1289.00 uW
+leakage, clock tree          66.76 uW               66.76 uW
+leakage, logic               67.00 uW               12.86 uW
+leakage, block               1.423 mW               1.369 mW
+===========================  =====================  =====================
+
+The macros' leakage comes from their typical views and no swap changes it.
+At SS and FF the flow's power report gives 1.2's logic 129.9 and 7.1 uW
+(564.7 and 31.4 uW for 1.1). These are estimates: the report weighs each
+cell's leakage states by default activity, and the macros have typical
+views only.
+
+Timing models
+~~~~~~~~~~~~~
+
+The swapped cells on the ports' paths are slower, so the models' setup and
+clock-to-output arcs grew and their hold arcs shrank. Every port still
+meets the budgets of the constraints, which sign-off judges.
+
+===================================  ==========================  ==========================
+figure                               1.1 (run signoff-5)         1.2 (run eco2-2)
+===================================  ==========================  ==========================
+``clk`` setup, SS                    256.6 ps (fetch_ready)      293.1 ps (fetch_ready)
+``clk`` setup, FF                    134.8 ps (fetch_ready)      143.2 ps (fetch_ready)
+``clk`` hold, SS                     151.5 ps (redirect_tag[3])  138.1 ps (hresetn)
+``clk`` hold, FF                     117.6 ps (hresetn)          111.8 ps (hresetn)
+``clk`` to output, SS                486.7 ps (fetch_valid)      572.7 ps (fetch_valid)
+``clk`` to output, FF                290.1 ps (fetch_valid)      317.7 ps (fetch_valid)
+``hclk`` setup, SS                   340.3 ps (ahb_hwrite)       495.2 ps (ahb_hwrite)
+``hclk`` setup, FF                   179.5 ps (ahb_hwrite)       230.5 ps (ahb_hwrite)
+``hclk`` hold, SS                    45.7 ps (hresetn)           32.5 ps (hresetn)
+``hclk`` hold, FF                    47.5 ps (hresetn)           41.5 ps (hresetn)
+``hclk`` data input hold, SS         26.5 ps (ahb_hwdata[5])     -4.4 ps (ahb_hwdata[5])
+``hclk`` data input hold, FF         27.4 ps (ahb_hwdata[5])     16.1 ps (ahb_hwdata[5])
+``hclk`` to output, SS               559.2 ps (ahb_hrdata[0])    701.0 ps (ahb_hrdata[26])
+``hclk`` to output, FF               315.6 ps (ahb_hrdata[0])    360.5 ps (ahb_hrdata[0])
+``clk`` latency, SS                  194.7 to 258.1 ps           194.7 to 257.9 ps
+``hclk`` latency, SS                 111.0 to 129.6 ps           110.9 to 129.6 ps
+===================================  ==========================  ==========================
+
+Power
+~~~~~
+
+The project's power check read 12.266, 4.864 and 1.170 mW of standard-cell
+power in the full, partial and idle windows (13.045, 5.178 and 1.243 mW
+for 1.1), so the idle and partial-load ratios stay at 9.5% and 39.7%.
+Sign-off's total for the workload is 49.59 mW (49.99 mW for 1.1), and the
+static drop stays at 2.07%.

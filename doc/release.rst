@@ -165,3 +165,47 @@ configuration adds its ``[frozen]`` table and goals (cells added at most
 the run gave 107, 26, 0, 0 and 239). The ECO block of run signoff-5 equals
 that of run eco-7, and its built abstract and models equal those under
 ``views/eco1/``.
+
+Version 1.2
+-----------
+
+Version 1.2 recovers leakage on the routed block of release 1.1 by a
+threshold swap (``make eco2``): 38,535 cells change between their RVT, LVT
+and SLVT twins, which share footprint, pins and metal. No cell moves, no
+wire or via changes, and the function, pins, outline and clock tree are
+1.1's. The logic leakage at TT falls from 67.0 to 12.9 uW, and the block's
+leakage from 1.423 to 1.369 mW, most of which is the macros' 1.289 mW.
+
+The views of 1.2 are built into ``build/eco2/views/`` with the same names
+as those of 1.0 and 1.1, and its abstract and timing models are committed
+under ``views/eco2/``. The abstract equals 1.1's. The timing models move
+where swapped cells sit on the ports' paths, as the integration notes give.
+The SDC files of every block's views are now written by the timer from
+``constraints/`` and need no other file (integration notes, Views).
+
+================================  =================================================
+view                              make target
+================================  =================================================
+all views of 1.2                  ``make eco2``
+GDS, LEF, Liberty, netlists,      ``build/eco2/views/`` (``bpu.gds``, ``bpu.lef``,
+SPEF, SDC                         ``bpu_ss.lib``, ``bpu_ff.lib``, ``bpu.v``,
+                                  ``bpu_pg.v``, ``bpu.spef``, ``bpu_*.sdc``)
+================================  =================================================
+
+The known limits of 1.1 hold for 1.2, with these additions:
+
+* The view SDC files time ``shift`` mode within 1.6 ps of
+  ``constraints/shift.sdc``, not within 0.5 ps, because the constraints
+  take another reference register for ``clk`` at each corner when they
+  are read at one corner alone. ``func`` agrees within 0.2 ps.
+* Leakage at SS and FF is an estimate from the flow's power report with
+  default activity and the macros' typical views. Sign-off's figure is at
+  TT.
+* The swap moved the clock arrival of swapped registers by their clock pin
+  capacitance only. Setup at SS is +4.3 ps and hold at FF +5.8 ps, against
+  +3.5 and +6.0 ps in 1.1.
+
+1.2 is not released. Its block passed 30 sign-off checks and the project's
+five checks in the working build (run eco2-2), and its release run is
+``make signoff-eco2 RECORD=1`` from a clean checkout, followed by
+``signoff run signoff/bpu_eco2.toml --release``.

@@ -67,6 +67,7 @@ while {1} {
 # clock. The registers on the clock nets of the reference pins keep their
 # masters.
 set reference_mates {}
+set kept [open $reports/eco2_kept.txt w]
 foreach name [lsort -unique $references] {
   set inst [db_inst [file dirname $name]]
   if {$inst eq "NULL"} {
@@ -75,9 +76,11 @@ foreach name [lsort -unique $references] {
   set net [[$inst findITerm [file tail $name]] getNet]
   foreach iterm [$net getITerms] {
     dict set reference_mates [[$iterm getInst] getName] 1
+    puts $kept [list [[$iterm getInst] getName] $name]
   }
   puts "eco2: reference pin $name, [llength [$net getITerms]] pins on its clock net [$net getName] kept"
 }
+close $kept
 
 # Find the cells that may swap
 # The clock tree, the macros, taps and fill keep their masters. Registers

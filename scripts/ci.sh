@@ -31,6 +31,11 @@ step "patched sources of ECO 1.1" make eco1-src
 step "sign-off lock, design, bench, coverage and mutants of ECO 1.1" \
   signoff run signoff/bpu_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco1
 
+# Configuration of the threshold swap 1.2
+# Its block comes from 1.1's routed block, so CI reads the configuration
+# and runs no check of it.
+step "sign-off configuration of 1.2" signoff validate signoff/bpu_eco2.toml
+
 # Reference model tests
 if [ -f tests/test_model.py ]; then
   step "model tests" python3 -m pytest -q tests/test_model.py

@@ -205,7 +205,8 @@ The known limits of 1.1 hold for 1.2, with these additions:
   capacitance only. Setup at SS is +4.3 ps and hold at FF +5.8 ps, against
   +3.5 and +6.0 ps in 1.1.
 
-1.2 is not released. Its block passed 30 sign-off checks and the project's
-five checks in the working build (run eco2-2), and its release run is
+1.2 is not released. Its block gave ``SIGNOFF PASS`` on
+``signoff/bpu_eco2.toml`` with 30 checks passed, and the project's five
+checks passed, in the working build (run eco2-2). Its release run is
 ``make signoff-eco2 RECORD=1`` from a clean checkout, followed by
 ``signoff run signoff/bpu_eco2.toml --release``.

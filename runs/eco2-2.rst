@@ -55,8 +55,21 @@ Sign-off
    SIGNOFF FAIL bpu_eco2 (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
 
 The project's five checks passed on the block (floorplan with SLVT 2.9%,
-clock tree, reset X-check, scan shift, power ratios). The run with
-``RECORD=1`` that writes the row is given below.
+clock tree, reset X-check, scan shift, power ratios). ``make
+signoff-eco2-only RECORD=1`` then ran every check again on the same block
+and wrote 1.2's 24 rows of ``runs/signoff.csv``, leaving those of 1.0 and
+1.1 unchanged:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  frozen       27 of 27 items passed, 447 s
+   PASS  goals        11 of 11 items passed, 0 s
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bpu_eco2: 30 passed; not applicable: antenna, levels, faults, record
+
+The project's five checks passed again, and the sign-off tool took
+19.2 minutes of the run.
 
 Figures before and after
 ------------------------

@@ -47,3 +47,27 @@ bpu_eco1,setup_slack_ns,0.003494
 bpu_eco1,synth_cells,44666
 bpu_eco1,timed_endpoints,47206
 bpu_eco1,wire_length_um,403443
+bpu_eco2,bench_blocks_per_kcycle,1000
+bpu_eco2,bench_cycles,10439
+bpu_eco2,bench_empty_table_blocks_per_kcycle,1000
+bpu_eco2,bench_full_end_ns,5046
+bpu_eco2,bench_full_start_ns,1519
+bpu_eco2,bench_idle_end_ns,12176
+bpu_eco2,bench_idle_start_ns,8649
+bpu_eco2,bench_loop_blocks_per_kcycle,1000
+bpu_eco2,bench_partial_end_ns,8598
+bpu_eco2,bench_partial_start_ns,5071
+bpu_eco2,bench_redirect_cycles,4
+bpu_eco2,cell_area_um2,7618.43
+bpu_eco2,core_area_um2,22281.3
+bpu_eco2,die_area_um2,23615.9
+bpu_eco2,excepted_endpoints,344
+bpu_eco2,exceptions,13
+bpu_eco2,hold_slack_ns,0.005756
+bpu_eco2,max_delays_ns,11.176
+bpu_eco2,period_ns,1.176
+bpu_eco2,power_mw,49.5923
+bpu_eco2,setup_slack_ns,0.004331
+bpu_eco2,synth_cells,44666
+bpu_eco2,timed_endpoints,47206
+bpu_eco2,wire_length_um,403443

@@ -547,7 +547,7 @@ def main():
     parser = argparse.ArgumentParser(description="print the figures of the integration notes from a build folder")
     parser.add_argument("build", type=Path, help="build folder of the run, holding bpu/ and signoff/")
     parser.add_argument("--views", type=Path, help="hand-off views (default BUILD/bpu/views)")
-    parser.add_argument("--limits", type=Path, help="limits file (default BUILD/../signoff/bpu.limits.toml)")
+    parser.add_argument("--limits", type=Path, help="limits file (default signoff/bpu.limits.toml of the checkout that holds BUILD)")
     parser.add_argument("--pins", type=Path, help="also write every signal pin, edge by edge, to this CSV file")
     parser.add_argument("--eco", help="read an ECO's block, report and checks (eco1) in place of 1.0's")
     args = parser.parse_args()
@@ -555,7 +555,8 @@ def main():
     if args.eco:
         BLOCK, REPORT, CHECKS = args.eco, f"bpu_{args.eco}", f"signoff-checks-bpu_{args.eco}"
     views = args.views or args.build / BLOCK / "views"
-    limits = args.limits or args.build.resolve().parent / "signoff" / "bpu.limits.toml"
+    # Take the checkout from BUILD's own path, because build/ is often a link
+    limits = args.limits or args.build.absolute().parent / "signoff" / "bpu.limits.toml"
 
     try:
         say(f"build {args.build.resolve()}, views {views.resolve()}")

@@ -15,6 +15,12 @@ ECO on the routed block of release 1.0 (ECO 1.1). Nothing else changes: the
 RTL and constraints of 1.0 are locked, and the ECO's RTL and testbench
 changes are patches under `eco/`.
 
+Version 1.2 recovers leakage on the routed block of release 1.1 by swapping
+cells between their RVT, LVT and SLVT twins (`make eco2`), with no cell
+moved and no wire changed. Its function, pins and views' names are 1.1's.
+1.2 is not released yet: its block gave `SIGNOFF PASS` in the working
+build (run eco2-2), and its release run has not been made.
+
 ![Routed block](doc/images/bpu_routed.png)
 
 The picture is the routed block of run signoff-4, the release run
@@ -68,6 +74,19 @@ eco-7, DEF for DEF, so the figures below hold for both runs.
 
 What is still open:
 
+* Release 1.2 has not been made. Its release run is `make signoff-eco2
+  RECORD=1` from a clean checkout (see Release), which takes about five
+  hours. Every figure of 1.2 below comes from the working build of run
+  eco2-2.
+* The view SDC files of every block are now written by the timer with
+  each budget's reference clock pin, but they miss the 0.5 ps bar of
+  `make sdc-compare` against `constraints/`. On 1.1's block `func` agreed
+  within 0.2 ps and `shift` differed on `clk` by up to 1.6 ps of hold at
+  FF (run sdc-views-1). On 1.2's block `func` differs by up to 0.8 ps of
+  setup at SS and `shift` again by up to 1.6 ps of hold at FF (run
+  eco2-2). The constraints take another reference register at each
+  corner when they are read at one corner alone, as sign-off reads them,
+  and one file must name one register for every corner.
 * Setup at SS is met by 3.5 ps on a path from `redirect_tag_q[1]` into a
   perceptron macro's read address. The macro is clocked 41 ps ahead of the
   launching register and has a derated typical-only setup of 55 ps
@@ -141,6 +160,57 @@ goals), and the project's five checks passed on the ECO block. The
 | ECO route | ends with no marker within an hour at 12 threads | | 0 markers, 28.6 min (25.5 min and 5.5 GB at the peak in run eco-7) |
 | sign-off | SIGNOFF PASS | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` |
 
+### Threshold swap 1.2 against 1.1
+
+The figures of 1.2 come from run eco2-2 (`runs/eco2-2.rst`): `make eco2`
+on the working build, whose 1.1 block equals release 1.1's DEF for DEF, and
+`make signoff-eco2-only RECORD=1` on its block, which gave **`SIGNOFF
+PASS`** on `signoff/bpu_eco2.toml` (30 checks passed, frozen with every
+routing and via layer, equiv, rebuilt on `views/eco2/` and the eleven goals
+among them) and wrote 1.2's rows of `runs/signoff.csv`. The swap changed the masters of
+38,535 cells, and the DEF differs from 1.1's in those master names only.
+Logic means the standard cells outside the clock tree. Leakage is sign-off's
+at TT unless the row says otherwise.
+
+| target | specification | 1.1 (run signoff-5) | 1.2 (run eco2-2) |
+|---|---|---|---|
+| logic leakage at TT | at most half of 1.1's | 67.00 uW | 12.86 uW (19.2% of 1.1's) |
+| `leakage_power_mw` (goal) | at most 1.38926 mW | 1.42276 mW | 1.36862 mW |
+| leakage of macros, clock tree | unchanged by the swap | 1289.00, 66.76 uW | 1289.00, 66.76 uW |
+| setup at SS (`setup_slack_ns`, goal) | at least +3.0 ps | +3.494 ps | +4.331 ps |
+| endpoints under 20 ps at SS, `func` | no more than 1.1's | 7 | 6 |
+| hold, `func` SS, TT, FF | met | +24.5, +13.9, +6.0 ps | +24.1, +13.5, +5.8 ps |
+| hold, `shift` SS, TT, FF | met | +15.7, +12.0, +6.0 ps | +24.1, +13.5, +5.8 ps |
+| cells added, removed, moved; nets rerouted (goals) | 0 | | 0, 0, 0; 0 |
+| cells resized (goal) | the swap count | | 38,535 (38,471 LVT to RVT, 64 SLVT to LVT) |
+| SLVT share | at most 28% | 3.1% | 2.9% |
+| clock-pin slew at TT | at most 60 ps | 49.9 ps | 49.5 ps |
+| static IR drop | at most 3% | 2.07% | 2.07% |
+| idle and partial-load power | at most 15% and 45% | 9.5%, 39.7% | 9.5%, 39.7% (1.170 and 4.864 of 12.266 mW) |
+| stage time | under half an hour | | 12.5 min (`make eco2` after `make eco1`) |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` | `SIGNOFF PASS` (30 passed, with `RECORD=1`) in the working build, the project's five checks passed; `--release` not run as a release |
+
+The logic left on LVT and SLVT (4,728 and 26 cells, 6.4 of the 12.9 uW)
+is mostly in `u_history` (1,499 LVT cells), `u_update` (979),
+`u_perceptron` (734), the top level (478) and `u_block_table` (450), by
+the units of `make leakage`. `make eco2-residue` sorts it by what holds
+each cell, with leakage from Liberty at TT:
+
+| cells left | LVT | SLVT | leakage | why |
+|---|---|---|---|---|
+| no room for their own growth | 3,293 | 23 | 5.31 uW | every path through the cell has less than 20 ps plus the swap's predicted growth at SS |
+| room alone, on a shared path | 1,275 | 0 | 2.12 uW | the cell alone had room, but its path missed with the other swaps of its batch and the least leakage per ps went back first |
+| on a path under 20 ps | 118 | 3 | 0.29 uW | on one of the paths that were under 20 ps in 1.1, which stay as they are |
+| kept by the swap | 42 | 0 | 0.11 uW | registers on the clock nets of the port budgets' reference registers |
+
+![Thresholds of 1.2](doc/images/bpu_eco2_vt.png)
+
+The picture is the block of run eco2-2 (`build/eco2/6_final.odb`), drawn
+by `scripts/vt_picture.py`: RVT cells pale blue, LVT orange, SLVT red, the
+clock tree black and the macros grey. The LVT cells left gather in the
+middle column between the macro groups and in the south, where the
+update queue and training sit in the picture of the routed block above.
+
 ## Release
 
 Release 1.0 of Periclase-BPU is commit b410090, released by run signoff-4
@@ -177,8 +247,21 @@ and left `runs/signoff.csv` unchanged. `signoff run signoff/bpu_eco1.toml
 equals the one of release 1.0, and the views built for both blocks equal
 the committed ones under `views/` and `views/eco1/`. The release notes
 give 1.1's views and limits, and the integration notes say where 1.1's
-figures differ from 1.0's. The commits after e941e1b record the run and
-change the documents only.
+figures differ from 1.0's. The commits after e941e1b record that run, add
+the threshold swap 1.2, and make the timer write the view SDC files of
+every block. 1.0's and 1.1's RTL, constraints, committed views and
+recorded sign-off figures are unchanged, and the DEFs of both blocks
+rebuilt in the working build equal those of their releases.
+
+Version 1.2 has no release yet. Its release run is `make signoff-eco2
+RECORD=1` from a clean checkout with an empty home folder and an empty
+build folder, followed by `signoff run signoff/bpu_eco2.toml --release`.
+`make signoff-eco2` is the release run of 1.2 rather than the whole `make
+signoff`, because the whole run is estimated at over five hours on this
+machine (see Running). It builds 1.0's and 1.1's blocks from scratch,
+checks their DEFs against the digests of releases 1.0 and 1.1
+(`runs/release.sha256`, from run signoff-5), builds 1.2 and signs it off
+alone. The working build's figures of 1.2 are those of run eco2-2.
 
 ## Running
 
@@ -198,19 +281,45 @@ the floorplan and scan check, and ends with a tally line. From a clean
 clone with an empty home folder, all seven steps passed in 18.6 minutes on
 commit ddfdb10, with an ECO route running beside it, and in 19.5 minutes
 on commit afbb91f with the machine otherwise idle. CI's own run on commit
-e941e1b, the release commit of 1.1, passed in 18.1 minutes. The commits
-after e941e1b change documents and run records only.
+e941e1b, the release commit of 1.1, passed in 18.1 minutes. CI now has
+an eighth step, which validates `signoff/bpu_eco2.toml`. From a clean clone of commit 1432749
+with an empty home folder, all eight steps passed in 22.5 minutes, with a
+sign-off run beside it.
 
 `make signoff` builds 1.0's block to GDS and runs the sign-off tool in
 both modes at every corner, beside the project's own checks (clock tree,
 reset X-check, scan shift, power ratios, floorplan and SLVT), and then does
-the same for ECO 1.1 (`make eco1`, `signoff/bpu_eco1.toml`). 1.0 is
-signed off first and apart, so that a failed ECO leaves its verdict alone.
-The run takes several hours, most of it in 1.0's detailed routing: 4 hours
-and 43 minutes in all at 12 threads in run signoff-5, of which 2.15 hours
-were detailed routing, 3 hours and 24 minutes 1.0 with its sign-off, 45
-minutes the ECO's stages and 34 minutes the ECO's sign-off (the sign-off
-tool's 20 minutes and the project's checks).
+the same for ECO 1.1 (`make eco1`, `signoff/bpu_eco1.toml`) and for the
+threshold swap 1.2 (`make eco2`, `signoff/bpu_eco2.toml`). Each block is
+signed off apart, so that a failed later block leaves the earlier verdicts
+alone, and each block's sign-off runs beside the next block's build. The
+run takes several hours, most of it in 1.0's detailed routing. Run
+signoff-5 took 4 hours and 43 minutes for 1.0 and 1.1 at 12 threads, of
+which 2.15 hours were detailed routing, 45 minutes the ECO's stages and
+34 minutes the ECO's sign-off. With 1.2's stage (12.5 minutes) and
+sign-off (35 minutes) behind them, the whole `make signoff` is estimated
+at over five hours even with the sign-offs beside the builds, so 1.2 has a
+release target of its own: `make signoff-eco2` builds 1.0's and 1.1's
+blocks, checks that their DEFs equal those of releases 1.0 and 1.1 by the
+digests in `runs/release.sha256`, and signs off 1.2 alone. This estimate
+was not measured by a whole run.
+
+`make eco2` runs the swap on 1.1's routed block and then the flow's final
+stages, GDS, timing in both modes at SS, TT and FF (`make block-timing`),
+the views and the leakage tables (`make leakage`), with the report of
+what stays on LVT and SLVT (`make eco2-residue`). `make sdc-compare
+OUT=build/eco2 ECO_FINAL=1` times a block under its view SDC files and
+under `constraints/`.
+
+ECO 1.1's records count its nets four ways. 232 nets changed their pins in
+the patch: 206 rewired nets and 26 nets removed with the swept cells. The
+ECO place stage handed the 206 rewired nets to the router, and the route
+rerouted 213 nets: the 206 and seven kept nets that it moved beside them,
+one of them the clock net `clknet_2_1__leaf_u_regs.fabric_clk` (run eco-7,
+`reports/eco_route_nets.txt` against `reports/eco1_nets.txt`). Sign-off's
+`nets_rerouted` is 239, which equals the 213 rerouted nets and the 26
+removed ones. Sign-off does not list the nets that it counts, so that split
+is inferred from the totals.
 
 The project needs these tools of the machine image: the `signoff` command,
 which is the project's sign-off, Yosys with `read_slang`, OpenROAD,
@@ -227,7 +336,7 @@ folder outside the checkout if you want results to outlive it.
 |---|---|
 | `doc/spec.rst` | the specification, with floorplan, clocking and the derivation of the main sizes |
 | `doc/interface.rst` | what is seen at the ports and registers, and every case where requests meet |
-| `doc/design_review.rst` | the review of the plan and of the runs, DR1 to DR22, and of the ECO plan, E1 to E5 |
+| `doc/design_review.rst` | the review of the plan and of the runs, DR1 to DR22, of the ECO plan, E1 to E5, and of the threshold swap's plan, L1 to L5 |
 | `doc/integration.rst` | views, pins, clocks, resets, power and scan for integration |
 | `doc/release.rst` | the release notes: views handed over, how to build them, known limits |
 | `rtl/` | the RTL, one module per file |
@@ -237,8 +346,9 @@ folder outside the checkout if you want results to outlive it.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `views/` | the abstract and the SS and FF timing models handed to integration, generated by `make views` |
 | `views/eco1/` | the abstract and timing models of ECO 1.1, generated by `make eco1` |
+| `views/eco2/` | the abstract and timing models of the threshold swap 1.2, generated by `make eco2` |
 | `eco/` | the RTL and testbench patches of ECO 1.1 and its design file |
 | `flow/`, `Makefile` | the implementation flow |
 | `scripts/` | CI and sign-off drivers and the project's own checks |
-| `signoff/` | the sign-off configurations of 1.0 and ECO 1.1, the specification's limits, the feed points and the open items |
+| `signoff/` | the sign-off configurations of 1.0, ECO 1.1 and the threshold swap 1.2, the specification's limits, the feed points and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |

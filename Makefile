@@ -437,7 +437,7 @@ ECO2_THREADS      = 6
 ECO2_SETTINGS = ECO2_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO2_UNDER_LOSS=$(ECO2_UNDER_LOSS) ECO2_SETUP_FLOOR=$(ECO2_SETUP_FLOOR) ECO2_STEPS="$(ECO2_STEPS)" ECO2_PASSES="$(ECO2_PASSES)" \
   ECO2_ROUNDS=$(ECO2_ROUNDS) ECO2_SLEW_FACTOR=$(ECO2_SLEW_FACTOR) ECO2_SHIFT_THREADS=$(ECO2_THREADS)
 
-.PHONY: eco2 eco2-swap eco2-residue
+.PHONY: eco2 eco2-swap eco2-residue eco2-power eco2-summary
 $(ECO2)/%: private LOGS = $(ECO2)/logs
 $(ECO2)/%: private REPORTS = $(ECO2)/reports
 
@@ -467,9 +467,44 @@ eco2: eco1
 	$(MAKE) --no-print-directory eco2-swap && \
 	$(MAKE) --no-print-directory OUT=$(ECO2) ECO_FINAL=1 $(ECO2)/6_final.gds && \
 	{ $(MAKE) --no-print-directory eco2-residue & residue=$$!; \
-	  $(MAKE) --no-print-directory -j3 OUT=$(ECO2) ECO_FINAL=1 block-timing views leakage; status=$$?; \
-	  wait $$residue || status=1; [ $$status -eq 0 ]; } && \
+	  $(MAKE) --no-print-directory eco2-power & power=$$!; \
+	  $(MAKE) --no-print-directory -j3 OUT=$(ECO2) ECO_FINAL=1 block-timing views leakage && \
+	  $(MAKE) --no-print-directory -j3 OUT=$(ECO1) ECO_FINAL=1 leakage; status=$$?; \
+	  wait $$residue || status=1; wait $$power || status=1; [ $$status -eq 0 ]; } && \
+	$(MAKE) --no-print-directory eco2-summary && \
 	echo "eco2: stage done in $$(( $$(date +%s) - start )) s"
+
+# Standard-cell power of 1.1 and 1.2 in the bench's three windows
+eco2-power:
+	@mkdir -p $(ECO2)/logs
+	@env POWER_BENCH=$(ECO1)/src/tb/bpu_tb.sv POWER_WORK=build/powercheck-eco2-before \
+	  scripts/power_ratios.sh $(ECO1)/6_final.v $(ECO1)/6_final.odb $(ECO1)/6_final.spef \
+	  > $(ECO2)/logs/eco2_power_before.log 2>&1 & before=$$!; \
+	env POWER_BENCH=$(ECO1)/src/tb/bpu_tb.sv POWER_WORK=build/powercheck-eco2 \
+	  scripts/power_ratios.sh $(ECO2)/6_final.v $(ECO2)/6_final.odb $(ECO2)/6_final.spef \
+	  > $(ECO2)/logs/eco2_power_after.log 2>&1; status=$$?; \
+	wait $$before || status=1; \
+	grep "^power: \(PASS\|FAIL\)" $(ECO2)/logs/eco2_power_before.log $(ECO2)/logs/eco2_power_after.log; \
+	[ $$status -eq 0 ]
+
+# Report of the stage, 1.1 beside 1.2
+eco2-summary:
+	@{ echo "Threshold swap 1.2 on 1.1's routed block"; echo; \
+	  echo "Swap, timing of the stage's sessions, endpoint slack bins, swaps by direction"; \
+	  cat $(ECO2)/reports/eco2.rpt; echo; \
+	  echo "Timing of 1.2 under constraints/, one corner and mode a session"; \
+	  grep -A 40 "under constraints" $(ECO2)/reports/block_timing.rpt | grep -v "^sdc_compare"; \
+	  for corner in tt ss ff; do \
+	    echo "Leakage at $$corner from the flow's power report, 1.1 before 1.2 (SS and FF are estimates)"; \
+	    $(PYTHON) scripts/leakage_tables.py $(ECO1)/reports/leakage_classes.tsv $(ECO1)/reports/leakage_$$corner.tsv \
+	      --after-classes $(ECO2)/reports/leakage_classes.tsv --after-leakage $(ECO2)/reports/leakage_$$corner.tsv \
+	      | grep -v "^leakage_tables:" || exit 1; \
+	  done; \
+	  echo "Logic left on LVT and SLVT"; cat $(ECO2)/reports/eco2_residue.rpt; echo; \
+	  echo "Standard-cell power by window, 1.1 then 1.2"; \
+	  grep -h "^power: \(full\|partial\|idle\)" $(ECO2)/logs/eco2_power_before.log $(ECO2)/logs/eco2_power_after.log; \
+	} > $(ECO2)/reports/eco2_summary.rpt
+	@echo "eco2: report in $(ECO2)/reports/eco2_summary.rpt"
 
 # Logic left on LVT and SLVT, and what holds it there
 eco2-residue: private LOGS = $(ECO2)/logs

@@ -397,16 +397,20 @@ final, GDS               the flow's own stages with ``OUT=build/eco2``: fill (no
 ``block-timing``         the block under ``constraints/`` at SS, TT and FF in both
                          modes, one session each (``reports/block_timing.rpt``)
 views, ``leakage``       the hand-off views, and leakage by part, threshold and
-                         unit at SS, TT and FF
+                         unit at SS, TT and FF, of 1.2 and of 1.1
+``eco2-residue``         the cells left on LVT and SLVT, sorted by what holds them
+``eco2-power``           ``scripts/power_ratios.sh`` on 1.1's and 1.2's blocks
+``eco2-summary``         ``reports/eco2_summary.rpt``: the stage's figures with
+                         1.1's beside 1.2's
 =======================  ==========================================================
 
 The clock tree (buffers, inverters, clock gates and dummy loads), the macros,
-taps and fill keep their masters. So do the 40 registers on the clock nets
-of the port budgets' reference registers, because a swapped register loads
-its clock net with another pin capacitance and moves the arrival that every
-port budget of its clock counts from. Registers elsewhere are logic and
-swap by ``swapMaster`` on the database, since the scan flops are in
-``DONT_USE``.
+taps and fill keep their masters. So do the registers on the clock nets
+of the port budgets' reference registers (42 in run eco2-2), because a
+swapped register loads its clock net with another pin capacitance and moves
+the arrival that every port budget of its clock counts from. Registers
+elsewhere are logic and swap by ``swapMaster`` on the database, since the
+scan flops are in ``DONT_USE``.
 
 The swap goes SLVT to LVT first and then LVT to RVT, each in three batches.
 A cell joins a batch when every path through it keeps 20 ps of setup slack

@@ -58,7 +58,7 @@ logic leakage, Liberty TT  72.7 uW        71.9 uW        14.5 uW
 Two further changes went in before run eco2-2. The sessions read the
 parasitics before the constraints, as sign-off does, because the
 constraints choose each port budget's reference register by its clock
-arrival (run sdc-views-1). The 40 registers on the clock nets of the
+arrival (run sdc-views-1). The registers on the clock nets of the
 reference registers keep their masters.
 
 Not checked in this series: the stage's timing against sign-off, and the

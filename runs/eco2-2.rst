@@ -37,8 +37,14 @@ Stage time
 ``make eco2`` took 750 s after ``make eco1``: 236 s for the swap, 119 s
 for the final stage (extraction included), 14 s for the GDS, and about six
 minutes for timing in both modes, the views and the leakage tables, which
-run side by side. The residue report (``make eco2-residue``, 102 s) joined
-the stage after this run and runs beside them.
+run side by side. The residue report (``make eco2-residue``, 102 s), the
+power script on 1.1's and 1.2's blocks (``make eco2-power``), 1.1's
+leakage tables and the stage's summary (``reports/eco2_summary.rpt``)
+joined the stage after this run. In the trial of ``make signoff`` below,
+``make eco2`` ran them beside 1.1's sign-off in 1,284 s, with the swap,
+final stage and GDS already up to date. Those took 369 s in the first run,
+so a whole stage is estimated at 1,650 s (27.5 minutes) under that load,
+most of it the two gate-level power simulations.
 
 Sign-off
 --------
@@ -70,6 +76,11 @@ and wrote 1.2's 24 rows of ``runs/signoff.csv``, leaving those of 1.0 and
 
 The project's five checks passed again, and the sign-off tool took
 19.2 minutes of the run.
+
+``signoff run signoff/bpu_eco2.toml --release`` on the same working build
+then gave ``SIGNOFF PASS`` with 31 checks passed and ``record`` 26 of 26
+against the new rows. This was a trial of the release bars, not a
+release, because the checkout was not clean.
 
 Figures before and after
 ------------------------

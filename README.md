@@ -187,8 +187,8 @@ at TT unless the row says otherwise.
 | clock-pin slew at TT | at most 60 ps | 49.9 ps | 49.5 ps |
 | static IR drop | at most 3% | 2.07% | 2.07% |
 | idle and partial-load power | at most 15% and 45% | 9.5%, 39.7% | 9.5%, 39.7% (1.170 and 4.864 of 12.266 mW) |
-| stage time | under half an hour | | 12.5 min (`make eco2` after `make eco1`) |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` | `SIGNOFF PASS` (30 passed, with `RECORD=1`) in the working build, the project's five checks passed; `--release` not run as a release |
+| stage time | under half an hour | | 12.5 min (`make eco2` after `make eco1`), before the power script and summary joined it; about 27.5 min estimated with them, beside 1.1's sign-off |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` | `SIGNOFF PASS` (30 passed, with `RECORD=1`) in the working build, the project's five checks passed; `--release` on the working build, as a trial only: `SIGNOFF PASS` (31 passed) |
 
 The logic left on LVT and SLVT (4,728 and 26 cells, 6.4 of the 12.9 uW)
 is mostly in `u_history` (1,499 LVT cells), `u_update` (979),

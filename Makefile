@@ -437,7 +437,7 @@ ECO2_THREADS      = 6
 ECO2_SETTINGS = ECO2_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO2_UNDER_LOSS=$(ECO2_UNDER_LOSS) ECO2_SETUP_FLOOR=$(ECO2_SETUP_FLOOR) ECO2_STEPS="$(ECO2_STEPS)" ECO2_PASSES="$(ECO2_PASSES)" \
   ECO2_ROUNDS=$(ECO2_ROUNDS) ECO2_SLEW_FACTOR=$(ECO2_SLEW_FACTOR) ECO2_SHIFT_THREADS=$(ECO2_THREADS)
 
-.PHONY: eco2 eco2-swap eco2-residue eco2-power eco2-summary
+.PHONY: eco2 eco2-swap eco2-residue eco2-summary
 $(ECO2)/%: private LOGS = $(ECO2)/logs
 $(ECO2)/%: private REPORTS = $(ECO2)/reports
 
@@ -464,27 +464,35 @@ $(ECO2)/5_eco.odb: $(ECO2)/stamps/swap $(CELL_LIBS) $(FAST_LIBS)
 # side by side.
 eco2: eco1
 	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco2-power-before & before=$$!; \
 	$(MAKE) --no-print-directory eco2-swap && \
 	$(MAKE) --no-print-directory OUT=$(ECO2) ECO_FINAL=1 $(ECO2)/6_final.gds && \
 	{ $(MAKE) --no-print-directory eco2-residue & residue=$$!; \
-	  $(MAKE) --no-print-directory eco2-power & power=$$!; \
+	  $(MAKE) --no-print-directory eco2-power-after & after=$$!; \
 	  $(MAKE) --no-print-directory -j3 OUT=$(ECO2) ECO_FINAL=1 block-timing views leakage && \
 	  $(MAKE) --no-print-directory -j3 OUT=$(ECO1) ECO_FINAL=1 leakage; status=$$?; \
-	  wait $$residue || status=1; wait $$power || status=1; [ $$status -eq 0 ]; } && \
+	  wait $$residue || status=1; wait $$after || status=1; [ $$status -eq 0 ]; }; status=$$?; \
+	wait $$before || status=1; [ $$status -eq 0 ] && \
 	$(MAKE) --no-print-directory eco2-summary && \
 	echo "eco2: stage done in $$(( $$(date +%s) - start )) s"
 
 # Standard-cell power of 1.1 and 1.2 in the bench's three windows
-eco2-power:
+# 1.1's runs from the start of the stage, beside the swap.
+.PHONY: eco2-power-before eco2-power-after
+eco2-power-before:
 	@mkdir -p $(ECO2)/logs
 	@env POWER_BENCH=$(ECO1)/src/tb/bpu_tb.sv POWER_WORK=build/powercheck-eco2-before \
 	  scripts/power_ratios.sh $(ECO1)/6_final.v $(ECO1)/6_final.odb $(ECO1)/6_final.spef \
-	  > $(ECO2)/logs/eco2_power_before.log 2>&1 & before=$$!; \
-	env POWER_BENCH=$(ECO1)/src/tb/bpu_tb.sv POWER_WORK=build/powercheck-eco2 \
+	  > $(ECO2)/logs/eco2_power_before.log 2>&1; status=$$?; \
+	grep "^power: \(PASS\|FAIL\)" $(ECO2)/logs/eco2_power_before.log | sed "s/^/1.1 /"; \
+	[ $$status -eq 0 ]
+
+eco2-power-after:
+	@mkdir -p $(ECO2)/logs
+	@env POWER_BENCH=$(ECO1)/src/tb/bpu_tb.sv POWER_WORK=build/powercheck-eco2 \
 	  scripts/power_ratios.sh $(ECO2)/6_final.v $(ECO2)/6_final.odb $(ECO2)/6_final.spef \
 	  > $(ECO2)/logs/eco2_power_after.log 2>&1; status=$$?; \
-	wait $$before || status=1; \
-	grep "^power: \(PASS\|FAIL\)" $(ECO2)/logs/eco2_power_before.log $(ECO2)/logs/eco2_power_after.log; \
+	grep "^power: \(PASS\|FAIL\)" $(ECO2)/logs/eco2_power_after.log | sed "s/^/1.2 /"; \
 	[ $$status -eq 0 ]
 
 # Report of the stage, 1.1 beside 1.2

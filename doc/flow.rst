@@ -399,7 +399,8 @@ final, GDS               the flow's own stages with ``OUT=build/eco2``: fill (no
 views, ``leakage``       the hand-off views, and leakage by part, threshold and
                          unit at SS, TT and FF, of 1.2 and of 1.1
 ``eco2-residue``         the cells left on LVT and SLVT, sorted by what holds them
-``eco2-power``           ``scripts/power_ratios.sh`` on 1.1's and 1.2's blocks
+``eco2-power-before``,   ``scripts/power_ratios.sh`` on 1.1's block, from the start
+``eco2-power-after``     of the stage beside the swap, and on 1.2's after the GDS
 ``eco2-summary``         ``reports/eco2_summary.rpt``: the stage's figures with
                          1.1's beside 1.2's
 =======================  ==========================================================

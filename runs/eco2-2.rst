@@ -38,13 +38,16 @@ Stage time
 for the final stage (extraction included), 14 s for the GDS, and about six
 minutes for timing in both modes, the views and the leakage tables, which
 run side by side. The residue report (``make eco2-residue``, 102 s), the
-power script on 1.1's and 1.2's blocks (``make eco2-power``), 1.1's
+power script on 1.1's and 1.2's blocks (``make eco2-power-before`` and
+``eco2-power-after``), 1.1's
 leakage tables and the stage's summary (``reports/eco2_summary.rpt``)
 joined the stage after this run. In the trial of ``make signoff`` below,
 ``make eco2`` ran them beside 1.1's sign-off in 1,284 s, with the swap,
 final stage and GDS already up to date. Those took 369 s in the first run,
 so a whole stage is estimated at 1,650 s (27.5 minutes) under that load,
-most of it the two gate-level power simulations.
+most of it the two gate-level power simulations. The power script on 1.1's
+block was then moved to the start of the stage, beside the swap, because it
+does not depend on it. That order has not run yet.
 
 Sign-off
 --------

@@ -208,5 +208,5 @@ The known limits of 1.1 hold for 1.2, with these additions:
 1.2 is not released. Its block gave ``SIGNOFF PASS`` on
 ``signoff/bpu_eco2.toml`` with 30 checks passed, and the project's five
 checks passed, in the working build (run eco2-2). Its release run is
-``make signoff-eco2 RECORD=1`` from a clean checkout, followed by
-``signoff run signoff/bpu_eco2.toml --release``.
+``make signoff RECORD=1`` from a clean checkout, estimated at 4 hours and
+27 minutes, followed by ``signoff run signoff/bpu_eco2.toml --release``.

@@ -174,6 +174,28 @@ growth. The 1,275 cells with room alone lost it to other swaps on their
 paths in the same batch. A fourth LVT-to-RVT pass could take some of them,
 but the target is met and none was tried.
 
+Trial of make signoff
+---------------------
+
+``make signoff`` then ran on the working build, with 1.0's and 1.1's blocks
+already built, to try the order of the three sign-offs. It rebuilt 1.0's
+view SDC files with the timer (4.2 minutes), signed off 1.0 (26.9
+minutes), signed off 1.1 beside ``make eco2`` (23.4 minutes; the stage's
+swap, final stage and GDS were up to date), and signed off 1.2 (21.0
+minutes), 75.5 minutes in all:
+
+.. code-block:: text
+
+   signoff: SIGNOFF PASS bpu: 31 passed; not applicable: frozen, antenna, levels
+   signoff: SIGNOFF PASS bpu_eco1: 31 passed; not applicable: antenna, levels, faults
+   signoff: SIGNOFF PASS bpu_eco2: 31 passed; not applicable: antenna, levels, faults
+   make signoff exit 0 in 4531 s
+
+The project's five checks passed on each block. With 1.0's stages to its
+views (2 h 49 min in run signoff-5) and 1.1's stages (45 min) in front,
+and a whole 1.2 stage (27.5 min) in place of the partial one, the whole
+``make signoff`` from scratch comes to about 4 hours and 27 minutes.
+
 View SDC files
 --------------
 

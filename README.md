@@ -74,10 +74,10 @@ eco-7, DEF for DEF, so the figures below hold for both runs.
 
 What is still open:
 
-* Release 1.2 has not been made. Its release run is `make signoff-eco2
-  RECORD=1` from a clean checkout (see Release), which takes about five
-  hours. Every figure of 1.2 below comes from the working build of run
-  eco2-2.
+* Release 1.2 has not been made. Its release run is `make signoff
+  RECORD=1` from a clean checkout (see Release), estimated at 4 hours and
+  27 minutes. Every figure of 1.2 below comes from the working build of
+  run eco2-2.
 * The view SDC files of every block are now written by the timer with
   each budget's reference clock pin, but they miss the 0.5 ps bar of
   `make sdc-compare` against `constraints/`. On 1.1's block `func` agreed
@@ -253,15 +253,16 @@ every block. 1.0's and 1.1's RTL, constraints, committed views and
 recorded sign-off figures are unchanged, and the DEFs of both blocks
 rebuilt in the working build equal those of their releases.
 
-Version 1.2 has no release yet. Its release run is `make signoff-eco2
+Version 1.2 has no release yet. Its release run is `make signoff
 RECORD=1` from a clean checkout with an empty home folder and an empty
-build folder, followed by `signoff run signoff/bpu_eco2.toml --release`.
-`make signoff-eco2` is the release run of 1.2 rather than the whole `make
-signoff`, because the whole run is estimated at over five hours on this
-machine (see Running). It builds 1.0's and 1.1's blocks from scratch,
-checks their DEFs against the digests of releases 1.0 and 1.1
-(`runs/release.sha256`, from run signoff-5), builds 1.2 and signs it off
-alone. The working build's figures of 1.2 are those of run eco2-2.
+build folder, which signs off 1.0, 1.1 and 1.2, followed by `signoff run
+signoff/bpu_eco2.toml --release`. The whole `make signoff` is estimated at
+4 hours and 27 minutes (see Running), within the five hours that a release
+run may take on this machine. `make signoff-eco2` is the fallback: it
+builds 1.0's and 1.1's blocks from scratch, checks their DEFs against the
+digests of releases 1.0 and 1.1 (`runs/release.sha256`, from run
+signoff-5), builds 1.2 and signs it off alone. The working build's figures
+of 1.2 are those of run eco2-2.
 
 ## Running
 
@@ -293,16 +294,21 @@ the same for ECO 1.1 (`make eco1`, `signoff/bpu_eco1.toml`) and for the
 threshold swap 1.2 (`make eco2`, `signoff/bpu_eco2.toml`). Each block is
 signed off apart, so that a failed later block leaves the earlier verdicts
 alone, and each block's sign-off runs beside the next block's build. The
-run takes several hours, most of it in 1.0's detailed routing. Run
-signoff-5 took 4 hours and 43 minutes for 1.0 and 1.1 at 12 threads, of
-which 2.15 hours were detailed routing, 45 minutes the ECO's stages and
-34 minutes the ECO's sign-off. With 1.2's stage (12.5 minutes) and
-sign-off (35 minutes) behind them, the whole `make signoff` is estimated
-at over five hours even with the sign-offs beside the builds, so 1.2 has a
-release target of its own: `make signoff-eco2` builds 1.0's and 1.1's
-blocks, checks that their DEFs equal those of releases 1.0 and 1.1 by the
-digests in `runs/release.sha256`, and signs off 1.2 alone. This estimate
-was not measured by a whole run.
+run takes several hours, most of it in 1.0's detailed routing. In run
+signoff-5, 1.0's stages up to its views took 2 hours and 49 minutes at 12
+threads (2.15 hours of detailed routing) and ECO 1.1's stages 45 minutes.
+A trial of `make signoff` on the working build, with 1.0's and 1.1's
+blocks already built, ran all three sign-offs in 75.5 minutes and gave
+`SIGNOFF PASS` on each (run eco2-2): 1.0's sign-off took 27 minutes, 1.1's
+sign-off and 1.2's stage side by side 23 minutes, and 1.2's sign-off 21
+minutes. From scratch that makes about 2 h 53 min for 1.0 with its timer
+SDC views, 45 min for 1.1's stages beside 1.0's sign-off, 27.5 min for
+1.2's stage beside 1.1's sign-off and 21 min for 1.2's sign-off: 4 hours
+and 27 minutes in all, an estimate that no whole run has measured yet.
+`make signoff-eco2` builds 1.0's and 1.1's blocks, checks that their DEFs
+equal those of releases 1.0 and 1.1 by the digests in
+`runs/release.sha256`, and signs off 1.2 alone, in about the same time
+with less load on the machine.
 
 `make eco2` runs the swap on 1.1's routed block and then the flow's final
 stages, GDS, timing in both modes at SS, TT and FF (`make block-timing`),

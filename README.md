@@ -285,7 +285,8 @@ on commit afbb91f with the machine otherwise idle. CI's own run on commit
 e941e1b, the release commit of 1.1, passed in 18.1 minutes. CI now has
 an eighth step, which validates `signoff/bpu_eco2.toml`. From a clean clone of commit 1432749
 with an empty home folder, all eight steps passed in 22.5 minutes, with a
-sign-off run beside it.
+sign-off run beside it, and on commit 9cd4790 in 17.7 minutes with the
+machine otherwise idle. The commit after 9cd4790 changes this README only.
 
 `make signoff` builds 1.0's block to GDS and runs the sign-off tool in
 both modes at every corner, beside the project's own checks (clock tree,

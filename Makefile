@@ -328,8 +328,11 @@ signoff-eco2: eco2
 	@$(MAKE) --no-print-directory release-digests
 	@$(MAKE) --no-print-directory signoff-eco2-only
 
+# Fails on a missing DEF or a digest that differs
+RELEASE_DIGESTS ?= runs/release.sha256
 release-digests:
-	@sha256sum -c runs/release.sha256 | sed "s/^/release: /"
+	@out=$$(sha256sum -c $(RELEASE_DIGESTS) 2>&1); status=$$?; \
+	printf '%s\n' "$$out" | sed "s/^/release: /"; exit $$status
 
 signoff-base: $(OUT)/6_final.gds views
 	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) RECORD=$(RECORD) bash scripts/signoff.sh

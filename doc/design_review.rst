@@ -433,8 +433,9 @@ reviewed in the same way. Its five faults and their fixes follow.
        and 1.1, checks their DEFs against the releases' digests
        (``runs/release.sha256``) and signs off 1.2 alone.
      - ``eco2_swap`` log (stage time); the trial of ``make signoff`` in run
-       eco2-2 (three sign-offs in 75.5 minutes, the whole run estimated at
-       4 hours and 27 minutes)
+       eco2-2 (three sign-offs in 75.5 minutes); release run signoff-6
+       (the whole ``make signoff`` from a clean checkout in 3 hours and
+       10 minutes, the stage in 27.9 minutes beside 1.1's sign-off)
    * - L5
      - Leakage at SS and FF mixes the cells' corners with the macros'
        typical views, and the flow's leakage weighs each cell's states by

@@ -432,7 +432,10 @@ outline, supply pins, obstructions, placement, wiring and clock tree are
 1.1's, and the abstract under ``views/eco2/`` equals 1.1's. The figures
 below come from run eco2-2 on the working build and its views, printed with
 ``python3 scripts/integration_figures.py build --eco eco2`` (1.1's with
-``--eco eco1`` on the build of run signoff-5). 1.2 is not released yet.
+``--eco eco1`` on the build of run signoff-5). The same script on the
+build of release run signoff-6 printed the same models, latencies, drop
+and power windows for 1.2, and sign-off's power instance tables of that
+run give the same leakage by part.
 
 Threshold mix and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~~~

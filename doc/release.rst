@@ -205,8 +205,10 @@ The known limits of 1.1 hold for 1.2, with these additions:
   capacitance only. Setup at SS is +4.3 ps and hold at FF +5.8 ps, against
   +3.5 and +6.0 ps in 1.1.
 
-1.2 is not released. Its block gave ``SIGNOFF PASS`` on
+Release 1.2 is commit a35d1d2, released by run signoff-6. From a clean
+checkout, ``make signoff RECORD=1`` gave ``SIGNOFF PASS`` on
 ``signoff/bpu_eco2.toml`` with 30 checks passed, and the project's five
-checks passed, in the working build (run eco2-2). Its release run is
-``make signoff RECORD=1`` from a clean checkout, estimated at 4 hours and
-27 minutes, followed by ``signoff run signoff/bpu_eco2.toml --release``.
+checks passed, after the same verdicts on 1.0 and 1.1, in 3 hours and
+10 minutes; ``signoff run signoff/bpu_eco2.toml --release`` then gave
+``SIGNOFF PASS`` with 31 checks passed and the release flag set. The views
+that the run built equal the committed ones under ``views/eco2/``.

@@ -27,3 +27,6 @@ signoff-5,eco1,16,3.5,0.0,963.2,6.0,,0,7618.4,45663,,signoff-5.rst
 sdc-views-1,views,16,3.5,0.0,,6.0,,,,,,sdc-views-1.rst
 eco2-1,eco2,16,3.9,0.0,,6.9,,,,,,eco2-1.rst
 eco2-2,eco2,16,4.3,0.0,803.9,5.8,,0,7618.4,45663,,eco2-2.rst
+signoff-6,signoff,16,3.5,0.0,971.4,6.0,0,0,7611.6,45582,55.7,signoff-6.rst
+signoff-6,eco1,16,3.5,0.0,963.2,6.0,,0,7618.4,45663,,signoff-6.rst
+signoff-6,eco2,16,4.3,0.0,803.9,5.8,,0,7618.4,45663,,signoff-6.rst

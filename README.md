@@ -18,8 +18,8 @@ changes are patches under `eco/`.
 Version 1.2 recovers leakage on the routed block of release 1.1 by swapping
 cells between their RVT, LVT and SLVT twins (`make eco2`), with no cell
 moved and no wire changed. Its function, pins and views' names are 1.1's.
-1.2 is not released yet: its block gave `SIGNOFF PASS` in the working
-build (run eco2-2), and its release run has not been made.
+Release 1.2 is commit a35d1d2, released by run signoff-6
+(`runs/signoff-6.rst`).
 
 ![Routed block](doc/images/bpu_routed.png)
 
@@ -72,12 +72,20 @@ not applicable) and the release flag set. In that run 1.0's routed block
 equals the one of run signoff-4 and the ECO block equals the one of run
 eco-7, DEF for DEF, so the figures below hold for both runs.
 
-What is still open:
+Release 1.2 is commit a35d1d2. `make signoff RECORD=1` from a clean
+checkout of it, with an empty home folder and an empty build folder, gave
+**`SIGNOFF PASS`** on `signoff/bpu.toml`, `signoff/bpu_eco1.toml` and
+`signoff/bpu_eco2.toml` (run signoff-6, `runs/signoff-6.rst`), 30 checks
+passed on each, with the project's five checks passed on all three blocks
+and `runs/signoff.csv` unchanged, in 3 hours and 10 minutes. `signoff run
+signoff/bpu_eco2.toml --release` from the same checkout then gave
+**`SIGNOFF PASS`** with 31 checks passed (antenna, levels and faults not
+applicable) and the release flag set. In that run 1.0's and 1.1's DEFs
+equal those of releases 1.0 and 1.1, and the swap took the same batches
+and gave the same figures as run eco2-2, so the figures of 1.2 below hold
+for both runs.
 
-* Release 1.2 has not been made. Its release run is `make signoff
-  RECORD=1` from a clean checkout (see Release), estimated at 4 hours and
-  27 minutes. Every figure of 1.2 below comes from the working build of
-  run eco2-2.
+What is still open:
 * The view SDC files of every block are now written by the timer with
   each budget's reference clock pin, but they miss the 0.5 ps bar of
   `make sdc-compare` against `constraints/`. On 1.1's block `func` agreed
@@ -167,7 +175,10 @@ on the working build, whose 1.1 block equals release 1.1's DEF for DEF, and
 `make signoff-eco2-only RECORD=1` on its block, which gave **`SIGNOFF
 PASS`** on `signoff/bpu_eco2.toml` (30 checks passed, frozen with every
 routing and via layer, equiv, rebuilt on `views/eco2/` and the eleven goals
-among them) and wrote 1.2's rows of `runs/signoff.csv`. The swap changed the masters of
+among them) and wrote 1.2's rows of `runs/signoff.csv`. The release run
+signoff-6 gave the same figures from a clean checkout (the sign-off
+figures, the swap's batches, the leakage tables and the power script's
+windows); only the stage and sign-off times differ. The swap changed the masters of
 38,535 cells, and the DEF differs from 1.1's in those master names only.
 Logic means the standard cells outside the clock tree. Leakage is sign-off's
 at TT unless the row says otherwise.
@@ -187,8 +198,8 @@ at TT unless the row says otherwise.
 | clock-pin slew at TT | at most 60 ps | 49.9 ps | 49.5 ps |
 | static IR drop | at most 3% | 2.07% | 2.07% |
 | idle and partial-load power | at most 15% and 45% | 9.5%, 39.7% | 9.5%, 39.7% (1.170 and 4.864 of 12.266 mW) |
-| stage time | under half an hour | | 12.5 min (`make eco2` after `make eco1`), before the power script and summary joined it; about 27.5 min estimated with them, beside 1.1's sign-off |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` | `SIGNOFF PASS` (30 passed, with `RECORD=1`) in the working build, the project's five checks passed; `--release` on the working build, as a trial only: `SIGNOFF PASS` (31 passed) |
+| stage time | under half an hour | | 27.9 min, beside 1.1's sign-off, with the power script and summary (run signoff-6); 12.5 min before they joined it (run eco2-2) |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` | `SIGNOFF PASS` (30 passed, with `RECORD=1`), the project's five checks passed; `--release`: `SIGNOFF PASS` (31 passed) (run signoff-6) |
 
 The logic left on LVT and SLVT (4,728 and 26 cells, 6.4 of the 12.9 uW)
 is mostly in `u_history` (1,499 LVT cells), `u_update` (979),
@@ -253,16 +264,25 @@ every block. 1.0's and 1.1's RTL, constraints, committed views and
 recorded sign-off figures are unchanged, and the DEFs of both blocks
 rebuilt in the working build equal those of their releases.
 
-Version 1.2 has no release yet. Its release run is `make signoff
-RECORD=1` from a clean checkout with an empty home folder and an empty
-build folder, which signs off 1.0, 1.1 and 1.2, followed by `signoff run
-signoff/bpu_eco2.toml --release`. The whole `make signoff` is estimated at
-4 hours and 27 minutes (see Running), within the five hours that a release
-run may take on this machine. `make signoff-eco2` is the fallback: it
-builds 1.0's and 1.1's blocks from scratch, checks their DEFs against the
-digests of releases 1.0 and 1.1 (`runs/release.sha256`, from run
-signoff-5), builds 1.2 and signs it off alone. The working build's figures
-of 1.2 are those of run eco2-2.
+Release 1.2 of Periclase-BPU is commit a35d1d2, released by run signoff-6
+(`runs/signoff-6.rst`). From a clean checkout of that commit, with an
+empty home folder and an empty build folder, `make signoff RECORD=1` built
+and signed off 1.0, 1.1 and 1.2 in 3 hours and 10 minutes at 12 threads,
+within the five hours that a release run may take on this machine, and
+gave `SIGNOFF PASS` on each of `signoff/bpu.toml`, `signoff/bpu_eco1.toml`
+and `signoff/bpu_eco2.toml` (30 checks passed on each), with the project's
+five checks passed on all three blocks and `runs/signoff.csv` unchanged.
+`signoff run signoff/bpu_eco2.toml --release` from the same checkout then
+gave `SIGNOFF PASS` with 31 checks passed (antenna, levels and faults not
+applicable) and the release flag set in its report. The DEFs of 1.0's and
+1.1's blocks equal those of their releases, and the views built for the
+three blocks equal the committed ones under `views/`, `views/eco1/` and
+`views/eco2/`. 1.2's DEF digest is now in `runs/release.sha256`. The
+release notes give 1.2's views and limits, and the integration notes give
+1.2's figures beside 1.1's. The commits after a35d1d2 record that run and
+make `make release-digests` fail when a digest differs (it printed the
+mismatch and passed before, which `make signoff-eco2` relied on; the
+release run of 1.2 did not use it).
 
 ## Running
 
@@ -302,14 +322,17 @@ A trial of `make signoff` on the working build, with 1.0's and 1.1's
 blocks already built, ran all three sign-offs in 75.5 minutes and gave
 `SIGNOFF PASS` on each (run eco2-2): 1.0's sign-off took 27 minutes, 1.1's
 sign-off and 1.2's stage side by side 23 minutes, and 1.2's sign-off 21
-minutes. From scratch that makes about 2 h 53 min for 1.0 with its timer
-SDC views, 45 min for 1.1's stages beside 1.0's sign-off, 27.5 min for
-1.2's stage beside 1.1's sign-off and 21 min for 1.2's sign-off: 4 hours
-and 27 minutes in all, an estimate that no whole run has measured yet.
+minutes. The whole run from scratch, release run signoff-6, took 3 hours
+and 10 minutes on the machine of that run: 1 h 26 min for 1.0's stages up
+to its views (60 minutes of detailed routing), 32 min for 1.1's stages
+beside 1.0's sign-off (26 min), 34 min for 1.1's sign-off beside 1.2's
+stage (27.9 min), and 38 min for 1.2's sign-off. The earlier estimate of
+4 hours and 27 minutes came from the stage times of run signoff-5 on an
+earlier machine, whose detailed routing took 2.15 hours.
 `make signoff-eco2` builds 1.0's and 1.1's blocks, checks that their DEFs
-equal those of releases 1.0 and 1.1 by the digests in
-`runs/release.sha256`, and signs off 1.2 alone, in about the same time
-with less load on the machine.
+(and 1.2's) equal those of the releases by the digests in
+`runs/release.sha256`, failing on any that differs, and signs off 1.2
+alone.
 
 `make eco2` runs the swap on 1.1's routed block and then the flow's final
 stages, GDS, timing in both modes at SS, TT and FF (`make block-timing`),

@@ -306,7 +306,10 @@ e941e1b, the release commit of 1.1, passed in 18.1 minutes. CI now has
 an eighth step, which validates `signoff/bpu_eco2.toml`. From a clean clone of commit 1432749
 with an empty home folder, all eight steps passed in 22.5 minutes, with a
 sign-off run beside it, and on commit 9cd4790 in 17.7 minutes with the
-machine otherwise idle. The commit after 9cd4790 changes this README only.
+machine otherwise idle. On commit ee432e2, which records release 1.2, all
+eight steps passed in 16.7 minutes (1,002 s), from a clean clone beside a
+read-only copy of the lock folder, with an empty home folder and
+`CI=true`; the commit after it changes this README only.
 
 `make signoff` builds 1.0's block to GDS and runs the sign-off tool in
 both modes at every corner, beside the project's own checks (clock tree,

@@ -2,6 +2,11 @@
 
 DESIGN_JSON ?= design.json
 include flow/config.mk
+# A speed grade's settings (GRADE=g950) follow the flow's and replace some
+GRADE ?=
+ifneq ($(GRADE),)
+include $(GRADE)/config.mk
+endif
 
 OUT     ?= build/$(DESIGN)
 REPORTS  = $(OUT)/reports
@@ -28,10 +33,13 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_LEFS  = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TECH_LEF   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-SDC        = constraints/func.sdc
+SDC        ?= constraints/func.sdc
+SHIFT_SDC  = constraints/shift.sdc
+# A block that drops into a released block's place copies its pins
+PIN_LEF    ?=
 
 export FLOW_HOME PLATFORM_DIR DESIGN OUT REPORTS THREADS
-export CELL_LIBS MACRO_LIBS MACRO_LEFS CELL_LEFS TECH_LEF SDC MACROS
+export CELL_LIBS MACRO_LIBS MACRO_LEFS CELL_LEFS TECH_LEF SDC SHIFT_SDC MACROS PIN_LEF
 export DONT_USE VT_LIST
 export TMPDIR = /tmp
 export TERM ?= xterm
@@ -76,14 +84,14 @@ $(STAMPS)/scan: $(OUT)/1_synth.v FORCE
 
 $(STAMPS)/floorplan: $(OUT)/1_scan.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/1_scan.odb flow/setup.tcl flow/floorplan.tcl \
-	  flow/macros.tcl flow/pins.tcl flow/grid.tcl \
-	  "$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL)" \
+	  flow/macros.tcl flow/pins.tcl flow/pins_copy.tcl flow/grid.tcl $(PIN_LEF) \
+	  "$(PIN_LEF) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL)" \
 	  "$(MIN_CENTER_WIDTH) $(GRID_STRAP_WIDTH) $(GRID_STRAP_PITCH)"
 
 $(STAMPS)/place: $(OUT)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/2_floorplan.odb flow/setup.tcl flow/place.tcl \
 	  flow/pins.tcl $(SDC) \
-	  "$(THREADS) $(PLACE_DENSITY) $(PLACE_REPAIR_TIMING) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(SCAN_ENABLE)"
+	  "$(PIN_LEF) $(THREADS) $(PLACE_DENSITY) $(PLACE_REPAIR_TIMING) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(SCAN_ENABLE)"
 
 $(STAMPS)/report: $(OUT)/3_place.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/3_place.odb flow/setup.tcl flow/report.tcl $(SDC)
@@ -523,4 +531,27 @@ eco2-residue: | $(CELL_LIBS)
 	$(call run,eco2_residue,env OUT=$(ECO2) ECO2_TWINS=$(ECO2)/twins.tcl $(ECO2_SETTINGS) \
 	  openroad -no_init -no_splash -exit -threads 4 flow/eco2_residue.tcl)
 	@grep "^residue:" $(ECO2)/logs/eco2_residue.log | tee $(ECO2)/reports/eco2_residue.rpt
+endif
+
+# Speed grade 950 MHz, release 1.3
+# 1.1's function at clk 1.052 ns in 1.0's outline and pins, built by the
+# flow's own stages with the settings of g950/config.mk in build/g950.
+ifeq ($(GRADE),)
+G950_PERIOD_PS = 1052
+G950_RATE      = 950 MHz grade
+.PHONY: g950 g950-sdc g950-sdc-check g950-place g950-early
+# The grade's func SDC, generated from constraints/func.sdc
+g950-sdc:
+	$(PYTHON) scripts/grade_sdc.py --period-ps $(G950_PERIOD_PS) --rate "$(G950_RATE)" --out g950/func.sdc
+g950-sdc-check:
+	@$(PYTHON) scripts/grade_sdc.py --period-ps $(G950_PERIOD_PS) --rate "$(G950_RATE)" --out g950/func.sdc --check
+
+g950-place: g950-sdc-check eco1-src
+	@$(MAKE) --no-print-directory GRADE=g950 report
+
+g950-early: g950-place
+	$(SIGNOFF) run signoff/bpu_g950.toml --early build/g950/3_place.odb --out build/signoff-early-g950
+
+g950: g950-sdc-check eco1-src
+	@$(MAKE) --no-print-directory GRADE=g950 build/g950/6_final.gds views
 endif

@@ -92,8 +92,14 @@ initialize_floorplan \
 source $platform/openRoad/make_tracks.tcl
 
 # Place the macros and pins
+# A block that drops into a released block's place copies that block's pins
+# from its abstract (PIN_LEF) and never runs the pin placer.
 source flow/macros.tcl
-source flow/pins.tcl
+if {[info exists ::env(PIN_LEF)] && $::env(PIN_LEF) ne ""} {
+  source flow/pins_copy.tcl
+} else {
+  source flow/pins.tcl
+}
 
 # Insert taps and endcaps
 # Rows are cut one halo from each macro. A row left in a channel gets an

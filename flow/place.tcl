@@ -8,8 +8,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set density $::env(PLACE_DENSITY)
 
 # Place the cells, then order the pins by them
-global_placement -skip_io -density $density
-source flow/pins.tcl
+# Pins copied from a released block (PIN_LEF) stay where they are.
+if {![info exists ::env(PIN_LEF)] || $::env(PIN_LEF) eq ""} {
+  global_placement -skip_io -density $density
+  source flow/pins.tcl
+}
 
 # Place again with timing, from the pins' final places
 global_placement -timing_driven -density $density

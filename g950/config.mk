@@ -1,0 +1,12 @@
+# Flow settings of the 950 MHz speed grade of bpu (GRADE=g950)
+# Included after flow/config.mk: what is set here replaces the flow's value,
+# and every other setting is the flow's.
+
+# 1.1's function, from its patched sources, with clk at 1.052 ns
+DESIGN_JSON     = g950/design.json
+OUT             = build/g950
+SDC             = g950/func.sdc
+SYNTH_PERIOD_PS = 1052
+
+# 1.0's outline and the pins that 1.0 shipped
+PIN_LEF         = views/bpu.lef

@@ -445,3 +445,73 @@ reviewed in the same way. Its five faults and their fixes follow.
        and called an estimate. Sign-off's TT figure is the one that the
        target uses.
      - ``make leakage`` (``leakage.rpt``)
+
+Speed grade 950 MHz, release 1.3
+--------------------------------
+
+A review of the plan for the 950 MHz grade, a new implementation of 1.1's
+function at ``clk`` 1.052 ns in 1.0's outline, found five faults. Their fixes
+follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - 1.0 places its pins again after the cells, so a grade placed afresh
+       gets its own pin order, and a frozen start taken from 1.0's
+       floorplan holds pins that 1.0 never shipped.
+     - high
+     - The grade's floorplan copies every signal pin's layer and rectangle
+       from 1.0's abstract (``views/bpu.lef``) and never runs the pin
+       placer. The frozen start of ``signoff/bpu_g950.toml`` is 1.0's
+       placed database, whose pins are the shipped ones, and it keeps
+       ports, pins, pin order and outline.
+     - ``frozen`` of ``signoff/bpu_g950.toml``; the floorplan stage, which
+       stops on a port without exactly one pin shape in the abstract
+   * - G2
+     - ``constraints/func.sdc`` holds one core period in four places, and
+       the view writer, models, comparison and swap read ``constraints/``
+       directly, so the grade's views, models and swap would be timed at
+       850 MHz.
+     - high
+     - ``g950/func.sdc`` is generated from ``constraints/func.sdc`` by
+       ``scripts/grade_sdc.py``, which changes the period, the reset bound
+       and both crossing bounds and stops if any other value of the old
+       period is left. Every reader takes the mode's SDC from the flow's
+       settings (``SDC`` and ``SHIFT_SDC``).
+     - ``make g950-sdc-check`` in CI; the log line of each reader that
+       names its SDC
+   * - G3
+     - The power script runs the bench at its default 1.176 ns with
+       ``constraints/func.sdc``, so the grade's power would be 850 MHz
+       figures.
+     - medium
+     - ``scripts/power_ratios.sh`` takes the period (``POWER_PERIOD_NS``)
+       and the SDC (``POWER_SDC``), passes the period to the bench and
+       logs both.
+     - the power check's log of the grade (``power: bench at ... clk
+       1.052 ns``)
+   * - G4
+     - Entering detailed routing within 2% of the period lets in a block
+       that routes at about -18 ps and depends on a timing ECO stage that
+       has not run on a block with a miss.
+     - high
+     - Detailed routing starts only with no overflow, hold closed at every
+       corner, and ``clk`` setup at SS of at least 0 at global route with
+       the clock tree built.
+     - the grade's global-route report in its run record
+   * - G5
+     - Development routes, the swap, a sign-off and a clean release run
+       take 5.5 to 7 hours, more than a session can land.
+     - high
+     - The grade is first signed off on the working build with
+       ``RECORD=1``, and its rows of ``runs/signoff.csv`` are committed.
+       The release run ``make signoff-g950`` starts alone at the beginning
+       of a session.
+     - the grade's working-build sign-off and release run records

@@ -54,18 +54,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=scenarios",
-      "+test=loop +seed=2",
-      "+test=redirects +seed=3",
-      "+test=window +seed=4",
-      "+test=config +seed=5",
-      "+test=clear +seed=6",
-      "+test=resets +seed=7",
-      "+test=reset_transfer +seed=8 +random_start +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=random +seed=9",
-      "+test=random +seed=11",
-      "+test=resets +seed=12 +random_start +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=workload +seed=1 +period_ns=1.052",
+      "+test=scenarios +period_ns=1.052",
+      "+test=loop +seed=2 +period_ns=1.052",
+      "+test=redirects +seed=3 +period_ns=1.052",
+      "+test=window +seed=4 +period_ns=1.052",
+      "+test=config +seed=5 +period_ns=1.052",
+      "+test=clear +seed=6 +period_ns=1.052",
+      "+test=resets +seed=7 +period_ns=1.052",
+      "+test=reset_transfer +seed=8 +random_start +verilator+rand+reset+2 +verilator+seed+8 +period_ns=1.052",
+      "+test=random +seed=9 +period_ns=1.052",
+      "+test=random +seed=11 +period_ns=1.052",
+      "+test=resets +seed=12 +random_start +verilator+rand+reset+2 +verilator+seed+12 +period_ns=1.052"
     ],
     "timescale": "1ns/1ps"
   },

@@ -36,20 +36,38 @@ step "sign-off lock, design, bench, coverage and mutants of ECO 1.1" \
 # and runs no check of it.
 step "sign-off configuration of 1.2" signoff validate signoff/bpu_eco2.toml
 
+# Configuration and constraints of the 950 MHz grade
+step "sign-off configuration of the 950 MHz grade" signoff validate signoff/bpu_g950.toml
+step "grade SDC generated from constraints/func.sdc" make g950-sdc-check
+
 # Reference model tests
 if [ -f tests/test_model.py ]; then
   step "model tests" python3 -m pytest -q tests/test_model.py
 fi
 
-# Flow through placement with its own checks
-step "flow through placement" make report
+# Flow through placement with its own checks, 1.0 and the grade side by side
+# Most of placement runs on one thread, so the two runs share the cores.
+mkdir -p build
+make report > build/ci-place-bpu.log 2>&1 & place_bpu=$!
+make g950-place > build/ci-place-g950.log 2>&1 & place_g950=$!
+finish() {
+  wait "$1"
+  local status=$?
+  cat "$2"
+  return $status
+}
+step "flow through placement" finish $place_bpu build/ci-place-bpu.log
+step "grade flow through placement" finish $place_g950 build/ci-place-g950.log
 
-# Sign-off's early checks on the placed block
+# Sign-off's early checks on the placed blocks
 step "sign-off early" \
   signoff run signoff/bpu.toml --early build/bpu/3_place.odb --out build/signoff-early
+step "sign-off early of the grade" \
+  signoff run signoff/bpu_g950.toml --early build/g950/3_place.odb --out build/signoff-early-g950
 
 # Floorplan and scan targets
 step "floorplan check" make check
+step "floorplan check of the grade" make GRADE=g950 check
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

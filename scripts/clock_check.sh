@@ -18,9 +18,21 @@ if [ -z "${FLOW_HOME:-}" ]; then
   echo "FAIL FLOW_HOME is not set"
   exit 1
 fi
+# Constraints of a mode
+# A speed grade gives its own functional SDC in CHECK_FUNC_SDC.
+mode_sdc() {
+  if [ -n "${CHECK_SDC:-}" ]; then
+    echo "$CHECK_SDC"
+  elif [ "$1" = func ]; then
+    echo "${CHECK_FUNC_SDC:-constraints/func.sdc}"
+  else
+    echo "constraints/$1.sdc"
+  fi
+}
+
 inputs="$database scripts/clock_check.tcl"
 for mode in $modes; do
-  inputs="$inputs ${CHECK_SDC:-constraints/$mode.sdc}"
+  inputs="$inputs $(mode_sdc $mode)"
 done
 if [ "$parasitics" = spef ]; then
   inputs="$inputs $spef"
@@ -46,9 +58,10 @@ threads=$((4 / jobs))
 run() {
   local corner=$1 mode=$2
   local log=$work/${mode}_${corner}.log
-  echo "clock_check: $corner $mode started"
+  local sdc=$(mode_sdc $mode)
+  echo "clock_check: $corner $mode started with $sdc"
   local start=$SECONDS
-  env CORNER="$corner" MODE="$mode" CHECK_DB="$database" PARASITICS="$parasitics" \
+  env CORNER="$corner" MODE="$mode" CHECK_SDC="$sdc" CHECK_DB="$database" PARASITICS="$parasitics" \
     CHECK_SPEF="$spef" CHECK_WORK="$work" \
     openroad -no_init -no_splash -exit -threads $threads scripts/clock_check.tcl > "$log" 2>&1
   echo $? > "$log.rc"

@@ -37,9 +37,10 @@ start_time=$(date +%s)
 # Check the inputs
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
 bench=${POWER_BENCH:-tb/bpu_tb.sv}
+sdc=${POWER_SDC:-constraints/func.sdc}
 macro_models="tb/macros/fakeram_256x128.v tb/macros/fakeregfile_64x64.v"
 macro_libs="$platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeregfile_64x64.lib"
-for file in "$netlist" "$odb" $bench tb/power_window.sv $macro_models $macro_libs constraints/func.sdc; do
+for file in "$netlist" "$odb" $bench tb/power_window.sv $macro_models $macro_libs $sdc; do
   [ -f "$file" ] || fail "missing $file"
 done
 if [ $estimate = 1 ]; then
@@ -128,10 +129,18 @@ else
 fi
 
 # Find the windows with a first run
+# A speed grade runs the bench at its own period (POWER_PERIOD_NS), so that
+# the windows and the activity are those of its clock.
 plusargs="+test=workload +seed=1"
+if [ -n "${POWER_PERIOD_NS:-}" ]; then
+  plusargs+=" +period_ns=$POWER_PERIOD_NS"
+fi
+echo "power: constraints $sdc"
 echo "power: first run, $plusargs"
 timeout 600 "$binary" $plusargs > "$work/run_windows.log" 2>&1 || fail "first run stopped, see $work/run_windows.log"
 grep -q '^BENCH PASS' "$work/run_windows.log" || fail "bench did not pass on the netlist, see $work/run_windows.log"
+grep -m 1 -o "seed [0-9]*, clk [0-9.]* ns" "$work/run_windows.log" | sed "s/^/power: bench at /" \
+  || fail "no clock period in $work/run_windows.log"
 declare -A edge
 window_args=
 for name in full_start_ns full_end_ns partial_start_ns partial_end_ns idle_start_ns idle_end_ns; do
@@ -169,7 +178,7 @@ fi
 echo "power: reporting power in OpenROAD"
 step_time=$(date +%s)
 POWER_LIBS="${libs[*]} $macro_libs" POWER_ODB=$odb POWER_SPEF=$spef \
-  POWER_SDC=constraints/func.sdc POWER_SCOPE=bpu_tb/dut \
+  POWER_SDC=$sdc POWER_SCOPE=bpu_tb/dut \
   POWER_WINDOWS="full:$work/full.vcd partial:$work/partial.vcd idle:$idle_vcd" \
   openroad -no_init -no_splash -exit -threads 4 scripts/power_ratios.tcl > "$work/power.log" 2>&1 \
   || { grep -v 'STA-1212' "$work/power.log" | tail -n 20; fail "OpenROAD stopped, see $work/power.log"; }

@@ -10,6 +10,10 @@ name=$(basename "$config" .toml)
 block=${SIGNOFF_BLOCK:-build/bpu}
 design=${SIGNOFF_DESIGN:-design.json}
 bench=${SIGNOFF_BENCH:-tb/bpu_tb.sv}
+# A speed grade names its settings, functional SDC and period
+grade=${SIGNOFF_GRADE:-}
+func_sdc=${SIGNOFF_FUNC_SDC:-constraints/func.sdc}
+period=${SIGNOFF_PERIOD_NS:-}
 if [ "$name" = bpu ]; then
   logs=build/signoff-checks
   scratch=
@@ -35,13 +39,14 @@ check() {
 
 # Project checks on the final database and netlist
 (
-  check floorplan make check CHECK_DB=$block/6_final.odb
+  check floorplan make check GRADE=$grade CHECK_DB=$block/6_final.odb
   check clocks env CHECK_DB=$block/6_final.odb CHECK_SPEF=$block/6_final.spef \
-    CHECK_WORK=build/clockcheck$scratch scripts/clock_check.sh
+    CHECK_FUNC_SDC=$func_sdc CHECK_WORK=build/clockcheck$scratch scripts/clock_check.sh
   check xcheck env DESIGN_JSON=$design XCHECK_WORK=build/simcheck$scratch/xcheck \
     scripts/xcheck.sh $block/6_final.v
   check scan env SCAN_WORK=build/simcheck$scratch/scan_sim scripts/scan_sim.sh $block/6_final.v $block/6_final.odb
   check power env POWER_BENCH=$bench POWER_WORK=build/powercheck$scratch \
+    POWER_SDC=$func_sdc POWER_PERIOD_NS=$period \
     scripts/power_ratios.sh $block/6_final.v $block/6_final.odb $block/6_final.spef
 ) &
 checks=$!

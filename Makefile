@@ -431,7 +431,9 @@ endif
 
 # Threshold swap 1.2 on the routed block of ECO 1.1
 ifneq ($(ECO_FINAL),1)
-ECO2              = build/eco2
+ECO2              ?= build/eco2
+# The routed block that the swap starts from
+ECO2_BASE         ?= $(ECO1)
 # Every path through a swapped cell keeps 20 ps of setup slack at SS, above
 # the 35 ps uncertainty, so that the swap leaves no wall of paths at zero.
 ECO2_SETUP_MARGIN = 20
@@ -439,7 +441,7 @@ ECO2_SETUP_MARGIN = 20
 # clock pins of swapped registers, but no endpoint may newly fall under it.
 ECO2_UNDER_LOSS   = 1.0
 # 1.1's worst setup slack of 3.494 ps less the 0.5 ps of the setup goal
-ECO2_SETUP_FLOOR  = 3.0
+ECO2_SETUP_FLOOR  ?= 3.0
 ECO2_STEPS        = SL L L R
 ECO2_PASSES       = 4 2 1.25
 ECO2_ROUNDS       = 20
@@ -459,13 +461,13 @@ $(ECO2)/twins.tcl: scripts/vt_twins.py | $(CELL_LIBS) $(TYPICAL_LIBS)
 
 # Swap on 1.1's routed block, timed with its own extraction in both modes
 $(ECO2)/stamps/swap: $(ECO2)/twins.tcl FORCE
-	@scripts/stamp.sh $@ $(ECO1)/6_final.odb $(ECO1)/6_final.spef $(ECO2)/twins.tcl flow/setup.tcl \
-	  flow/eco2.tcl flow/eco2_check.tcl flow/eco2_shift.tcl $(SDC) constraints/shift.sdc "$(ECO2_SETTINGS) $(ECO2_THREADS)"
+	@scripts/stamp.sh $@ $(ECO2_BASE)/6_final.odb $(ECO2_BASE)/6_final.spef $(ECO2)/twins.tcl flow/setup.tcl \
+	  flow/eco2.tcl flow/eco2_check.tcl flow/eco2_shift.tcl $(SDC) $(SHIFT_SDC) "$(ECO2_SETTINGS) $(ECO2_THREADS)"
 
 eco2-swap: $(ECO2)/5_eco.odb
 $(ECO2)/5_eco.odb: $(ECO2)/stamps/swap $(CELL_LIBS) $(FAST_LIBS)
-	$(call run,eco2_swap,env OUT=$(ECO2) REPORTS=$(REPORTS) ECO_BASE=$(ECO1)/6_final.odb \
-	  ECO_SPEF=$(ECO1)/6_final.spef ECO2_TWINS=$(ECO2)/twins.tcl ECO2_SHIFT_SDC=constraints/shift.sdc \
+	$(call run,eco2_swap,env OUT=$(ECO2) REPORTS=$(REPORTS) ECO_BASE=$(ECO2_BASE)/6_final.odb \
+	  ECO_SPEF=$(ECO2_BASE)/6_final.spef ECO2_TWINS=$(ECO2)/twins.tcl ECO2_SHIFT_SDC=$(SHIFT_SDC) \
 	  $(ECO2_SETTINGS) FAST_LIBS="$(FAST_LIBS)" \
 	  openroad -no_init -no_splash -exit -threads $(ECO2_THREADS) flow/eco2.tcl)
 	@grep "^eco2:" $(LOGS)/eco2_swap.log | grep -v "no twin"

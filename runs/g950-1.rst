@@ -1,0 +1,78 @@
+Grade run 1: 950 MHz grade to global route
+==========================================
+
+Run g950-1 builds the 950 MHz grade with the flow of release 1.0 unchanged
+except for three settings of ``g950/config.mk``: 1.1's sources, synthesis and
+every timing stage at ``clk`` 1.052 ns (``g950/func.sdc``), and pins copied
+from 1.0's abstract. It ran at 12 threads on commit d2f9e29 with
+``make g950-place`` and ``make GRADE=g950 groute``.
+
+.. code-block:: text
+
+   scan: 44666 cells after scan
+   floorplan: 396 pins copied from views/bpu.lef
+   report: 43993 cells, 3699 taps, cell area 7368.8 um2, macro area 4681.6 um2
+   report: core 182.574 x 122.040 um, utilization 54.1%, SLVT 0.0% of cells
+   report: clk  setup WNS     9.2 ps, TNS       0.0 ps, 0 failing endpoints
+   cts: before repair, setup WNS -139.1 ps, hold WNS -19.2 ps
+   cts: 45960 cells, cell area 7693.0 um2, 1054 clock buffers, SLVT 3.3% of cells
+   cts: clk  setup WNS     2.9 ps, TNS       0.0 ps, hold WNS    1.7 ps
+   groute: before repair, setup WNS -23.1 ps, hold WNS -2.4 ps
+   groute: Total          2663567        712438           26.75%             0 /  0 /  0
+   groute: slow clk  setup WNS     0.5 ps, TNS       0.0 ps, hold WNS   30.2 ps
+   groute: fast clk  setup WNS   181.3 ps, TNS       0.0 ps, hold WNS   10.0 ps
+
+Synthesis at the grade's clock gave 16 fewer cells than 1.0's scan netlist,
+and placement read 9.2 ps against 1.0's 72.6 ps at 1.176 ns, so the logic
+itself became about 60 ps faster. The clock tree costs about 140 ps before
+repair, which the tree stage's repair recovers with 192 threshold swaps and
+65 upsizes.
+
+Paths by class at placement
+---------------------------
+
+``scripts/path_classes.tcl`` sorts the ``clk`` setup endpoints under 100 ps
+into classes (ideal clocks, parasitics from placement, SS).
+
+============  ========  =========  ========  =================================================
+class         under 0   under 20   worst     worst path
+============  ========  =========  ========  =================================================
+loop R        0         0          over 100  none under 100 ps
+loop S        0         10         9.2       ``u_perceptron.s_carry_word[3]`` to
+                                             ``u_px_s0_b0`` ``raddr_in[2]``, 20 cells
+restore       0         0          23.6      ``u_control.held`` to ``u_bt_bank0``
+                                             ``addr_in[4]``, 21 cells
+port inputs   0         0          51.0      ``fetch_ready`` to ``fetch_data[25]``
+port outputs  0         0          over 100  none under 100 ps
+macro read    0         0          over 100  none under 100 ps
+macro write   0         1          18.9      ``u_update.head`` to ``u_px_s1_b1``
+                                             ``wen_in``, 19 cells
+hclk          0         0          over 100  none under 100 ps
+other         0         0          33.9      ``redirect_tag_q[2]`` to ``u_regs.counted[4]``
+============  ========  =========  ========  =================================================
+
+Every endpoint under 20 ps is a macro input, and the paths out of the macros
+(loop R, macro read) keep more than 100 ps. At global route the worst path is
+a port path instead: ``fetch_ready`` (470 ps budget from the mean register
+arrival, 315.5 ps) through a fanout of 16 to the enable of
+``u_pred_queue.g_entry[13].u_gate.u_icg``, whose clock pin sits at 176.5 ps,
+above the gate's own tree, at +0.5 ps.
+
+Planned fixes
+-------------
+
+=============  ==================================================================
+class          fix
+=============  ==================================================================
+loop S         clock the perceptron macros' read port later, within the room of
+               the loop R paths out of the macros
+restore        the same for the bank's address, if its read paths keep room
+macro write    none planned, the write port clock is unchanged
+port inputs    none planned at 1.052 ns, since the budget is the specification's;
+               watch the clock-gate enables behind ``fetch_ready``
+=============  ==================================================================
+
+Global route met the conditions for detailed routing of the review's fault
+G4: no overflow, hold met at SS and FF, and ``clk`` setup at SS of +0.5 ps with
+the tree built. This block is routed as run g950-1 while the later macro read
+clock is tried from the tree stage in a build folder of its own.

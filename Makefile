@@ -514,7 +514,7 @@ eco2-summary:
 	  echo "Swap, timing of the stage's sessions, endpoint slack bins, swaps by direction"; \
 	  cat $(ECO2)/reports/eco2.rpt; echo; \
 	  echo "Timing of 1.2 under constraints/, one corner and mode a session"; \
-	  grep -A 40 "under constraints" $(ECO2)/reports/block_timing.rpt | grep -v "^sdc_compare"; \
+	  grep -A 40 "^WNS and TNS in ns under" $(ECO2)/reports/block_timing.rpt | grep -v "^sdc_compare"; \
 	  for corner in tt ss ff; do \
 	    echo "Leakage at $$corner from the flow's power report, 1.1 before 1.2 (SS and FF are estimates)"; \
 	    $(PYTHON) scripts/leakage_tables.py $(ECO1)/reports/leakage_classes.tsv $(ECO1)/reports/leakage_$$corner.tsv \

@@ -479,10 +479,11 @@ file                source
 ``bpu.v``           copy of ``6_final.v``
 ``bpu_pg.v``        copy of ``6_final_pg.v``
 ``bpu.spef``        copy of ``6_final.spef``
-``bpu_func.sdc``    ``flow/sdc_view.tcl`` on ``constraints/func.sdc``, with
-                    ``6_final.spef`` at SS, TT and FF
-``bpu_shift.sdc``   ``flow/sdc_view.tcl`` on ``constraints/shift.sdc``, with
-                    ``6_final.spef`` at SS, TT and FF
+``bpu_func.sdc``    ``flow/sdc_view.tcl`` on ``SDC`` (``constraints/func.sdc``),
+                    with ``6_final.spef`` at SS, TT and FF
+``bpu_shift.sdc``   ``flow/sdc_view.tcl`` on ``SHIFT_SDC``
+                    (``constraints/shift.sdc``), with ``6_final.spef`` at SS,
+                    TT and FF
 ==================  ==========================================================
 
 The abstract starts from ``write_abstract_lef -bloat_occupied_layers``, which
@@ -523,6 +524,25 @@ gates drop the rising edge (run clock-check-1), so only 130 ``clk``
 registers are candidates, and the best of them is still 0.48 ps off the
 mean at SS and 0.41 ps at FF.
 
+Each mode's source is the file that a make variable names, ``SDC`` for
+``func`` and ``SHIFT_SDC`` for ``shift``. A grade that sets ``SDC`` in its
+settings (``g950/func.sdc``) therefore gets views of its own constraints,
+and the stamps hash the file that is read.
+
+A grade can also set ``VIEW_SDC_CORNERS`` (``ss tt ff``, or some of them) in
+its settings. ``make views`` then writes one SDC per mode and corner in
+place of the two files above, ``bpu_func_ss.sdc`` to ``bpu_shift_ff.sdc``.
+Each is written in an OpenROAD session of its own, which loads only that
+corner's cells (``CELL_LIBS``, ``TYPICAL_LIBS`` or ``FAST_LIBS``) and the
+SRAM views, so that the helper takes the register nearest the mean at that
+corner, as it does when the source is read at that corner alone. The
+corners are never loaded together for these files, because with several
+corners in one session a timing view written for the fast corner can take
+the slow corner's delays. The first line of each file names its mode,
+corner and source, and the log names the source, the corner and the
+number of Liberty files read. For a released block ``VIEW_SDC_CORNERS`` is
+empty, and its two views are written exactly as before.
+
 ``write_sdc`` leaves out or changes the following, and the script deals
 with each:
 
@@ -561,19 +581,32 @@ read. It took 8 min on the block of 1.1::
    make sdc-compare OUT=build/eco1 ECO_FINAL=1
 
 The ECO block needs ``ECO_FINAL=1``, as in ``make eco1``, so that its
-``5_eco.odb`` is taken as built.
+``5_eco.odb`` is taken as built. The sources are ``SDC`` and ``SHIFT_SDC``,
+as for the views.
+
+With ``VIEW_SDC_CORNERS`` set, each corner's view is timed against the
+source at its own corner only, and ``COMPARE_CORNERS`` defaults to the
+corners of the views. You give the same settings as to ``make views``::
+
+   make views sdc-compare OUT=build/eco1 ECO_FINAL=1 VIEW_SDC_CORNERS="ss tt ff" \
+     VIEWS=build/eco1/views_corner
+
+On 1.1's block every figure under the six views equals the one under the
+source at its corner, to the 0.001 ps that the session logs resolve, where
+1.1's two views for all corners differ by up to 0.2 ps (``func``) and 1.6 ps
+(``shift``). The comparison took 6 min.
 
 Set ``COMPARE_VIEWS`` to time the SDC files of another folder, and
 ``COMPARE_MODES`` or ``COMPARE_CORNERS`` to run part of the check. The shift
-view fails it by up to 1.6 ps, as the integration notes give (section
-Views).
+view of a released block fails it by up to 1.6 ps, as the integration notes
+give (section Views).
 
 The LEF is written again when ``6_final.odb`` or its script changes, the
 models when the database, the SPEF, ``model.sdc``, ``flow/setup.tcl``,
 ``flow/model.tcl`` or the library lists change, and each SDC view when the
-database, the SPEF, its mode's SDC, the helper, ``flow/sdc_view.tcl`` or
-the library lists change. The copies follow their sources. The LEF and
-both models are also committed under ``views/``, and
+database, the SPEF, its mode's source SDC, the helper, ``flow/sdc_view.tcl``
+or the library lists of its corners change. The copies follow their
+sources. The LEF and both models are also committed under ``views/``, and
 sign-off's ``rebuilt`` check compares them with the built ones, so after a
 new routed block you copy them over::
 

@@ -26,11 +26,16 @@ def arguments():
     parser.add_argument("--block", required=True, help="folder with 6_final.odb and 6_final.spef")
     parser.add_argument("--views", required=True, help="folder with the view SDCs")
     parser.add_argument("--work", required=True, help="folder for the session logs")
-    parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"], choices=sorted(CORNER_LIBS))
+    parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"], type=str.upper,
+                        choices=sorted(CORNER_LIBS))
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--sources", nargs="+", required=True, metavar="MODE=SDC",
+                        help="source SDC of each mode, func=constraints/func.sdc for instance")
+    parser.add_argument("--corner-views", action="store_true",
+                        help="time each corner's own view, DESIGN_MODE_CORNER.sdc, at that corner only")
     parser.add_argument("--jobs", type=int, default=2, choices=[1, 2, 4])
     parser.add_argument("--sources-only", action="store_true",
-                        help="time the block under constraints/ alone and print the figures")
+                        help="time the block under the sources alone and print the figures")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for one session")
     return parser.parse_args()
 
@@ -63,14 +68,21 @@ def main():
 
     # Check the inputs
     design = os.environ.get("DESIGN", "bpu")
+    sources = dict(pair.split("=", 1) for pair in args.sources if "=" in pair)
+    for mode in args.modes:
+        if not sources.get(mode):
+            failures.append(f"no source SDC for {mode} in --sources")
     sdcs = {}
     kinds = ("source",) if args.sources_only else KINDS
     for mode in args.modes:
-        sdcs[mode, "source"] = f"constraints/{mode}.sdc"
-        if not args.sources_only:
-            sdcs[mode, "view"] = os.path.join(args.views, f"{design}_{mode}.sdc")
+        for corner in args.corners:
+            sdcs[corner, mode, "source"] = sources.get(mode, "")
+            if args.sources_only:
+                continue
+            name = f"{design}_{mode}_{corner.lower()}.sdc" if args.corner_views else f"{design}_{mode}.sdc"
+            sdcs[corner, mode, "view"] = os.path.join(args.views, name)
     inputs = [os.path.join(args.block, "6_final.odb"), os.path.join(args.block, "6_final.spef"),
-              "scripts/sdc_compare.tcl", *sdcs.values()]
+              "scripts/sdc_compare.tcl", *sorted(set(sdcs.values()) - {""})]
     for path in inputs:
         if not os.path.isfile(path):
             failures.append(f"missing file {path}")
@@ -92,8 +104,7 @@ def main():
     sessions = [(corner, mode, kind) for mode in args.modes for corner in args.corners for kind in kinds]
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(run_session, args, *session, sdcs[session[1], session[2]]): session
-                   for session in sessions}
+        futures = {pool.submit(run_session, args, *session, sdcs[session]): session for session in sessions}
         for future in concurrent.futures.as_completed(futures):
             results[futures[future]] = future.result()
 
@@ -131,7 +142,7 @@ def main():
     # Print the block's own figures when no view is compared
     if args.sources_only:
         print()
-        print("WNS and TNS in ns under constraints/")
+        print(f"WNS and TNS in ns under {' and '.join(sources[mode] for mode in args.modes)}")
         row_format = "{:<6} {:<5} {:<5} {:<7} {:>10} {:>10} {:>10} {:>10}"
         print(row_format.format("corner", "mode", "clock", "paths", "setup WNS", "setup TNS", "hold WNS", "hold TNS"))
         for mode in args.modes:
@@ -159,11 +170,11 @@ def main():
 
     # Take the view's reference pins from its text
     for mode in args.modes:
-        with open(sdcs[mode, "view"]) as file:
-            for line in file:
-                match = re.search(r"-clock \[get_clocks \{(\S+?)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]", line)
-                if match:
-                    for corner in args.corners:
+        for corner in args.corners:
+            with open(sdcs[corner, mode, "view"]) as file:
+                for line in file:
+                    match = re.search(r"-clock \[get_clocks \{(\S+?)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]", line)
+                    if match:
                         references[corner, mode, "view", match.group(1)] = match.group(2)
 
     # Compare and print the figures

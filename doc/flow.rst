@@ -215,6 +215,58 @@ SLVT share                 0.0%
 The SRAM views are typical only, so every figure that involves a macro path
 is an estimate.
 
+Setup path classes
+------------------
+
+``scripts/path_classes.tcl`` sorts the setup endpoints within 100 ps of
+failing into classes, so that you can see which part of the design a fix
+must reach. It reads the slow corner in ``func`` mode and takes the worst
+path of each endpoint. You give it the database, and the SPEF of a routed
+block::
+
+   make run-tcl GRADE=g950 THREADS=4 TCL=scripts/path_classes.tcl \
+     PATHS_DB=build/g950/3_place.odb PATHS_REPORT=build/g950/reports/path_classes.rpt
+   make run-tcl THREADS=4 TCL=scripts/path_classes.tcl PATHS_DB=build/bpu/6_final.odb \
+     PATHS_SPEF=build/bpu/6_final.spef
+
+Clocks are ideal until the clock tree is built, which the script sees when
+the ``clk`` port no longer drives a register directly. Without a SPEF, the
+parasitics come from the global routes when the database holds them, and
+from placement otherwise. The report contains the ``clk`` and ``hclk``
+endpoints in 10 ps slack bins with WNS and TNS, the ``clk`` endpoints by
+unit (a macro counts as its own unit), and a table of the classes. The worst
+path of each class is split into macro clock-to-output, cells and wire, with
+the clock latency at launch and capture and each cell's delay. The report
+ends with one ``paths: class`` line per class.
+
+An endpoint takes the first class that its worst path matches. The rules
+are written as register groups near the top of the script.
+
+===============  ============================================  ================================
+class            from                                          to
+===============  ============================================  ================================
+``loop_R``       macro read data, ``r_bank``, ``r_history``,   R/S register
+                 ``r_tag``
+``loop_S``       R/S register, S-stage state, loop control     histories, next address, S/C
+                                                               register, macro read address
+``restore``      checkpoints, redirect registers, restart      histories, next address, macro
+                 state of ``u_control``                        read address
+``port_in``      ``clk`` input ports                           any register
+``port_out``     any register                                  ``clk`` output ports
+``macro_read``   macro read data                               any other endpoint
+``macro_write``  any other start                               any macro input
+``hclk``         ``hclk`` at either end, crossings included    any
+``other``        every other ``clk`` endpoint
+===============  ============================================  ================================
+
+The script stops with a ``paths: FAIL`` line when the database or the SPEF
+is missing, the SPEF leaves more than 5% of the drivers without
+parasitics, a name in the SDC matches nothing, a pattern of a rule matches
+nothing in the block, an endpoint belongs to no unit, or an endpoint
+matches two classes other than by falling through to ``macro_read`` or
+``macro_write``. On the placed g950 block it takes about 20 s at four
+threads, and on 1.0's routed block with its SPEF about 1 minute.
+
 Clock tree
 ----------
 

@@ -165,6 +165,7 @@ CTS_LEAF_BUFFER  = BUFx4_ASAP7_75t_SL
 CTS_MACRO_BUFFER = BUFx12_ASAP7_75t_SL
 CTS_MACRO_GATE   = ICGx4_ASAP7_75t_L
 CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+CTS_MACRO_DELAYS ?= 0
 CTS_BRANCH_FLOPS = 40
 # Leaves of 20 sinks within 40 um leave room for the routed wire: a leaf of
 # 30 sinks estimated at 48 ps at the slow corner read 87 ps routed at typical
@@ -194,7 +195,7 @@ FILL_CELLS = $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_
 GDS_FILES  = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 CTS_SETTINGS = CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
-  CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_MACRO_GATE=$(CTS_MACRO_GATE) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) \
+  CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_MACRO_GATE=$(CTS_MACRO_GATE) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) CTS_MACRO_DELAYS=$(CTS_MACRO_DELAYS) \
   CTS_BRANCH_FLOPS=$(CTS_BRANCH_FLOPS) CTS_ARGS="$(CTS_ARGS)" \
   CTS_MACRO_PS_PER_UM=$(CTS_MACRO_PS_PER_UM) CTS_BALANCE_ROUNDS=$(CTS_BALANCE_ROUNDS) \
   CTS_BALANCE_STEP_PS=$(CTS_BALANCE_STEP_PS) CTS_SINK_SLEW_PS=$(CTS_SINK_SLEW_PS) CTS_SPLIT_SPAN_UM=$(CTS_SPLIT_SPAN_UM) CTS_REPAIR=$(CTS_REPAIR) MACRO_HALO=$(MACRO_HALO) HOLD_MARGIN=$(HOLD_MARGIN)
@@ -541,7 +542,7 @@ endif
 ifeq ($(GRADE),)
 G950_PERIOD_PS = 1052
 G950_RATE      = 950 MHz grade
-.PHONY: g950 g950-sdc g950-sdc-check g950-place g950-early
+.PHONY: g950 g950-sdc g950-sdc-check g950-place g950-early signoff-g950 signoff-g950-only
 # The grade's func SDC, generated from constraints/func.sdc
 g950-sdc:
 	$(PYTHON) scripts/grade_sdc.py --period-ps $(G950_PERIOD_PS) --rate "$(G950_RATE)" --out g950/func.sdc
@@ -554,6 +555,41 @@ g950-place: g950-sdc-check eco1-src
 g950-early: g950-place
 	$(SIGNOFF) run signoff/bpu_g950.toml --early build/g950/3_place.odb --out build/signoff-early-g950
 
+# Route, then the threshold swap of 1.2 on the routed block, then fill, GDS
+# and views of the swapped block in build/g950/swap
+G950_SWAP = build/g950/swap
+G950_SWAP_SETTINGS = GRADE=g950 ECO2=$(G950_SWAP) ECO2_BASE=build/g950
 g950: g950-sdc-check eco1-src
-	@$(MAKE) --no-print-directory GRADE=g950 build/g950/6_final.gds views
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory GRADE=g950 build/g950/6_final.odb && \
+	$(MAKE) --no-print-directory $(G950_SWAP_SETTINGS) eco2-swap && \
+	$(MAKE) --no-print-directory GRADE=g950 OUT=$(G950_SWAP) ECO_FINAL=1 $(G950_SWAP)/6_final.gds && \
+	$(MAKE) --no-print-directory -j3 GRADE=g950 OUT=$(G950_SWAP) ECO_FINAL=1 views block-timing leakage && \
+	$(MAKE) --no-print-directory GRADE=g950 leakage && \
+	echo "g950: built in $$(( $$(date +%s) - start )) s"
+
+# Sign-off of the grade, with 1.0's placed database as its frozen start
+signoff-g950:
+	@status=0; \
+	$(MAKE) --no-print-directory build/bpu/3_place.odb > build/g950-start.out 2>&1 & start=$$!; \
+	$(MAKE) --no-print-directory g950 || status=1; \
+	wait $$start || status=1; cat build/g950-start.out; \
+	[ $$status -eq 0 ] || exit 1; \
+	$(MAKE) --no-print-directory signoff-g950-only
+
+signoff-g950-only:
+	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) RECORD=$(RECORD) SIGNOFF_CONFIG=signoff/bpu_g950.toml \
+	  SIGNOFF_BLOCK=$(G950_SWAP) SIGNOFF_DESIGN=g950/design.json SIGNOFF_BENCH=build/eco1/src/tb/bpu_tb.sv \
+	  SIGNOFF_GRADE=g950 SIGNOFF_FUNC_SDC=g950/func.sdc SIGNOFF_PERIOD_NS=1.052 \
+	  bash scripts/signoff.sh
 endif
+
+# Setup endpoints by slack bin, unit and path class at SS
+PATHS_DB   ?= $(OUT)/3_place.odb
+PATHS_SPEF ?=
+.PHONY: paths
+paths: | $(CELL_LIBS)
+	@mkdir -p $(REPORTS)
+	@env PATHS_DB=$(PATHS_DB) PATHS_SPEF=$(PATHS_SPEF) \
+	  PATHS_REPORT=$(REPORTS)/paths_$(basename $(notdir $(PATHS_DB))).rpt \
+	  $(OPENROAD) scripts/path_classes.tcl | grep "^paths:"

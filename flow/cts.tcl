@@ -372,33 +372,6 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
 }
 puts "cts: $delayed delay buffers"
 
-# Clock the macros later
-# The loop's S stage ends at the macro inputs and starts at the loop
-# registers, whose tree shares little with the macros', so the 5% derate on
-# the unshared part costs it about 30 ps. The paths out of the macros keep
-# more room, so CTS_MACRO_DELAYS buffers go in at the macro gate's clock
-# input.
-for {set index 0} {$index < $::env(CTS_MACRO_DELAYS)} {incr index} {
-  set net [$macro_gate_clock getNet]
-  lassign [$macro_gate getLocation] x y
-  set buffer [odb::dbInst_create $block [$db findMaster $delay_master] macro_gate_delay_$index]
-  set delayed_net [odb::dbNet_create $block macro_gate_delay_${index}_net]
-  $delayed_net setSigType CLOCK
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  $macro_gate_clock disconnect
-  $macro_gate_clock connect $delayed_net
-  [$buffer findITerm Y] connect $delayed_net
-}
-if {$::env(CTS_MACRO_DELAYS) > 0} {
-  detailed_placement
-  estimate_parasitics -placement
-  set arrivals [macro_arrivals $macro_pins]
-  puts [format "cts: %d delay buffers at the macro gate, macros %.1f to %.1f ps" \
-    $::env(CTS_MACRO_DELAYS) [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-}
-
 # Propagate the clocks and count the port budgets from the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

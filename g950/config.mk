@@ -11,12 +11,6 @@ SYNTH_PERIOD_PS = 1052
 # 1.0's outline and the pins that 1.0 shipped
 PIN_LEF         = views/bpu.lef
 
-# Clock tree
-# One delay buffer ahead of the macro gate (run g950-1: the loop's S stage
-# lost 30 to 38 ps to the macros' early clock at global route, while the
-# paths out of the macros kept over 100 ps).
-CTS_MACRO_DELAYS = 1
-
 # Views
 # One SDC view for each mode and corner, each timed alone
 VIEW_SDC_CORNERS = ss tt ff

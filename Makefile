@@ -589,7 +589,7 @@ PATHS_SPEF ?=
 .PHONY: paths
 paths: | $(CELL_LIBS)
 	@mkdir -p $(REPORTS)
-	$(call run,paths,env PATHS_DB=$(PATHS_DB) PATHS_SPEF=$(PATHS_SPEF) \
+	$(call run,paths,env $(ROUTE_SETTINGS) PATHS_DB=$(PATHS_DB) PATHS_SPEF=$(PATHS_SPEF) \
 	  PATHS_REPORT=$(REPORTS)/paths_$(basename $(notdir $(PATHS_DB))).rpt \
 	  $(OPENROAD) scripts/path_classes.tcl)
 	@grep "^paths: class" $(LOGS)/paths.log

@@ -707,6 +707,34 @@ the signs are resolved inside the loop.
 Port paths are registered at both ends. A 470 ps fetch budget leaves about
 650 ps inside the block, and a 650 ps redirect and update budget about 490 ps.
 
+The 950 MHz grade runs ``clk`` at 1,052 ps, so 1,017 ps remain after the
+uncertainty. The routed paths of the grade (run g950-1 after the threshold
+swap, extracted, SS, ``scripts/path_classes.tcl``) set the budget against
+the estimate above:
+
+===========================  ========  ===========================================
+path                         routed    notes
+===========================  ========  ===========================================
+S stage into a macro         928 ps    ``s_carry_word[3]`` to ``u_px_s2_b0``
+                                       ``raddr_in[2]``, 21 cells, 48 ps of wire,
+                                       +12.1 ps
+restore into a macro         928 ps    ``redirect_sampled`` to ``u_bt_bank1``
+                                       ``addr_in[0]``, 21 cells, 93 ps of wire,
+                                       +12.4 ps
+R stage                      966 ps    ``r_bank`` to ``s_sum_word[29]``, 15 cells,
+                                       79 ps of wire, +20.1 ps
+macro read data              over 100  no path out of a macro within 100 ps of
+                             ps spare  failing
+===========================  ========  ===========================================
+
+With the macro's derated setup of 55 ps, the S stage takes 983 ps against
+the estimate's 745 ps. The difference lies in gates that synthesis chains as
+AND-OR and OR-AND terms (six to eight of them before the hash), and the
+macros' clock arrives about 38 ps ahead of the
+launching register after the derate on the unshared part of the tree. A
+later macro clock won back about 20 ps of that (run g950-2), but repair
+spent the gain elsewhere, so it was not kept.
+
 Area and outline
 ~~~~~~~~~~~~~~~~
 

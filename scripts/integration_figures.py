@@ -550,13 +550,18 @@ def main():
     parser.add_argument("--limits", type=Path, help="limits file (default signoff/bpu.limits.toml of the checkout that holds BUILD)")
     parser.add_argument("--pins", type=Path, help="also write every signal pin, edge by edge, to this CSV file")
     parser.add_argument("--eco", help="read an ECO's block, report and checks (eco1) in place of 1.0's")
+    parser.add_argument("--grade", help="read a speed grade's swapped block, report, checks and limits (g950)")
     args = parser.parse_args()
     global BLOCK, REPORT, CHECKS
+    limits_name = "bpu.limits.toml"
     if args.eco:
         BLOCK, REPORT, CHECKS = args.eco, f"bpu_{args.eco}", f"signoff-checks-bpu_{args.eco}"
+    if args.grade:
+        BLOCK, REPORT, CHECKS = f"{args.grade}/swap", f"bpu_{args.grade}", f"signoff-checks-bpu_{args.grade}"
+        limits_name = f"bpu_{args.grade}.limits.toml"
     views = args.views or args.build / BLOCK / "views"
     # Take the checkout from BUILD's own path, because build/ is often a link
-    limits = args.limits or args.build.absolute().parent / "signoff" / "bpu.limits.toml"
+    limits = args.limits or args.build.absolute().parent / "signoff" / limits_name
 
     try:
         say(f"build {args.build.resolve()}, views {views.resolve()}")

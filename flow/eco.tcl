@@ -41,8 +41,31 @@ proc report_slack {stage} {
   }
 }
 
+# Find the clk sinks that arrive more than ECO_SKEW_PS ahead of the latest
+# at the slow corner, macro clock pins included. ECO_SKEW_PS of 0 finds none.
+proc early_sinks {} {
+  if {$::env(ECO_SKEW_PS) <= 0} {
+    return {}
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+  set early {}
+  foreach entry $arrivals {
+    if {[lindex $entry 1] < $latest - $::env(ECO_SKEW_PS)} {
+      lappend early [lindex $entry 0]
+    }
+  }
+  return $early
+}
+
 # Check both corners with scan_en released, so that the shift paths count
 proc misses {} {
+  if {[llength [early_sinks]]} {
+    return 1
+  }
   release_scan
   set clean [expr {[worst slow max] >= 0 && [worst fast max] >= 0 && [worst slow min] >= 0 && [worst fast min] >= 0}]
   utl::redirectStringBegin
@@ -112,6 +135,22 @@ proc mend_hold {margin reserve} {
   puts "eco: $count hold buffers inserted at single endpoints"
 }
 
+# Delay the early sinks
+# The tree builder can hang a register on an upper tree net beside the
+# buffers below it, a buffer's delay ahead of its neighbours. Each such sink
+# gets a delay buffer in front of its clock pin.
+proc mend_early_sinks {} {
+  set cell [lindex [get_lib_cells */$::env(ECO_SKEW_BUFFER)] 0]
+  set count 0
+  foreach pin [early_sinks] {
+    incr count
+    puts [format "eco: early sink %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_skew_$count -net_name eco_skew_net_$count
+    [sta::sta_to_db_net [get_nets -of_objects $pin]] setSigType CLOCK
+  }
+  puts "eco: $count delay buffers at early clock sinks"
+}
+
 # Repair, route and time again, up to ECO_ROUNDS times
 set round 0
 while {[misses] && $round < $::env(ECO_ROUNDS)} {
@@ -149,6 +188,7 @@ while {[misses] && $round < $::env(ECO_ROUNDS)} {
   # A BUFx2 adds about 20 ps at the slow corner, so 50 ps of setup slack
   # leaves the setup check clear of it.
   mend_hold $::env(ECO_HOLD_MARGIN) 50
+  mend_early_sinks
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -14,3 +14,8 @@ PIN_LEF         = views/bpu.lef
 # Views
 # One SDC view for each mode and corner, each timed alone
 VIEW_SDC_CORNERS = ss tt ff
+
+# Timing ECO
+# The clock check allows 80 ps of clk skew at SS. In run g950-1 one register
+# hung on an upper net of its gate's tree, 36 ps ahead of the next sink.
+ECO_SKEW_PS = 75

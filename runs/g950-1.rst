@@ -76,3 +76,48 @@ Global route met the conditions for detailed routing of the review's fault
 G4: no overflow, hold met at SS and FF, and ``clk`` setup at SS of +0.5 ps with
 the tree built. This block is routed as run g950-1 while the later macro read
 clock is tried from the tree stage in a build folder of its own.
+
+Route, timing ECO and swap
+--------------------------
+
+Detailed routing took 4,164 s at 12 threads and left no violation. The
+extracted block read -9.3 ps at SS, 10 ps under the global route's figure
+and unlike 1.0, which gained 3 ps there. The timing ECO stage repaired it
+with resizing alone, rerouted three nets and ended at +11.0 ps, the first
+time that stage has run on a block with a miss (review fault G4):
+
+.. code-block:: text
+
+   droute: 0 violations left
+   eco: before slow setup WNS    -9.3 ps, hold WNS   26.8 ps
+   eco: repair slow setup WNS     7.2 ps, hold WNS   26.0 ps
+   eco: round 1, 0 cells added, 3 nets to route again
+   eco: round 1, 0 router violations left
+   eco: after  slow setup WNS    11.0 ps, hold WNS   26.8 ps
+   eco: after  fast setup WNS   189.8 ps, hold WNS    3.2 ps
+
+The threshold swap (``make eco2``'s method on this block, 264 s) moved
+37,426 cells from LVT to RVT and 87 off SLVT, and cut the logic leakage at TT
+from 78.9 to 20.4 uW with setup at +12.1 ps.
+
+Clock skew
+----------
+
+A sign-off of the swapped block was stopped after 24 of its checks had
+passed (slack, clocks, LVS, frozen and power among them), because the
+project's clock check failed:
+
+.. code-block:: text
+
+   SS     func  clk    10944        0      314.4    86.1      81.9      55.2  FAIL
+   clock_check:     228.3 ps u_history.checkpoint[1219]$_DFF_P_/CLK
+   clock_check:     264.4 ps u_history.checkpoint[33]$_DFF_P_/CLK
+   FAIL clk skew 86.1 ps, limit 80.0 ps (SS func)
+
+One register, ``u_history.checkpoint[1219]``, hangs on the net of a
+first-level buffer of its gate's tree beside the eight leaf buffers that
+the net drives, so its clock arrives 36 ps ahead of the next sink. Without
+it the spread is 50 ps. The timing ECO stage now gives every ``clk`` sink
+that arrives more than ``ECO_SKEW_PS`` (75 ps for the grade, 0 and so off
+for the released blocks) ahead of the latest a ``BUFx4_ASAP7_75t_SL`` in
+front of its clock pin, and routes the changed nets with the others held.

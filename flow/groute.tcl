@@ -38,6 +38,10 @@ mend_leaves $::env(GROUTE_SINK_SLEW_PS) $::env(GROUTE_SPLIT_SPAN_UM) groute {
 } {
   detailed_placement
   global_route -end_incremental
+  # Estimate for placement first, because only that estimate empties the list
+  # of nets that the swaps and splits invalidated. The global-route estimate
+  # keeps them listed, and repair_design then stops with EST-0104.
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
 }
 

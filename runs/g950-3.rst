@@ -35,5 +35,34 @@ the global routes, and the leaf repair of ``flow/clock_leaves.tcl`` upsized
 its driver by ``swapMaster`` on the database. That edit bypasses the
 parasitics estimator, and the next ``repair_design`` refused to run on the
 estimator's invalid state. No earlier run had upsized a leaf at global route,
-so the fault had not shown. It is listed as open in the README. The margin was
-taken back out, and the grade continues with run g950-1's block.
+so the fault had not shown. The margin was taken back out, and the grade continues with run g950-1's
+block.
+
+Fix of the stop
+---------------
+
+The estimator lists every net that a database edit invalidates, and only
+``estimate_parasitics -placement`` empties that list. The leaf repair's
+closing script at the tree stage ends with the placement estimate, but at
+global route it ended with ``-global_routing`` alone, so the upsized leaf's
+nets stayed listed. The closing script at global route now runs the
+placement estimate first (commit 1a575d5). The script runs only when a leaf
+is over the limit, and run g950-1's global route had none (``0 leaf
+drivers over 60 ps``), so its block is what the fixed script gives. The
+tree stage's scripts are unchanged, and a rebuild of its database from the
+same input gave the same digest before and after the fix.
+
+Run g950-3 then completed its global route in 1,037 s at 4 threads:
+
+.. code-block:: text
+
+   groute: slew round 0, 1 leaf drivers over 60 ps, 1 upsized
+   groute: worst clock-pin slew 59.4 ps after leaf repair
+   groute: Total          2663567        711358           26.71%             0 /  0 /  0
+   groute: slow clk  setup WNS     3.1 ps, TNS       0.0 ps, hold WNS   31.6 ps
+   groute: fast clk  setup WNS   182.9 ps, TNS       0.0 ps, hold WNS   10.0 ps
+
+The setup repair reached +10.4 ps, and the hold buffers and the final
+incremental route took it back to +3.1 ps. That is 2.6 ps over run g950-1 at
+global route for 19 more cells, less than run g950-1 lost between global
+route and extraction (about 10 ps). The margin was not routed.

@@ -262,15 +262,24 @@ proc eco_route_check {block nets reports_dir check} {
     return {}
   }
   set margin [$block getDbUnitsPerMicron]
-  set def $reports_dir/eco_route_check.def
-  write_def $def
   set script $reports_dir/eco_route_check.tcl
   set report $reports_dir/eco_route_check_$check.rpt
   file delete -force $report
   set channel [open $script w]
-  puts $channel "read_lef $::env(TECH_LEF)"
-  puts $channel "foreach lef {$::env(CELL_LEFS) $::env(MACRO_LEFS)} { read_lef \$lef }"
-  puts $channel "read_def $def"
+  # Check a database copy where ECO_CHECK_DB is set. Read back from a DEF,
+  # the checker missed two M3 corner-spacing markers between rerouted clock
+  # nets and held nets that it finds on the database (run g950-1).
+  if {[info exists ::env(ECO_CHECK_DB)] && $::env(ECO_CHECK_DB)} {
+    set copy $reports_dir/eco_route_check.odb
+    write_db $copy
+    puts $channel "read_db $copy"
+  } else {
+    set def $reports_dir/eco_route_check.def
+    write_def $def
+    puts $channel "read_lef $::env(TECH_LEF)"
+    puts $channel "foreach lef {$::env(CELL_LEFS) $::env(MACRO_LEFS)} { read_lef \$lef }"
+    puts $channel "read_def $def"
+  }
   puts $channel "drt::check_drc -box {[expr {$xmin - $margin}] [expr {$ymin - $margin}] [expr {$xmax + $margin}] [expr {$ymax + $margin}]} -output_file $report -marker_name eco_check"
   close $channel
   set log $reports_dir/eco_route_check_$check.log

@@ -19,3 +19,4 @@ VIEW_SDC_CORNERS = ss tt ff
 # The clock check allows 80 ps of clk skew at SS. In run g950-1 one register
 # hung on an upper net of its gate's tree, 36 ps ahead of the next sink.
 ECO_SKEW_PS = 75
+ECO_CHECK_DB = 1

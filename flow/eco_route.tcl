@@ -266,9 +266,8 @@ proc eco_route_check {block nets reports_dir check} {
   set report $reports_dir/eco_route_check_$check.rpt
   file delete -force $report
   set channel [open $script w]
-  # Check a database copy where ECO_CHECK_DB is set. Read back from a DEF,
-  # the checker missed two M3 corner-spacing markers between rerouted clock
-  # nets and held nets that it finds on the database (run g950-1).
+  # Check a database copy where ECO_CHECK_DB is set, as sign-off reads the
+  # database and not a DEF.
   if {[info exists ::env(ECO_CHECK_DB)] && $::env(ECO_CHECK_DB)} {
     set copy $reports_dir/eco_route_check.odb
     write_db $copy
@@ -297,7 +296,15 @@ proc eco_route_check {block nets reports_dir check} {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
       continue
     }
-    set names [lsort -unique [lmap token $sources {expr {[string match net:* $token] ? [string range $token 4 end] : [continue]}}]]
+    # Split the sources on white space where ECO_CHECK_DB is set. Read as a
+    # list, a name with escaped brackets loses its backslashes and matches no
+    # rerouted net, which hid the markers of run g950-1. ECO 1.1 keeps the
+    # list reading, so that its route rebuilds as released.
+    set tokens $sources
+    if {[info exists ::env(ECO_CHECK_DB)] && $::env(ECO_CHECK_DB)} {
+      set tokens [regexp -all -inline {\S+} $sources]
+    }
+    set names [lsort -unique [lmap token $tokens {expr {[string match net:* $token] ? [string range $token 4 end] : [continue]}}]]
     set mine [lmap name $names {expr {[dict exists $wanted $name] ? $name : [continue]}}]
     if {![llength $mine] || [llength $names] < 2} {
       continue

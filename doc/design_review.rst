@@ -472,8 +472,9 @@ follow.
        placer. The frozen start of ``signoff/bpu_g950.toml`` is 1.0's
        placed database, whose pins are the shipped ones, and it keeps
        ports, pins, pin order and outline.
-     - ``frozen`` of ``signoff/bpu_g950.toml``; the floorplan stage, which
-       stops on a port without exactly one pin shape in the abstract
+     - ``frozen`` of ``signoff/bpu_g950.toml`` (4 of 4 items in run
+       g950-1); the floorplan stage, which stops on a port without exactly
+       one pin shape in the abstract
    * - G2
      - ``constraints/func.sdc`` holds one core period in four places, and
        the view writer, models, comparison and swap read ``constraints/``
@@ -505,7 +506,10 @@ follow.
      - Detailed routing starts only with no overflow, hold closed at every
        corner, and ``clk`` setup at SS of at least 0 at global route with
        the clock tree built.
-     - the grade's global-route report in its run record
+     - run g950-1: +0.5 ps at global route with the tree built, no
+       overflow; the extracted block read -9.3 ps and the timing ECO stage
+       repaired it to +6.7 ps, so that stage has now run on a block with a
+       miss
    * - G5
      - Development routes, the swap, a sign-off and a clean release run
        take 5.5 to 7 hours, more than a session can land.
@@ -514,4 +518,5 @@ follow.
        ``RECORD=1``, and its rows of ``runs/signoff.csv`` are committed.
        The release run ``make signoff-g950`` starts alone at the beginning
        of a session.
-     - the grade's working-build sign-off and release run records
+     - run g950-1 (working-build sign-off with ``RECORD=1``, SIGNOFF
+       PASS); the release run has not run yet

@@ -497,3 +497,70 @@ power in the full, partial and idle windows (13.045, 5.178 and 1.243 mW
 for 1.1), so the idle and partial-load ratios stay at 9.5% and 39.7%.
 Sign-off's total for the workload is 49.59 mW (49.99 mW for 1.1), and the
 static drop stays at 2.07%.
+
+The 950 MHz grade
+-----------------
+
+The grade (version 1.3) drops into 1.0's place: its outline, pins, pin
+order, supply straps and feed points are 1.0's, and its abstract under
+``views/g950/`` has 1.0's pins. Its function is 1.1's. The figures below
+come from its working-build sign-off (run g950-1), printed with ``python3
+scripts/integration_figures.py build --grade g950``.
+
+Clocks
+~~~~~~
+
+======  ==========================  =======================================
+clock   period                      notes
+======  ==========================  =======================================
+clk     1.052 ns (950.6 MHz)        insertion 314.4 ps and skew 54.9 ps at
+                                    SS, 198.1 and 40.3 ps at FF
+hclk    2.5 ns                      asynchronous to ``clk``, as in 1.0
+======  ==========================  =======================================
+
+The port budgets are the specification's in ns, from the mean register
+arrival: 272.2 ps for ``clk`` and 142.8 ps for ``hclk`` at SS, with every
+port register within 10.6 ps of it. Time the grade with the constraint
+view of the corner that you time (``bpu_func_ss.sdc`` at SS, and so on),
+because each view names the reference register of its own corner.
+
+=====================  =====================  =====================
+figure                 SS                     FF
+=====================  =====================  =====================
+``clk`` setup          238.8 ps (fetch_ready)  110.8 ps (fetch_ready)
+``clk`` hold           176.1 ps (hresetn)      128.5 ps (hresetn)
+``clk`` to output      575.1 ps (fetch_valid)  320.9 ps (fetch_valid)
+``hclk`` setup         577.6 ps (ahb_hwdata)   304.3 ps (ahb_hwdata)
+``hclk`` data hold     4.6 ps (ahb_haddr[3])   17.8 ps (ahb_haddr[3])
+``hclk`` to output     691.2 ps (ahb_hrdata)   349.3 ps (ahb_hrdata)
+``clk`` latency        200.4 to 263.6 ps       130.2 to 174.5 ps
+=====================  =====================  =====================
+
+Threshold mix and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1.2's swap runs on the grade's routed block with the grade's constraints
+and keeps 20 ps of setup at SS on every path through a swapped cell. Leakage
+is from the flow's report at TT (``make leakage``), with the macros at their
+typical views.
+
+===========================  =====================  =====================
+figure                       before the swap        after the swap
+===========================  =====================  =====================
+logic cells RVT, LVT, SLVT   843, 43,525, 262       38,352, 6,102, 176
+SLVT share of all cells                             3.3%
+leakage, macros              1289.00 uW             1289.00 uW
+leakage, clock tree          43.46 uW               43.46 uW
+leakage, logic               61.66 uW               14.51 uW
+leakage, block (sign-off)                           1.374 mW
+===========================  =====================  =====================
+
+Power
+~~~~~
+
+The bench runs at 1.052 ns. The project's power check read 13.819, 5.493 and
+1.330 mW of standard-cell power in the full, partial and idle windows, so
+partial load is 39.7% and idle 9.6% of full load. Sign-off's total for the
+workload is 55.62 mW, of which 48.71 mW are the macros with the grade's
+SRAM powers (4.5 and 1.7 mW at full rate). The static drop is 2.32%
+(16.2 mV) on VDD and 2.25% on VSS, against 2.07% for 1.0.

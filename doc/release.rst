@@ -212,3 +212,55 @@ checks passed, after the same verdicts on 1.0 and 1.1, in 3 hours and
 10 minutes; ``signoff run signoff/bpu_eco2.toml --release`` then gave
 ``SIGNOFF PASS`` with 31 checks passed and the release flag set. The views
 that the run built equal the committed ones under ``views/eco2/``.
+
+Version 1.3, the 950 MHz grade
+------------------------------
+
+Version 1.3 is a faster grade of the same block for cores that run faster.
+It implements 1.1's function (``ID`` reads 0x00100101) anew with ``clk`` at
+1.052 ns (950.6 MHz) in 1.0's outline, with the pins that 1.0 shipped, so it
+drops into 1.0's place. Every other figure of the specification holds, and
+the port budgets stay the specification's in ns. 1.2's threshold swap runs
+on the grade's routed block, so LVT and SLVT stay only where timing needs
+them.
+
+The limits of the grade are ``signoff/bpu_g950.limits.toml``, the
+specification's with ``clk`` at 1.052 ns and the SRAM powers for static drop
+scaled to 950 MHz (4.5 and 1.7 mW). Its constraints are ``g950/func.sdc``,
+generated from ``constraints/func.sdc`` by ``make g950-sdc`` with the core
+period, the reset bound and both crossing bounds at 1,052 ps, and
+``constraints/shift.sdc``.
+
+The views of the grade are built into ``build/g950/swap/views/``, and its
+abstract, timing models and constraint views are committed under
+``views/g950/``. The abstract's pins equal 1.0's. The constraint views are
+written by the timer for each mode and corner, each in a session with that
+corner alone, and ``make sdc-compare`` found every figure of each within
+0.5 ps of its source at that corner.
+
+================================  =====================================================
+view                              make target
+================================  =====================================================
+all views of the grade            ``make g950``
+GDS, LEF, Liberty, netlists,      ``build/g950/swap/views/`` (``bpu.gds``, ``bpu.lef``,
+SPEF                              ``bpu_ss.lib``, ``bpu_ff.lib``, ``bpu.v``,
+                                  ``bpu_pg.v``, ``bpu.spef``)
+SDC, one for each mode and        ``bpu_func_ss.sdc``, ``bpu_func_tt.sdc``,
+corner                            ``bpu_func_ff.sdc``, and the same for ``shift``
+================================  =====================================================
+
+The known limits of 1.2 hold for the grade, with these changes:
+
+* Setup at SS is met by 6.2 ps, on the S stage into a perceptron macro's
+  read address, and the macro read paths keep more than 100 ps.
+* Each constraint view serves one corner. Use the view of the corner that
+  you time.
+* The grade's timing ECO stage gave one register a delay buffer in front of
+  its clock pin, because the tree builder had hung it on an upper tree net
+  36 ps ahead of the next sink.
+
+Version 1.3 is not released. Its working-build sign-off (run g950-1) gave
+``SIGNOFF PASS`` on ``signoff/bpu_g950.toml`` with 30 checks passed, and the
+project's five checks passed. The release run, ``make signoff-g950
+RECORD=1`` from a clean checkout followed by ``signoff run
+signoff/bpu_g950.toml --release``, has not run.

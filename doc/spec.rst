@@ -708,26 +708,26 @@ Port paths are registered at both ends. A 470 ps fetch budget leaves about
 650 ps inside the block, and a 650 ps redirect and update budget about 490 ps.
 
 The 950 MHz grade runs ``clk`` at 1,052 ps, so 1,017 ps remain after the
-uncertainty. The routed paths of the grade (run g950-1 after the threshold
-swap, extracted, SS, ``scripts/path_classes.tcl``) set the budget against
+uncertainty. The routed paths of the grade (run g950-1 after its timing ECO
+and threshold swap, extracted, SS, ``scripts/path_classes.tcl``) set the budget against
 the estimate above:
 
 ===========================  ========  ===========================================
 path                         routed    notes
 ===========================  ========  ===========================================
-S stage into a macro         928 ps    ``s_carry_word[3]`` to ``u_px_s2_b0``
-                                       ``raddr_in[2]``, 21 cells, 48 ps of wire,
-                                       +12.1 ps
+S stage into a macro         935 ps    ``s_carry_word[36]`` to ``u_px_s2_b0``
+                                       ``raddr_in[5]``, 21 cells, 39 ps of wire,
+                                       +6.2 ps
 restore into a macro         928 ps    ``redirect_sampled`` to ``u_bt_bank1``
-                                       ``addr_in[0]``, 21 cells, 93 ps of wire,
-                                       +12.4 ps
+                                       ``addr_in[0]``, 21 cells, 95 ps of wire,
+                                       +12.8 ps
 R stage                      966 ps    ``r_bank`` to ``s_sum_word[29]``, 15 cells,
                                        79 ps of wire, +20.1 ps
 macro read data              over 100  no path out of a macro within 100 ps of
                              ps spare  failing
 ===========================  ========  ===========================================
 
-With the macro's derated setup of 55 ps, the S stage takes 983 ps against
+With the macro's derated setup of 55 ps, the S stage takes 990 ps against
 the estimate's 745 ps. The difference lies in gates that synthesis chains as
 AND-OR and OR-AND terms (six to eight of them before the hash), and the
 macros' clock arrives about 38 ps ahead of the

@@ -121,3 +121,68 @@ it the spread is 50 ps. The timing ECO stage now gives every ``clk`` sink
 that arrives more than ``ECO_SKEW_PS`` (75 ps for the grade, 0 and so off
 for the released blocks) ahead of the latest a ``BUFx4_ASAP7_75t_SL`` in
 front of its clock pin, and routes the changed nets with the others held.
+
+The first mend of run g950-1 moved the register behind a delay buffer
+(``eco: 1 delay buffers at early clock sinks``) and the ECO route reported
+no marker, but sign-off's routing and DRC checks then failed on two M3
+corner-spacing markers next to the rerouted clock nets:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 991 s
+           fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (122.57, 41.79) in bpu
+   FAIL  routing      5 of 6 items passed, 1138 s
+           fail rules/Corner_Spacing/M3: 2 ... _04033_ and clknet_1_1__leaf_u_history.g_checkpoint[11].u_gate.gated_clk at 122.571 41.790 um,
+           clknet_leaf_14_u_history.g_checkpoint[13].u_gate.gated_clk and net5551 at 128.763 31.962 um
+
+The router's checker did report both markers, but the ECO route read each
+marker's sources as a Tcl list, which drops the backslashes of the escaped
+brackets in the clock nets' names. The names then matched no rerouted net,
+and the markers were not counted. For the grade the sources are now split
+on white space and the check reads a database copy (``ECO_CHECK_DB``).
+ECO 1.1 keeps the old reading, so that it rebuilds as released. With the
+fix the route found both markers and routed the two nets again:
+
+.. code-block:: text
+
+   eco_route: check 0 finds 2 markers on rerouted nets beside 2 held nets
+   eco_route: the router also moved 1 kept nets: net5551
+   eco_route: check 1 finds 0 markers on rerouted nets beside 0 held nets
+   eco_route: 0 markers, 7 nets rerouted
+   eco: after  slow setup WNS     6.7 ps, hold WNS   26.8 ps
+
+Sign-off on the working build
+-----------------------------
+
+``make signoff-g950-only RECORD=1`` on the swapped block of this run, with
+the flow of commit 44bfc06, gave:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 835 s
+   PASS  drc          3 of 3 items passed, 899 s
+   SIGNOFF PASS bpu_g950: 30 passed; not applicable: antenna, levels, faults, record
+   signoff: 6 passed, 0 failed
+
+===================================  ==================  ==================
+figure                               first sign-off      second sign-off
+===================================  ==================  ==================
+sink spread at SS (clock check)      86.1 ps, FAIL       54.9 ps
+routing and DRC                      2 markers, FAIL     none
+setup at SS (sign-off)               +6.2 ps             +6.2 ps
+hold at SS, TT, FF                   +32.7, +18.9, +8.6  +32.7, +18.9, +8.6
+IR drop                              2.32%               2.32%
+idle, partial load                   9.6%, 39.7%         9.6%, 39.7%
+verdict                              stopped, then FAIL  SIGNOFF PASS
+===================================  ==================  ==================
+
+The first sign-off was stopped after 24 checks when the clock check failed,
+and a later one on the block with the first mend failed on routing and DRC.
+Both sign-offs took about 20 minutes, and the project's checks about
+30 minutes beside them. ``make sdc-compare`` on the block before the mend
+found every figure of the per-corner views within 0.5 ps of the sources.
+
+Not checked in this run: the release run from a clean checkout, the
+placement's repeatability across build folders (one mirrored cell differed
+between the placements of runs g950-1 and g950-2), and the DEFs of 1.0 to
+1.2 under the changed shared scripts.

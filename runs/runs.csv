@@ -30,3 +30,13 @@ eco2-2,eco2,16,4.3,0.0,803.9,5.8,,0,7618.4,45663,,eco2-2.rst
 signoff-6,signoff,16,3.5,0.0,971.4,6.0,0,0,7611.6,45582,55.7,signoff-6.rst
 signoff-6,eco1,16,3.5,0.0,963.2,6.0,,0,7618.4,45663,,signoff-6.rst
 signoff-6,eco2,16,4.3,0.0,803.9,5.8,,0,7618.4,45663,,signoff-6.rst
+g950-1,place,16,9.2,0.0,907.6,29.9,,,7368.8,43993,54.1,g950-1.rst
+g950-1,cts,16,2.9,0.0,889.1,1.7,,,7693.0,45960,,g950-1.rst
+g950-1,groute,16,0.5,0.0,883.8,10.0,0,,,,,g950-1.rst
+g950-1,route,16,-9.3,,,3.2,,0,,,,g950-1.rst
+g950-1,eco,16,6.7,0.0,,3.2,,,,,,g950-1.rst
+g950-2,cts,16,4.9,0.0,889.1,1.7,,,7697.8,46039,,g950-2.rst
+g950-2,groute,16,0.1,0.0,885.4,10.0,0,,,,,g950-2.rst
+g950-3,cts,16,12.3,0.0,,1.7,,,7695.5,45979,,g950-3.rst
+g950-3,groute,16,3.1,0.0,884.0,10.0,0,,,,,g950-3.rst
+g950-1,signoff,16,6.2,0.0,716.7,8.6,0,0,7714.5,46235,56.1,g950-1.rst

@@ -71,3 +71,27 @@ bpu_eco2,setup_slack_ns,0.004331
 bpu_eco2,synth_cells,44666
 bpu_eco2,timed_endpoints,47206
 bpu_eco2,wire_length_um,403443
+bpu_g950,bench_blocks_per_kcycle,1000
+bpu_g950,bench_cycles,10459
+bpu_g950,bench_empty_table_blocks_per_kcycle,1000
+bpu_g950,bench_full_end_ns,4524
+bpu_g950,bench_full_start_ns,1369
+bpu_g950,bench_idle_end_ns,10902
+bpu_g950,bench_idle_start_ns,7747
+bpu_g950,bench_loop_blocks_per_kcycle,1000
+bpu_g950,bench_partial_end_ns,7701
+bpu_g950,bench_partial_start_ns,4546
+bpu_g950,bench_redirect_cycles,4
+bpu_g950,cell_area_um2,7714.5
+bpu_g950,core_area_um2,22281.3
+bpu_g950,die_area_um2,23615.9
+bpu_g950,excepted_endpoints,344
+bpu_g950,exceptions,13
+bpu_g950,hold_slack_ns,0.008609
+bpu_g950,max_delays_ns,11.052
+bpu_g950,period_ns,1.052
+bpu_g950,power_mw,55.6201
+bpu_g950,setup_slack_ns,0.006246
+bpu_g950,synth_cells,44666
+bpu_g950,timed_endpoints,47206
+bpu_g950,wire_length_um,411529

@@ -21,6 +21,12 @@ moved and no wire changed. Its function, pins and views' names are 1.1's.
 Release 1.2 is commit a35d1d2, released by run signoff-6
 (`runs/signoff-6.rst`).
 
+Version 1.3 is a 950 MHz grade of the same block for cores that run
+faster: 1.1's function implemented anew with `clk` at 1.052 ns in 1.0's
+outline and with the pins that 1.0 shipped (`make g950`, build folder
+`build/g950/`), followed by 1.2's threshold swap on its routed block. It passed
+sign-off on the working build (run g950-1) and has no release yet.
+
 ![Routed block](doc/images/bpu_routed.png)
 
 The picture is the routed block of run signoff-4, the release run
@@ -86,6 +92,25 @@ and gave the same figures as run eco2-2, so the figures of 1.2 below hold
 for both runs.
 
 What is still open:
+* The 950 MHz grade (version 1.3) is not released. Its working-build
+  sign-off is given in the section on the grade. The release run, `make
+  signoff-g950 RECORD=1` from a clean checkout followed by `signoff run
+  signoff/bpu_g950.toml --release`, has not run. Two placements of the
+  grade from the same floorplan, in build folders of different names,
+  differed in one mirrored cell (runs g950-1 and g950-2), so a release
+  run may not rebuild the working block exactly. Its views would then differ
+  from the committed ones under `views/g950/`, which sign-off's `rebuilt`
+  check would fail.
+* The grade meets setup at SS by 6.2 ps. Its tree builder hung one register
+  on an upper tree net, which the timing ECO stage mends with a delay
+  buffer (`ECO_SKEW_PS`). The tree stage itself does not yet keep sinks off
+  upper nets.
+* The flow scripts that 1.0, 1.1 and 1.2 share with the grade changed
+  (floorplan and placement for the copied pins, the view writer and
+  comparison, the power and clock checks, the timing ECO stage and the ECO
+  route check). Each change leaves the released blocks' path as it was by
+  its default setting, but their blocks were not rebuilt afterwards, so
+  their DEFs were not checked again against `runs/release.sha256`.
 * The view SDC files of every block are now written by the timer with
   each budget's reference clock pin, but they miss the 0.5 ps bar of
   `make sdc-compare` against `constraints/`. On 1.1's block `func` agreed
@@ -222,6 +247,74 @@ clock tree black and the macros grey. The LVT cells left gather in the
 middle column between the macro groups and in the south, where the
 update queue and training sit in the picture of the routed block above.
 
+### 950 MHz grade against 1.0
+
+The grade (version 1.3) is 1.1's function built anew by `make g950` with
+`clk` at 1.052 ns (`g950/func.sdc`, generated from `constraints/func.sdc`
+with its period, the reset bound and both crossing bounds at 1,052 ps),
+1.0's outline, grid and macro places, and the pins of 1.0's abstract copied
+into its floorplan. 1.2's threshold swap then runs on its routed block in
+`build/g950/swap/`. Its sign-off configuration, `signoff/bpu_g950.toml`,
+holds the locked limits of the grade and keeps ports, pins, pin order and
+outline against 1.0's placed database. The figures come from run g950-1
+(`runs/g950-1.rst`) on the working build with the flow of commit 44bfc06, and from `make signoff-g950-only RECORD=1`
+on its swapped block, which gave **`SIGNOFF PASS`** on
+`signoff/bpu_g950.toml` (30 checks passed, frozen, rebuilt on `views/g950/`
+and the three goals among them; antenna, levels, faults and record not
+applicable) with the project's five checks passed, and wrote the grade's
+rows of `runs/signoff.csv`. Its global route ran before commit 1a575d5,
+whose change acts only when a clock leaf is over the slew limit there, and
+none was. Figures come from that sign-off unless the row says otherwise.
+
+| figure | specification | 1.0 (run signoff-4) | grade (run g950-1) |
+|---|---|---|---|
+| `clk` period | 1.176 ns; 1.052 ns for the grade | 1.176 ns | 1.052 ns |
+| setup at SS, `clk` | met | +3.5 ps | +6.2 ps (sign-off); +6.2 ps on the S stage into `u_px_s2_b0` (`make paths`) |
+| setup at TT, FF | met | +268.3, +315.0 ps | +135.5, +184.8 ps |
+| hold, SS, TT, FF | met | +24.5, +13.9, +6.0 ps | +32.7, +18.9, +8.6 ps in both modes |
+| `clk` insertion and skew at SS | at most 350 and 80 ps | 306.5, 52.6 ps | 314.4, 54.9 ps (`scripts/clock_check.sh`) |
+| clock-pin slew at TT | at most 60 ps | 49.9 ps | 45.8 ps (sign-off and `scripts/clock_check.sh`) |
+| SLVT share | at most 28% of cells | 3.1% | 3.3% (floorplan check) |
+| standard cells after scan | about 47,000 | 44,650 | 44,666 |
+| cells placed after the tree and repair | | 45,582 | 46,235 |
+| hold buffers (tree, global route) | | 692 | 659 (393 and 266) |
+| utilization | 54%, 3:2 outline | 55.7% by sign-off | 55.6% by the floorplan check, 56.1% by sign-off (cell area 7,714.5 um2) |
+| `clk` endpoints at SS in 10 ps bins, 0 to 100 ps | | | 3, 16, 169, 387, 386, 421, 362, 253, 265, 238 |
+| logic cells RVT, LVT, SLVT after the swap | | | 38,352, 6,102, 176 (before it 843, 43,525, 262) |
+| logic leakage at TT (flow's report) | | | 14.51 uW after the swap, 61.66 uW before |
+| leakage of macros, clock tree at TT | | 1289.00, 66.76 uW | 1289.00, 43.46 uW |
+| block leakage (`leakage_power_mw`) | | 1.423 mW | 1.374 mW (1.289 of it the macros) |
+| total power of the workload | | 49.99 mW | 55.62 mW, with the SRAM powers of the grade's limits |
+| idle and partial-load power | at most 15% and 45% | 9.5%, 39.7% | idle 9.6%, partial load 39.7% (1.330 and 5.493 of 13.819 mW, bench at 1.052 ns) |
+| static IR drop | at most 3% | 2.07% | 2.32% (16.2 mV) |
+| throughput, redirect | 1,000 per 1,000 cycles; at most 5 | 1000; 4 | 1000; 4 (bench at 1.052 ns) |
+| outline, pins, pin order | 1.0's | | frozen: 4 of 4 items passed; die 23,616 um2 |
+| routing, DRC, LVS | no violation | none | router: no marker; DRC: no judged marker (50 of 247 windows); LVS passes |
+| constraint views | within 0.5 ps of the source at each corner | up to 1.6 ps (one file) | within 0.5 ps at SS, TT and FF in both modes (`make sdc-compare`, on the block before the skew mend) |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF PASS` (30 passed), the five project checks passed; no release run yet |
+
+![Routed grade](doc/images/bpu_g950_routed.png)
+
+The picture is the grade's swapped block of run g950-1
+(`build/g950/swap/6_final.odb`), drawn by `scripts/unit_picture.py` in the
+colours of the picture of 1.0 above. Its thresholds are drawn in
+`doc/images/bpu_g950_vt.png` by `scripts/vt_picture.py`.
+
+The grade closed at its clock with the flow of 1.0 and three settings of
+`g950/config.mk`. Synthesis at 1.052 ns made the logic about 60 ps faster,
+and the repair after the tree and at global route used SLVT and upsizing
+where the tree cost 140 ps. Two more fixes were tried at global route and
+not kept. A later macro clock (run g950-2) moved the S-stage paths by
+20 ps but not the worst slack, because repair stops at zero, and it cost
+208 hold buffers and 12 ps of sink spread. A 10 ps setup margin in both
+repairs (run g950-3) gave +3.1 ps at global route against +0.5 ps, but it
+first stopped the stage with EST-0104, now fixed, and was not routed. The
+routed block read -9.3 ps, and the timing ECO stage, running on a block with
+a miss for the first time, repaired it by resizing. The same stage now
+mends early clock sinks for the grade, because the tree builder had hung
+one register on an upper tree net 36 ps ahead of the others, which broke
+the 80 ps skew limit at SS.
+
 ## Release
 
 Release 1.0 of Periclase-BPU is commit b410090, released by run signoff-4
@@ -284,6 +377,10 @@ make `make release-digests` fail when a digest differs (it printed the
 mismatch and passed before, which `make signoff-eco2` relied on; the
 release run of 1.2 did not use it).
 
+The 950 MHz grade is built by `make g950` and signed off by `make
+signoff-g950`, which also builds 1.0's placed database as the frozen start
+of its pins. It has no release yet. Its working-build sign-off is run g950-1.
+
 ## Running
 
 The test command is:
@@ -310,6 +407,28 @@ machine otherwise idle. On commit ee432e2, which records release 1.2, all
 eight steps passed in 16.7 minutes (1,002 s), from a clean clone beside a
 read-only copy of the lock folder, with an empty home folder and
 `CI=true`; the commit after it changes this README only.
+
+CI now has thirteen steps: the eight above, the grade's sign-off
+configuration, the check that `g950/func.sdc` is what
+`scripts/grade_sdc.py` makes from `constraints/func.sdc`, the grade's flow
+through placement beside 1.0's, `signoff run signoff/bpu_g950.toml --early`
+on the grade's placed database, and the floorplan check of the grade. From
+a clean clone of commit 6a74d51, beside a read-only copy of the lock folder,
+with an empty home folder and `CI=true`, all thirteen passed in 22.4 minutes
+(1,342 s), with the grade's build and sign-off running beside it. The later
+commits change the global-route script, the ECO route check, records and
+documents, which CI does not run.
+
+`make g950` runs the grade's stages from synthesis to the timing ECO and
+final stage in `build/g950/` with the settings of `g950/config.mk`
+(`make GRADE=g950 ...` runs any other target of the flow for it), then 1.2's
+swap on that block, fill, GDS, views, timing in both modes at every corner
+and the leakage tables in `build/g950/swap/`. `make paths PATHS_DB=...`
+sorts the setup endpoints of a placed, tree, global-route or routed
+database into slack bins, units and path classes (`scripts/path_classes.tcl`).
+`make sdc-compare GRADE=g950 OUT=build/g950/swap ECO_FINAL=1` times each
+per-corner constraint view against `g950/func.sdc` and
+`constraints/shift.sdc` at its corner.
 
 `make signoff` builds 1.0's block to GDS and runs the sign-off tool in
 both modes at every corner, beside the project's own checks (clock tree,
@@ -369,7 +488,7 @@ folder outside the checkout if you want results to outlive it.
 |---|---|
 | `doc/spec.rst` | the specification, with floorplan, clocking and the derivation of the main sizes |
 | `doc/interface.rst` | what is seen at the ports and registers, and every case where requests meet |
-| `doc/design_review.rst` | the review of the plan and of the runs, DR1 to DR22, of the ECO plan, E1 to E5, and of the threshold swap's plan, L1 to L5 |
+| `doc/design_review.rst` | the review of the plan and of the runs, DR1 to DR22, of the ECO plan, E1 to E5, of the threshold swap's plan, L1 to L5, and of the grade's plan, G1 to G5 |
 | `doc/integration.rst` | views, pins, clocks, resets, power and scan for integration |
 | `doc/release.rst` | the release notes: views handed over, how to build them, known limits |
 | `rtl/` | the RTL, one module per file |
@@ -380,8 +499,10 @@ folder outside the checkout if you want results to outlive it.
 | `views/` | the abstract and the SS and FF timing models handed to integration, generated by `make views` |
 | `views/eco1/` | the abstract and timing models of ECO 1.1, generated by `make eco1` |
 | `views/eco2/` | the abstract and timing models of the threshold swap 1.2, generated by `make eco2` |
+| `views/g950/` | the abstract, timing models and per-corner constraint views of the 950 MHz grade, generated by `make g950` |
 | `eco/` | the RTL and testbench patches of ECO 1.1 and its design file |
+| `g950/` | the 950 MHz grade's design file, flow settings and generated `func.sdc` |
 | `flow/`, `Makefile` | the implementation flow |
 | `scripts/` | CI and sign-off drivers and the project's own checks |
-| `signoff/` | the sign-off configurations of 1.0, ECO 1.1 and the threshold swap 1.2, the specification's limits, the feed points and the open items |
+| `signoff/` | the sign-off configurations of 1.0, ECO 1.1, the threshold swap 1.2 and the 950 MHz grade, the specification's limits, the feed points and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |

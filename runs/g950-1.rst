@@ -179,10 +179,35 @@ verdict                              stopped, then FAIL  SIGNOFF PASS
 The first sign-off was stopped after 24 checks when the clock check failed,
 and a later one on the block with the first mend failed on routing and DRC.
 Both sign-offs took about 20 minutes, and the project's checks about
-30 minutes beside them. ``make sdc-compare`` on the block before the mend
-found every figure of the per-corner views within 0.5 ps of the sources.
+30 minutes beside them. ``make sdc-compare`` on the signed-off block found every figure of the
+per-corner views within 0.5 ps of its source at that corner
+(``sdc_compare: every figure within 0.0005 ns in 7.1 min``).
 
 Not checked in this run: the release run from a clean checkout, the
 placement's repeatability across build folders (one mirrored cell differed
 between the placements of runs g950-1 and g950-2), and the DEFs of 1.0 to
 1.2 under the changed shared scripts.
+
+Readers of the grade's constraints
+----------------------------------
+
+Every stage of the grade reads ``g950/func.sdc`` through the flow's ``SDC``
+setting, and the swap, views and checks take it the same way. These log
+lines of run g950-1 name the file or the period:
+
+=========================  ====================================================================
+reader                     log line
+=========================  ====================================================================
+placement report           ``0.0 1052.0 1052.0 clock clk (rise edge)`` (``3_report.log``)
+final stage, swapped       ``1052.0 1052.0 clock clk (rise edge)`` (``swap/logs/6_final.log``)
+view writer                ``sdc_view: func from g950/func.sdc at ss``
+constraint comparison      ``sdc_compare: FF func source on build/g950/swap with g950/func.sdc``
+power script               ``power: constraints g950/func.sdc``, ``power: bench at seed 1, clk 1.052 ns``
+clock check                ``clock_check: SS func started with g950/func.sdc``
+sign-off modes             ``set ::so::sdc [list "/work/main/g950/func.sdc"]`` (crossings script)
+=========================  ====================================================================
+
+The logs of placement, the tree, global route, the timing ECO, the swap and
+the timing models name neither the file nor the period. Those stages take
+the file from the same setting, which ``make -n GRADE=g950`` shows, but no
+line of theirs shows it, so this item of the run record stays open.

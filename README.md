@@ -290,7 +290,7 @@ none was. Figures come from that sign-off unless the row says otherwise.
 | throughput, redirect | 1,000 per 1,000 cycles; at most 5 | 1000; 4 | 1000; 4 (bench at 1.052 ns) |
 | outline, pins, pin order | 1.0's | | frozen: 4 of 4 items passed; die 23,616 um2 |
 | routing, DRC, LVS | no violation | none | router: no marker; DRC: no judged marker (50 of 247 windows); LVS passes |
-| constraint views | within 0.5 ps of the source at each corner | up to 1.6 ps (one file) | within 0.5 ps at SS, TT and FF in both modes (`make sdc-compare`, on the block before the skew mend) |
+| constraint views | within 0.5 ps of the source at each corner | up to 1.6 ps (one file) | within 0.5 ps at SS, TT and FF in both modes (`make sdc-compare` on the signed-off block, 7.1 min) |
 | sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF PASS` (30 passed), the five project checks passed; no release run yet |
 
 ![Routed grade](doc/images/bpu_g950_routed.png)

@@ -415,9 +415,11 @@ through placement beside 1.0's, `signoff run signoff/bpu_g950.toml --early`
 on the grade's placed database, and the floorplan check of the grade. From
 a clean clone of commit 6a74d51, beside a read-only copy of the lock folder,
 with an empty home folder and `CI=true`, all thirteen passed in 22.4 minutes
-(1,342 s), with the grade's build and sign-off running beside it. The later
-commits change the global-route script, the ECO route check, records and
-documents, which CI does not run.
+(1,342 s), with the grade's build and sign-off running beside it. On commit
+de5a8e4, which holds the flow of the grade's sign-off, all thirteen passed
+in 19.0 minutes (1,142 s) in the same way, with a constraint comparison
+beside it for its first seven minutes. The commits after it change the
+README and a run record only.
 
 `make g950` runs the grade's stages from synthesis to the timing ECO and
 final stage in `build/g950/` with the settings of `g950/config.mk`

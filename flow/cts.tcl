@@ -3,6 +3,7 @@
 set input $::env(OUT)/3_stitch.odb
 source flow/setup.tcl
 read_sdc $::env(SDC)
+log_constraints $::env(SDC)
 release_scan
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -110,6 +111,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 # Read arrivals on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+log_constraints $::env(SDC)
 estimate_parasitics -placement
 
 proc sink_arrivals {clock} {
@@ -375,6 +377,7 @@ puts "cts: $delayed delay buffers"
 # Propagate the clocks and count the port budgets from the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+log_constraints $::env(SDC)
 release_scan
 estimate_parasitics -placement
 

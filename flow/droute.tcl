@@ -4,6 +4,7 @@ set input $::env(OUT)/5_groute.odb
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+log_constraints $::env(SDC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -5,6 +5,7 @@ source flow/setup.tcl
 set reports $::env(ECO_REPORTS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+log_constraints $::env(SDC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source flow/eco_route.tcl

@@ -20,6 +20,7 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+log_constraints $::env(SDC)
 set margin $::env(ECO2_SETUP_MARGIN)
 set slew_factor $::env(ECO2_SLEW_FACTOR)
 

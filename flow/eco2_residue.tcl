@@ -7,6 +7,7 @@ source $::env(ECO2_TWINS)
 read_spef $::env(OUT)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+log_constraints $::env(SDC)
 set margin $::env(ECO2_SETUP_MARGIN)
 set slew_factor $::env(ECO2_SLEW_FACTOR)
 

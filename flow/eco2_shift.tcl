@@ -9,6 +9,7 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(ECO2_SHIFT_SDC)
+log_constraints $::env(ECO2_SHIFT_SDC)
 
 # Record the starting point
 set margin $::env(ECO2_SETUP_MARGIN)

@@ -4,6 +4,7 @@ set input $::env(OUT)/5_eco.odb
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+log_constraints $::env(SDC)
 
 # Fill the rows
 filler_placement $::env(FILL_CELLS)

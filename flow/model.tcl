@@ -8,6 +8,7 @@ set library $::env(MODEL_LIBRARY)
 # Read the constraints and the routed parasitics
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
+log_constraints $::env(MODEL_SDC)
 read_spef $::env(OUT)/6_final.spef
 
 # Write the model ahead of any report

@@ -3,6 +3,7 @@
 set input $::env(OUT)/2_floorplan.odb
 source flow/setup.tcl
 read_sdc $::env(SDC)
+log_constraints $::env(SDC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set density $::env(PLACE_DENSITY)

@@ -9,6 +9,9 @@ utl::redirectStringBegin
 set sdc_error [catch {read_sdc $::env(SDC)} message]
 set sdc_log [utl::redirectStringEnd]
 puts $sdc_log
+if {!$sdc_error} {
+  log_constraints $::env(SDC)
+}
 if {$sdc_error} {
   lappend failures "constraints do not read: $message"
 }

@@ -100,3 +100,13 @@ proc hold_scan {} {
   set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
   set_case_analysis 0 [get_ports {scan_in[*]}]
 }
+
+# One log line naming the constraint file that a stage read and the clock
+# periods that it set, so that a run record shows which constraints timed it
+proc log_constraints {file} {
+  set clocks {}
+  foreach clock [all_clocks] {
+    lappend clocks "[get_full_name $clock] [format %.1f [get_property $clock period]] ps"
+  }
+  puts "constraints: $file, [join $clocks {, }]"
+}

@@ -52,6 +52,7 @@ foreach lib $::env(CELL_LIBS) {
 }
 abc -script $::env(ABC_SCRIPT) {*}$liberty {*}$dont_use \
   -constr $out/abc.constr -D $::env(SYNTH_PERIOD_PS)
+puts "synth: logic mapped at a clock period of $::env(SYNTH_PERIOD_PS) ps"
 
 # Clean up and tie constants
 splitnets

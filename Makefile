@@ -576,7 +576,7 @@ g950: g950-sdc-check eco1-src
 
 # Sign-off of the grade, with 1.0's placed database as its frozen start
 signoff-g950:
-	@status=0; \
+	@mkdir -p build; status=0; \
 	$(MAKE) --no-print-directory build/bpu/3_place.odb > build/g950-start.out 2>&1 & start=$$!; \
 	$(MAKE) --no-print-directory g950 || status=1; \
 	wait $$start || status=1; cat build/g950-start.out; \

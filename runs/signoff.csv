@@ -82,16 +82,16 @@ bpu_g950,bench_loop_blocks_per_kcycle,1000
 bpu_g950,bench_partial_end_ns,7701
 bpu_g950,bench_partial_start_ns,4546
 bpu_g950,bench_redirect_cycles,4
-bpu_g950,cell_area_um2,7714.5
+bpu_g950,cell_area_um2,7717.73
 bpu_g950,core_area_um2,22281.3
 bpu_g950,die_area_um2,23615.9
 bpu_g950,excepted_endpoints,344
 bpu_g950,exceptions,13
-bpu_g950,hold_slack_ns,0.008609
+bpu_g950,hold_slack_ns,0.009432
 bpu_g950,max_delays_ns,11.052
 bpu_g950,period_ns,1.052
-bpu_g950,power_mw,55.6201
-bpu_g950,setup_slack_ns,0.006246
+bpu_g950,power_mw,55.6334
+bpu_g950,setup_slack_ns,0.007452
 bpu_g950,synth_cells,44666
 bpu_g950,timed_endpoints,47206
-bpu_g950,wire_length_um,411529
+bpu_g950,wire_length_um,410998

@@ -509,7 +509,10 @@ follow.
      - run g950-1: +0.5 ps at global route with the tree built, no
        overflow; the extracted block read -9.3 ps and the timing ECO stage
        repaired it to +6.7 ps, so that stage has now run on a block with a
-       miss
+       miss; in release run signoff-7, on another machine, the same commit
+       read -26.5 ps at global route and went on to detailed routing,
+       because the release target has no gate there (routed +7.2 ps), so
+       the rule binds development runs only
    * - G5
      - Development routes, the swap, a sign-off and a clean release run
        take 5.5 to 7 hours, more than a session can land.
@@ -519,4 +522,6 @@ follow.
        The release run ``make signoff-g950`` starts alone at the beginning
        of a session.
      - run g950-1 (working-build sign-off with ``RECORD=1``, SIGNOFF
-       PASS); the release run has not run yet
+       PASS); release run signoff-7 started alone at a session's start and
+       took 2 hours 54 minutes, and gave SIGNOFF FAIL on ``rebuilt`` alone
+       because the machine had changed since the working build

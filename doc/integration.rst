@@ -504,8 +504,13 @@ The 950 MHz grade
 The grade (version 1.3) drops into 1.0's place: its outline, pins, pin
 order, supply straps and feed points are 1.0's, and its abstract under
 ``views/g950/`` has 1.0's pins. Its function is 1.1's. The figures below
-come from its working-build sign-off (run g950-1), printed with ``python3
-scripts/integration_figures.py build --grade g950``.
+come from run signoff-7, the grade's first complete release run, from a
+clean checkout of commit 0f292fc, whose timing models and constraint views
+are the committed ones (printed with ``python3
+scripts/integration_figures.py build --grade g950`` on that run's build).
+That run gave ``SIGNOFF FAIL`` on ``rebuilt`` alone, because the models
+committed before it came from the working build of another machine; the
+grade is not released.
 
 Clocks
 ~~~~~~
@@ -513,27 +518,27 @@ Clocks
 ======  ==========================  =======================================
 clock   period                      notes
 ======  ==========================  =======================================
-clk     1.052 ns (950.6 MHz)        insertion 314.4 ps and skew 54.9 ps at
-                                    SS, 198.1 and 40.3 ps at FF
+clk     1.052 ns (950.6 MHz)        insertion 314.0 ps and skew 59.0 ps at
+                                    SS, 198.2 and 42.7 ps at FF
 hclk    2.5 ns                      asynchronous to ``clk``, as in 1.0
 ======  ==========================  =======================================
 
 The port budgets are the specification's in ns, from the mean register
-arrival: 272.2 ps for ``clk`` and 142.8 ps for ``hclk`` at SS, with every
-port register within 10.6 ps of it. Time the grade with the constraint
+arrival: 270.2 ps for ``clk`` and 143.4 ps for ``hclk`` at SS, with every
+port register within 10.5 ps of it. Time the grade with the constraint
 view of the corner that you time (``bpu_func_ss.sdc`` at SS, and so on),
 because each view names the reference register of its own corner.
 
 =====================  =====================  =====================
 figure                 SS                     FF
 =====================  =====================  =====================
-``clk`` setup          238.8 ps (fetch_ready)  110.8 ps (fetch_ready)
-``clk`` hold           176.1 ps (hresetn)      128.5 ps (hresetn)
-``clk`` to output      575.1 ps (fetch_valid)  320.9 ps (fetch_valid)
-``hclk`` setup         577.6 ps (ahb_hwdata)   304.3 ps (ahb_hwdata)
-``hclk`` data hold     4.6 ps (ahb_haddr[3])   17.8 ps (ahb_haddr[3])
-``hclk`` to output     691.2 ps (ahb_hrdata)   349.3 ps (ahb_hrdata)
-``clk`` latency        200.4 to 263.6 ps       130.2 to 174.5 ps
+``clk`` setup          239.4 ps (fetch_ready)  112.0 ps (fetch_ready)
+``clk`` hold           179.6 ps (hresetn)      130.6 ps (hresetn)
+``clk`` to output      551.8 ps (fetch_valid)  315.5 ps (fetch_valid)
+``hclk`` setup         575.9 ps (ahb_hwdata)   303.9 ps (ahb_hwdata)
+``hclk`` data hold     4.9 ps (ahb_haddr[3])   20.7 ps (ahb_haddr[3])
+``hclk`` to output     689.2 ps (ahb_hrdata)   347.7 ps (ahb_hrdata)
+``clk`` latency        197.5 to 264.7 ps       128.4 to 175.0 ps
 =====================  =====================  =====================
 
 Threshold mix and leakage
@@ -547,20 +552,20 @@ typical views.
 ===========================  =====================  =====================
 figure                       before the swap        after the swap
 ===========================  =====================  =====================
-logic cells RVT, LVT, SLVT   843, 43,525, 262       38,352, 6,102, 176
+logic cells RVT, LVT, SLVT   888, 43,521, 264       37,538, 6,962, 173
 SLVT share of all cells                             3.3%
 leakage, macros              1289.00 uW             1289.00 uW
-leakage, clock tree          43.46 uW               43.46 uW
-leakage, logic               61.66 uW               14.51 uW
-leakage, block (sign-off)                           1.374 mW
+leakage, clock tree          43.49 uW               43.49 uW
+leakage, logic               61.73 uW               15.68 uW
+leakage, block (sign-off)                           1.375 mW
 ===========================  =====================  =====================
 
 Power
 ~~~~~
 
-The bench runs at 1.052 ns. The project's power check read 13.819, 5.493 and
-1.330 mW of standard-cell power in the full, partial and idle windows, so
-partial load is 39.7% and idle 9.6% of full load. Sign-off's total for the
-workload is 55.62 mW, of which 48.71 mW are the macros with the grade's
+The bench runs at 1.052 ns. The project's power check read 13.829, 5.505 and
+1.344 mW of standard-cell power in the full, partial and idle windows, so
+partial load is 39.8% and idle 9.7% of full load. Sign-off's total for the
+workload is 55.63 mW, of which 48.71 mW are the macros with the grade's
 SRAM powers (4.5 and 1.7 mW at full rate). The static drop is 2.32%
 (16.2 mV) on VDD and 2.25% on VSS, against 2.07% for 1.0.

@@ -251,16 +251,26 @@ corner                            ``bpu_func_ff.sdc``, and the same for ``shift`
 
 The known limits of 1.2 hold for the grade, with these changes:
 
-* Setup at SS is met by 6.2 ps, on the S stage into a perceptron macro's
-  read address, and the macro read paths keep more than 100 ps.
+* Setup at SS is met by 7.5 ps in run signoff-7, into the address of
+  block-table bank 0 (6.2 ps in run g950-1, on the S stage into a
+  perceptron macro's read address).
+* The grade's flow gave another block on the machine of run signoff-7 than
+  on the machine of run g950-1, from the same commit at the same thread
+  count. The committed timing models and constraint views are those of run
+  signoff-7; on another machine kind they may not be rebuilt exactly.
 * Each constraint view serves one corner. Use the view of the corner that
   you time.
 * The grade's timing ECO stage gave one register a delay buffer in front of
   its clock pin, because the tree builder had hung it on an upper tree net
-  36 ps ahead of the next sink.
+  (36 ps ahead of the next sink in run g950-1).
 
 Version 1.3 is not released. Its working-build sign-off (run g950-1) gave
 ``SIGNOFF PASS`` on ``signoff/bpu_g950.toml`` with 30 checks passed, and the
-project's five checks passed. The release run, ``make signoff-g950
-RECORD=1`` from a clean checkout followed by ``signoff run
-signoff/bpu_g950.toml --release``, has not run.
+project's five checks passed. Its first complete release run, ``make
+signoff-g950 RECORD=1`` from a clean checkout of commit 0f292fc (run
+signoff-7), gave ``SIGNOFF FAIL``: 29 checks passed and ``rebuilt`` failed,
+because the timing models built on that run's machine differ from the
+ones committed from the working build. The project's five checks passed.
+``signoff run signoff/bpu_g950.toml --release`` was not run. The committed
+views of the grade are now that run's, and the release run must be
+repeated from a clean checkout of a commit that holds them.

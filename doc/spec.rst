@@ -708,32 +708,34 @@ Port paths are registered at both ends. A 470 ps fetch budget leaves about
 650 ps inside the block, and a 650 ps redirect and update budget about 490 ps.
 
 The 950 MHz grade runs ``clk`` at 1,052 ps, so 1,017 ps remain after the
-uncertainty. The routed paths of the grade (run g950-1 after its timing ECO
-and threshold swap, extracted, SS, ``scripts/path_classes.tcl``) set the budget against
-the estimate above:
+uncertainty. The routed paths of the grade (run signoff-7, the block whose
+views are committed, after its timing ECO and threshold swap, extracted,
+SS, ``scripts/path_classes.tcl``) set the budget against the estimate
+above:
 
 ===========================  ========  ===========================================
 path                         routed    notes
 ===========================  ========  ===========================================
-S stage into a macro         935 ps    ``s_carry_word[36]`` to ``u_px_s2_b0``
-                                       ``raddr_in[5]``, 21 cells, 39 ps of wire,
-                                       +6.2 ps
-restore into a macro         928 ps    ``redirect_sampled`` to ``u_bt_bank1``
-                                       ``addr_in[0]``, 21 cells, 95 ps of wire,
-                                       +12.8 ps
-R stage                      966 ps    ``r_bank`` to ``s_sum_word[29]``, 15 cells,
-                                       79 ps of wire, +20.1 ps
+S stage into a macro         925 ps    ``s_carry_word[3]`` to ``u_bt_bank0``
+                                       ``addr_in[7]``, 21 cells, 50 ps of wire,
+                                       +7.5 ps
+restore into a macro         931 ps    ``redirect_sampled`` to ``u_bt_bank1``
+                                       ``addr_in[6]``, 20 cells, 89 ps of wire,
+                                       +8.2 ps
+R stage                      959 ps    ``r_bank`` to ``s_sum_word[26]``, 14 cells,
+                                       76 ps of wire, +20.8 ps
 macro read data              over 100  no path out of a macro within 100 ps of
                              ps spare  failing
 ===========================  ========  ===========================================
 
-With the macro's derated setup of 55 ps, the S stage takes 990 ps against
-the estimate's 745 ps. The difference lies in gates that synthesis chains as
+With the macro's derated setup of 55 ps, the S stage takes 980 ps against
+the estimate's 745 ps (990 ps in run g950-1, on the S stage into
+``u_px_s2_b0``). The difference lies in gates that synthesis chains as
 AND-OR and OR-AND terms (six to eight of them before the hash), and the
-macros' clock arrives about 38 ps ahead of the
-launching register after the derate on the unshared part of the tree. A
-later macro clock won back about 20 ps of that (run g950-2), but repair
-spent the gain elsewhere, so it was not kept.
+macro's clock arrives 46 ps ahead of the launching register (303 against
+257 ps), of which 16 ps come back as pessimism removal. A later macro clock
+won back about 20 ps of the S-stage paths (run g950-2), but repair spent
+the gain elsewhere, so it was not kept.
 
 Area and outline
 ~~~~~~~~~~~~~~~~

@@ -210,4 +210,7 @@ sign-off modes             ``set ::so::sdc [list "/work/main/g950/func.sdc"]`` (
 The logs of placement, the tree, global route, the timing ECO, the swap and
 the timing models name neither the file nor the period. Those stages take
 the file from the same setting, which ``make -n GRADE=g950`` shows, but no
-line of theirs shows it, so this item of the run record stays open.
+line of theirs showed it in this run. Commit 61a205f makes each of them
+print a ``constraints:`` line with the file and both periods, and run
+signoff-7 (``runs/signoff-7.rst``, Readers of the grade's constraints)
+shows those lines.

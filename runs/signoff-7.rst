@@ -179,7 +179,11 @@ The items of ``rebuilt``, from ``report.json``:
 
 The six constraint views written by this run also differ from the
 committed ones (other reference registers and budgets). ``rebuilt`` does
-not name them.
+not name them. ``make sdc-compare GRADE=g950 OUT=build/g950/swap
+ECO_FINAL=1``, run after the sign-off on this run's block and views, found
+every figure of each view within 0.0005 ns of ``g950/func.sdc`` or
+``constraints/shift.sdc`` at its corner, in 7.2 minutes, with the same
+reference register in the source and the view at each corner.
 
 Figures of the block
 --------------------
@@ -220,6 +224,26 @@ block      0-10  10-20  20-30  30-40  40-50  50-60  60-70  70-80  80-90  90-100
 before     3     28     40     37     43     136    232    299    431    238
 after      2     26     144    312    442    412    347    287    214    295
 =========  ====  =====  =====  =====  =====  =====  =====  =====  =====  ======
+
+``make paths GRADE=g950 OUT=build/g950/swap PATHS_DB=build/g950/swap/6_final.odb
+PATHS_SPEF=build/g950/swap/6_final.spef`` on the signed-off block (run after
+the sign-off, from the same clone; ``paths_6_final.rpt``) gives the same
+bins within one endpoint (443 and 411 in the 40 and 50 ps bins) and these
+classes:
+
+============  =========  ========  ========  ======================================================
+class         under 100  under 20  worst     worst path
+============  =========  ========  ========  ======================================================
+loop R        84         0         20.8 ps   ``r_bank`` to ``u_perceptron.s_sum_word[26]``
+loop S        55         8         7.5 ps    ``s_carry_word[3]`` to ``u_bt_bank0`` ``addr_in[7]``
+restore       131        14        8.2 ps    ``redirect_sampled`` to ``u_bt_bank1`` ``addr_in[6]``
+port in       21         0         22.2 ps   ``fetch_ready`` to a prediction-queue clock gate
+port out      0          0         none
+macro read    0          0         none
+macro write   1,239      5         14.1 ps   ``u_update.head`` to ``u_bt_bank1`` ``wd_in[97]``
+``hclk``      0          0         none
+other         951        1         15.1 ps   ``u_update.issue_fields[112]`` to ``u_events_gate``
+============  =========  ========  ========  ======================================================
 
 Fix
 ---

@@ -46,7 +46,7 @@ The estimator lists every net that a database edit invalidates, and only
 closing script at the tree stage ends with the placement estimate, but at
 global route it ended with ``-global_routing`` alone, so the upsized leaf's
 nets stayed listed. The closing script at global route now runs the
-placement estimate first (commit 1a575d5). The script runs only when a leaf
+placement estimate first (commit 3482562). The script runs only when a leaf
 is over the limit, and run g950-1's global route had none (``0 leaf
 drivers over 60 ps``), so its block is what the fixed script gives. The
 tree stage's scripts are unchanged, and a rebuild of its database from the

@@ -137,6 +137,38 @@ figures differ; placement and the tree gave the same cell counts and the
 same slacks to 0.1 ps, which does not prove that they gave the same
 positions.
 
+One cause was tested and ruled out. The C library picks its mathematical
+functions by the processor's features, and with FMA and AVX2 switched off
+(``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-FMA4,-AVX512F``) a Python
+test of ``exp``, ``log``, ``pow``, ``sin``, ``cos`` and ``tanh`` over two
+million arguments gave another digest than with them on. The grade's
+stages from scan to global route, run again from this run's synthesized
+netlist with those features off (in a scratch build folder of the same
+clone, 12 threads, beside 1.0's detailed routing), printed this run's
+lines again, global route's -24.5 ps before repair and -26.5 ps after it
+among them, so the library's choice of functions does not make the
+difference.
+
+1.0's flow, by contrast, repeats on this machine. ``make final`` in the
+same clone after this run, from the placement that this run had built as
+the frozen start, printed the global-route lines of release runs signoff-3
+and signoff-4 (+0.4 ps setup, +31.5 ps hold at SS), the router's passes of
+run signoff-4 (17,376, 2,188, 1,321, 57, 9, 9 and 0 violations), ``eco: no
+setup, hold or electrical miss, so the routed block is kept`` and the final
+lines of release 1.0 (+3.5 ps setup at SS, +6.0 ps hold at FF). Its DEF has
+the digest of release 1.0:
+
+.. code-block:: text
+
+   196f272340b3a19f35ed48320cd2cb003d32332d8dfe73b744be7d9c09f45f30  build/bpu/6_final.def
+
+So the flow of commit 0f292fc rebuilds release 1.0 exactly on this
+machine, and the difference is particular to the grade: its global route
+gives another result here. ``make paths`` and ``make leakage`` on that
+block gave 1.0's figures for the README's grade table (endpoints by 10 ps
+bin 1, 6, 31, 61, 69, 56, 150, 126, 249, 218; logic cells RVT, LVT, SLVT
+876, 43,054, 90; logic leakage at TT 57.84 uW by the flow's tables).
+
 Sign-off
 --------
 
@@ -265,6 +297,6 @@ Open after the run
   clean checkout of the commit that holds this run's views, and then
   ``signoff run signoff/bpu_g950.toml --release``.
 * The grade's flow does not repeat across the two machine kinds seen so
-  far, and its cause was not found.
+  far, and its cause was not found; 1.0's flow does.
 * The release target lets a block with a setup miss at global route into
   detailed routing.

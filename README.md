@@ -25,7 +25,10 @@ Version 1.3 is a 950 MHz grade of the same block for cores that run
 faster: 1.1's function implemented anew with `clk` at 1.052 ns in 1.0's
 outline and with the pins that 1.0 shipped (`make g950`, build folder
 `build/g950/`), followed by 1.2's threshold swap on its routed block. It passed
-sign-off on the working build (run g950-1) and has no release yet.
+sign-off on the working build (run g950-1) and has no release yet: its
+first complete release run (signoff-7), on a new machine, built a block
+that met every figure but did not equal the working build, so the
+committed timing models failed sign-off's `rebuilt` check.
 
 ![Routed block](doc/images/bpu_routed.png)
 
@@ -92,25 +95,37 @@ and gave the same figures as run eco2-2, so the figures of 1.2 below hold
 for both runs.
 
 What is still open:
-* The 950 MHz grade (version 1.3) is not released. Its working-build
-  sign-off is given in the section on the grade. The release run, `make
-  signoff-g950 RECORD=1` from a clean checkout followed by `signoff run
-  signoff/bpu_g950.toml --release`, has not run. Two placements of the
-  grade from the same floorplan, in build folders of different names,
-  differed in one mirrored cell (runs g950-1 and g950-2), so a release
-  run may not rebuild the working block exactly. Its views would then differ
-  from the committed ones under `views/g950/`, which sign-off's `rebuilt`
-  check would fail.
-* The grade meets setup at SS by 6.2 ps. Its tree builder hung one register
-  on an upper tree net, which the timing ECO stage mends with a delay
-  buffer (`ECO_SKEW_PS`). The tree stage itself does not yet keep sinks off
-  upper nets.
+* The 950 MHz grade (version 1.3) is not released. Its release run,
+  `make signoff-g950 RECORD=1` from a clean checkout of commit 0f292fc
+  (run signoff-7, `runs/signoff-7.rst`), gave `SIGNOFF FAIL` with 29
+  checks passed and `rebuilt` failed: the timing models that it built
+  differ from the committed ones by more than 1% in 689 (FF) and 766 (SS)
+  entries, and the abstract is equal. The project's five checks passed.
+  `signoff run signoff/bpu_g950.toml --release` was not run. The committed
+  models and constraint views of the grade are now that run's, so a release
+  run must start again from a clean checkout of a commit that holds them.
+* The grade's flow does not give the same block on the machine of run
+  signoff-7 as on the machine of runs g950-1 to g950-3, with the same
+  commit and 12 threads in every stage. Placement and the tree printed the
+  same lines; global route read -24.5 ps before repair against -23.1 ps,
+  and from there the blocks differ. The cause was not found, so committed
+  views may fail `rebuilt` again on another machine kind.
+* In run signoff-7 the grade's block entered detailed routing at -26.5 ps
+  at global route (one clock-gating check, whose routed slack was over
+  +7.2 ps). The release target has no gate there; the entry rule of the
+  grade's plan (at least 0 at global route) binds development runs only.
+* The grade meets setup at SS by 7.5 ps in run signoff-7 (6.2 ps in run
+  g950-1). Its tree builder hung one register on an upper tree net, which
+  the timing ECO stage mends with a delay buffer (`ECO_SKEW_PS`). The tree
+  stage itself does not yet keep sinks off upper nets.
 * The flow scripts that 1.0, 1.1 and 1.2 share with the grade changed
   (floorplan and placement for the copied pins, the view writer and
   comparison, the power and clock checks, the timing ECO stage and the ECO
-  route check). Each change leaves the released blocks' path as it was by
-  its default setting, but their blocks were not rebuilt afterwards, so
-  their DEFs were not checked again against `runs/release.sha256`.
+  route check). 1.0's block, rebuilt with `make final` from committed files
+  of commit 0f292fc on the machine of run signoff-7, has the DEF digest of
+  release 1.0 (`runs/release.sha256`), and its global route, router passes
+  and final timing lines are those of run signoff-4. 1.1's and 1.2's blocks
+  were not rebuilt after the changes, so their DEFs were not checked again.
 * The view SDC files of every block are now written by the timer with
   each budget's reference clock pin, but they miss the 0.5 ps bar of
   `make sdc-compare` against `constraints/`. On 1.1's block `func` agreed
@@ -247,7 +262,7 @@ clock tree black and the macros grey. The LVT cells left gather in the
 middle column between the macro groups and in the south, where the
 update queue and training sit in the picture of the routed block above.
 
-### 950 MHz grade against 1.0
+### 950 MHz grade against 1.0, 1.1 and 1.2
 
 The grade (version 1.3) is 1.1's function built anew by `make g950` with
 `clk` at 1.052 ns (`g950/func.sdc`, generated from `constraints/func.sdc`
@@ -256,49 +271,86 @@ with its period, the reset bound and both crossing bounds at 1,052 ps),
 into its floorplan. 1.2's threshold swap then runs on its routed block in
 `build/g950/swap/`. Its sign-off configuration, `signoff/bpu_g950.toml`,
 holds the locked limits of the grade and keeps ports, pins, pin order and
-outline against 1.0's placed database. The figures come from run g950-1
-(`runs/g950-1.rst`) on the working build with the flow of commit 44bfc06, and from `make signoff-g950-only RECORD=1`
-on its swapped block, which gave **`SIGNOFF PASS`** on
-`signoff/bpu_g950.toml` (30 checks passed, frozen, rebuilt on `views/g950/`
-and the three goals among them; antenna, levels, faults and record not
-applicable) with the project's five checks passed, and wrote the grade's
-rows of `runs/signoff.csv`. Its global route ran before commit 1a575d5,
-whose change acts only when a clock leaf is over the slew limit there, and
-none was. Figures come from that sign-off unless the row says otherwise.
+outline against 1.0's placed database.
 
-| figure | specification | 1.0 (run signoff-4) | grade (run g950-1) |
-|---|---|---|---|
-| `clk` period | 1.176 ns; 1.052 ns for the grade | 1.176 ns | 1.052 ns |
-| setup at SS, `clk` | met | +3.5 ps | +6.2 ps (sign-off); +6.2 ps on the S stage into `u_px_s2_b0` (`make paths`) |
-| setup at TT, FF | met | +268.3, +315.0 ps | +135.5, +184.8 ps |
-| hold, SS, TT, FF | met | +24.5, +13.9, +6.0 ps | +32.7, +18.9, +8.6 ps in both modes |
-| `clk` insertion and skew at SS | at most 350 and 80 ps | 306.5, 52.6 ps | 314.4, 54.9 ps (`scripts/clock_check.sh`) |
-| clock-pin slew at TT | at most 60 ps | 49.9 ps | 45.8 ps (sign-off and `scripts/clock_check.sh`) |
-| SLVT share | at most 28% of cells | 3.1% | 3.3% (floorplan check) |
-| standard cells after scan | about 47,000 | 44,650 | 44,666 |
-| cells placed after the tree and repair | | 45,582 | 46,235 |
-| hold buffers (tree, global route) | | 692 | 659 (393 and 266) |
-| utilization | 54%, 3:2 outline | 55.7% by sign-off | 55.6% by the floorplan check, 56.1% by sign-off (cell area 7,714.5 um2) |
-| `clk` endpoints at SS in 10 ps bins, 0 to 100 ps | | | 3, 16, 169, 387, 386, 421, 362, 253, 265, 238 |
-| logic cells RVT, LVT, SLVT after the swap | | | 38,352, 6,102, 176 (before it 843, 43,525, 262) |
-| logic leakage at TT (flow's report) | | | 14.51 uW after the swap, 61.66 uW before |
-| leakage of macros, clock tree at TT | | 1289.00, 66.76 uW | 1289.00, 43.46 uW |
-| block leakage (`leakage_power_mw`) | | 1.423 mW | 1.374 mW (1.289 of it the macros) |
-| total power of the workload | | 49.99 mW | 55.62 mW, with the SRAM powers of the grade's limits |
-| idle and partial-load power | at most 15% and 45% | 9.5%, 39.7% | idle 9.6%, partial load 39.7% (1.330 and 5.493 of 13.819 mW, bench at 1.052 ns) |
-| static IR drop | at most 3% | 2.07% | 2.32% (16.2 mV) |
-| throughput, redirect | 1,000 per 1,000 cycles; at most 5 | 1000; 4 | 1000; 4 (bench at 1.052 ns) |
-| outline, pins, pin order | 1.0's | | frozen: 4 of 4 items passed; die 23,616 um2 |
-| routing, DRC, LVS | no violation | none | router: no marker; DRC: no judged marker (50 of 247 windows); LVS passes |
-| constraint views | within 0.5 ps of the source at each corner | up to 1.6 ps (one file) | within 0.5 ps at SS, TT and FF in both modes (`make sdc-compare` on the signed-off block, 7.1 min) |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF PASS` (30 passed), the five project checks passed; no release run yet |
+The grade's figures come from run signoff-7 (`runs/signoff-7.rst`), the
+first complete release run: `make signoff-g950 RECORD=1` from a clean
+checkout of commit 0f292fc with an empty home folder and an empty build
+folder. It gave **`SIGNOFF FAIL`** on `signoff/bpu_g950.toml`: 29 checks
+passed and `rebuilt` failed, because the timing models that it built
+differ from the committed ones, which the working build of run g950-1 had
+made on an earlier machine. The project's five checks passed. The views
+under `views/g950/` and the grade's rows of `runs/signoff.csv` are now this
+run's. The working build of run g950-1 (`runs/g950-1.rst`), on the earlier
+machine, had given **`SIGNOFF PASS`** (30 checks passed) on a block that
+met setup at SS by 6.2 ps; its figures are given in run signoff-7's record
+beside this run's. The 1.0, 1.1 and 1.2 columns are those of the sections
+above; where a figure comes from another run, the row says so.
+
+| figure | specification | 1.0 (run signoff-4) | 1.1 (run signoff-5) | 1.2 (run eco2-2) | grade (run signoff-7) |
+|---|---|---|---|---|---|
+| `clk` period | 1.176 ns; 1.052 ns for the grade | 1.176 ns | 1.176 ns | 1.176 ns | 1.052 ns |
+| setup at SS, `clk` | met | +3.5 ps | +3.5 ps | +4.3 ps | +7.5 ps, into block-table bank 0's address |
+| setup at TT, FF | met | +268.3, +315.0 ps | +268.3, +315.0 ps | +252.6, +306.2 ps | +137.3, +186.4 ps |
+| hold at SS, TT, FF, `func` | met | +24.5, +13.9, +6.0 ps | +24.5, +13.9, +6.0 ps | +24.1, +13.5, +5.8 ps | +33.6, +19.8, +9.4 ps (the same in `shift`) |
+| `clk` insertion and skew at SS | at most 350 and 80 ps | 306.5, 52.6 ps | 306.5, 52.6 ps | 306.3, 52.4 ps | 314.0, 59.0 ps (`scripts/clock_check.sh`) |
+| clock-pin slew at TT | at most 60 ps | 49.9 ps | 49.9 ps | 49.5 ps | 46.8 ps |
+| SLVT share | at most 28% of cells | 3.1% | 3.1% | 2.9% | 3.3% (floorplan check) |
+| standard cells after scan | about 47,000 | 44,650 | 44,666 | 44,666 | 44,666 |
+| cells placed after the tree and repair | | 45,582 | 45,663 | 45,663 | 46,278 |
+| hold buffers (tree, global route) | | 692 | 692 (none added by the ECO) | 692 | 704 (393, 311) |
+| utilization by sign-off | 54%, 3:2 outline | 55.7% | 55.7% | 55.7% | 56.1% (cell area 7,717.7 um2) |
+| `clk` endpoints at SS in 10 ps bins, 0 to 100 ps | | 1, 6, 31, 61, 69, 56, 150, 126, 249, 218 (`make paths` on the rebuild of 1.0 whose DEF equals release 1.0's, see Status) | 1, 6, 31, 61, 69, 58, 146, 129, 250, 216 | 1, 5, 78, 224, 319, 327, 278, 188, 150, 118 | 2, 26, 144, 312, 442, 412, 347, 287, 214, 295 (before the swap 3, 28, 40, 37, 43, 136, 232, 299, 431, 238) |
+| logic cells RVT, LVT, SLVT | | 876, 43,054, 90 (same rebuild) | 876, 43,135, 90 | 39,347, 4,728, 26 | 37,538, 6,962, 173 after the swap (888, 43,521, 264 before) |
+| logic leakage at TT (flow's tables) | | 57.84 uW (R 0.29, L 56.73, SL 0.83; same rebuild) | 57.89 uW | 10.92 uW | 15.68 uW after the swap (R 5.50, L 8.02, SL 2.15), 61.73 uW before |
+| leakage at TT by sign-off: macros, clock tree, logic | | 1,289.00, 66.76 uW, logic not split | 1,289.00, 66.76, 67.00 uW | 1,289.00, 66.76, 12.86 uW | 1,289.00, 67.82, 18.16 uW (logic R 6.29, L 9.35, SL 2.52) |
+| block leakage (`leakage_power_mw`) | | 1.423 mW | 1.423 mW | 1.369 mW | 1.375 mW |
+| total power of the workload | | 49.99 mW | 49.99 mW | 49.59 mW | 55.63 mW, with the SRAM powers of the grade's limits |
+| idle and partial-load power | at most 15% and 45% | 9.5%, 39.7% | 9.5%, 39.7% | 9.5%, 39.7% | 9.7%, 39.8% (1.344 and 5.505 of 13.829 mW, bench at 1.052 ns) |
+| static IR drop | at most 3% | 2.07% | 2.07% | 2.07% | 2.32% (16.2 mV) |
+| throughput, redirect | 1,000 per 1,000 cycles; at most 5 | 1000; 4 | 1000; 4 | 1000; 4 | 1000; 4 (bench at 1.052 ns) |
+| outline, pins, pin order | 1.0's | | frozen | frozen | frozen: 4 of 4 items passed; die 23,616 um2 |
+| routing, DRC, LVS | no violation | none | none | none | router: no marker; DRC: no judged marker (50 of 247 windows); LVS passes |
+| constraint views | within 0.5 ps of the source at each corner | up to 1.6 ps (one file) | up to 1.6 ps (run sdc-views-1) | up to 1.6 ps (run eco2-2) | within 0.5 ps at SS, TT and FF in both modes (`make sdc-compare` on the block of run signoff-7, 7.2 min) |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` (run signoff-6) | `SIGNOFF FAIL` on `rebuilt` alone, the five project checks passed; no release |
+
+The 1.1 and 1.2 bins come from the swap stage's own timing of run eco2-2,
+the grade's from its swap in run signoff-7 (`make paths` on the swapped
+block gives the same bins within one endpoint), and 1.0's from `make
+paths` on the extracted block. The flow's leakage tables of
+1.1 and 1.2 are those of run eco2-2 (`make leakage`); they weigh each cell's
+leakage states by default activity, and sign-off's weigh them by the
+workload. The swap leaves more logic on LVT and SLVT in the grade than in 1.2
+(6,962 and 173 cells against 4,728 and 26), so the grade's logic leakage
+after the swap is higher; before the swap the grade had 31 endpoints under
+20 ps at SS against 7 in 1.1.
+
+Logic cells by unit and threshold (RVT/LVT/SLVT), from the flow's leakage
+tables (`make leakage`) of 1.0's rebuild and of the grade's block after the
+swap in run signoff-7:
+
+| unit | 1.0 | grade |
+|---|---|---|
+| `u_pred_queue` | 2,574 (80/2,494/0) | 2,567 (2,468/97/2) |
+| `u_update` | 12,266 (417/11,788/61) | 12,516 (10,483/1,915/118) |
+| `u_history` | 9,330 (160/9,156/14) | 9,483 (7,767/1,689/27) |
+| `u_target` | 5,188 (18/5,170/0) | 5,048 (4,355/692/1) |
+| `u_perceptron` | 4,513 (11/4,500/2) | 4,693 (3,739/947/7) |
+| `u_block_table` | 1,281 (0/1,281/0) | 1,325 (617/707/1) |
+| `u_control` | 299 (6/293/0) | 333 (301/32/0) |
+| `u_regs` | 2,054 (12/2,037/5) | 2,067 (1,854/209/4) |
+| top level | 6,515 (172/6,335/8) | 6,641 (5,954/674/13) |
+| logic | 44,020 (876/43,054/90) | 44,673 (37,538/6,962/173) |
+| clock tree | 1,562 | 1,605 |
 
 ![Routed grade](doc/images/bpu_g950_routed.png)
 
-The picture is the grade's swapped block of run g950-1
+The picture is the grade's swapped block of run signoff-7
 (`build/g950/swap/6_final.odb`), drawn by `scripts/unit_picture.py` in the
 colours of the picture of 1.0 above. Its thresholds are drawn in
-`doc/images/bpu_g950_vt.png` by `scripts/vt_picture.py`.
+`doc/images/bpu_g950_vt.png` by `scripts/vt_picture.py`: the LVT cells left
+gather in the middle column and in the south-east, around the update queue
+and training.
 
 The grade closed at its clock with the flow of 1.0 and three settings of
 `g950/config.mk`. Synthesis at 1.052 ns made the logic about 60 ps faster,
@@ -308,12 +360,14 @@ not kept. A later macro clock (run g950-2) moved the S-stage paths by
 20 ps but not the worst slack, because repair stops at zero, and it cost
 208 hold buffers and 12 ps of sink spread. A 10 ps setup margin in both
 repairs (run g950-3) gave +3.1 ps at global route against +0.5 ps, but it
-first stopped the stage with EST-0104, now fixed, and was not routed. The
-routed block read -9.3 ps, and the timing ECO stage, running on a block with
-a miss for the first time, repaired it by resizing. The same stage now
-mends early clock sinks for the grade, because the tree builder had hung
-one register on an upper tree net 36 ps ahead of the others, which broke
-the 80 ps skew limit at SS.
+first stopped the stage with EST-0104, now fixed, and was not routed. In
+run g950-1 the routed block read -9.3 ps, and the timing ECO stage, running
+on a block with a miss for the first time, repaired it by resizing. In run
+signoff-7 global route read -26.5 ps on one clock-gating check and the
+routed block +7.2 ps, so the ECO had nothing to resize. In both runs the timing ECO stage mended one early clock sink, a
+register that the tree builder had hung on an upper tree net; in run
+g950-1 it was 36 ps ahead of the others, which broke the 80 ps skew limit
+at SS.
 
 ## Release
 
@@ -379,7 +433,10 @@ release run of 1.2 did not use it).
 
 The 950 MHz grade is built by `make g950` and signed off by `make
 signoff-g950`, which also builds 1.0's placed database as the frozen start
-of its pins. It has no release yet. Its working-build sign-off is run g950-1.
+of its pins. It has no release yet. Its working-build sign-off, run g950-1,
+gave `SIGNOFF PASS` on the machine of that run. Its first complete release
+run, signoff-7 on commit 0f292fc, gave `SIGNOFF FAIL` on `rebuilt` alone on
+a new machine, and the release flag was not asked for (see Status).
 
 ## Running
 
@@ -418,8 +475,12 @@ with an empty home folder and `CI=true`, all thirteen passed in 22.4 minutes
 (1,342 s), with the grade's build and sign-off running beside it. On commit
 de5a8e4, which holds the flow of the grade's sign-off, all thirteen passed
 in 19.0 minutes (1,142 s) in the same way, with a constraint comparison
-beside it for its first seven minutes. The commits after it change the
-README and a run record only.
+beside it for its first seven minutes. On commit 1365737, which holds the
+grade's views of run signoff-7, all thirteen passed in 21.4 minutes
+(1,285 s) in the same way, on the machine of that run, beside a rebuild of
+1.0's block (its tree and global route) and, for its first seven minutes,
+a constraint comparison. The commits after it change documents and run
+records only.
 
 `make g950` runs the grade's stages from synthesis to the timing ECO and
 final stage in `build/g950/` with the settings of `g950/config.mk`

@@ -90,8 +90,8 @@ $(STAMPS)/floorplan: $(OUT)/1_scan.odb FORCE
 
 $(STAMPS)/place: $(OUT)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/2_floorplan.odb flow/setup.tcl flow/place.tcl \
-	  flow/pins.tcl $(SDC) \
-	  "$(PIN_LEF) $(THREADS) $(PLACE_DENSITY) $(PLACE_REPAIR_TIMING) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(SCAN_ENABLE)"
+	  flow/pins.tcl flow/mirror.tcl $(SDC) \
+	  "$(PIN_LEF) $(THREADS) $(PLACE_DENSITY) $(PLACE_REPAIR_TIMING) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(SCAN_ENABLE) $(MIRROR)"
 
 $(STAMPS)/report: $(OUT)/3_place.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/3_place.odb flow/setup.tcl flow/report.tcl $(SDC)
@@ -123,7 +123,7 @@ $(OUT)/2_floorplan.odb: $(STAMPS)/floorplan $(CELL_LIBS)
 $(OUT)/3_place.odb: $(STAMPS)/place $(CELL_LIBS)
 	$(call run,3_place,env PLACE_DENSITY=$(PLACE_DENSITY) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
-	  SCAN_ENABLE=$(SCAN_ENABLE) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) $(OPENROAD) flow/place.tcl)
+	  SCAN_ENABLE=$(SCAN_ENABLE) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) MIRROR=$(MIRROR) $(OPENROAD) flow/place.tcl)
 	@grep "^place:" $(LOGS)/3_place.log
 
 # Timing and flow checks at placement
@@ -203,7 +203,7 @@ CTS_SETTINGS = CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
   CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_MACRO_GATE=$(CTS_MACRO_GATE) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) \
   CTS_BRANCH_FLOPS=$(CTS_BRANCH_FLOPS) CTS_ARGS="$(CTS_ARGS)" \
   CTS_MACRO_PS_PER_UM=$(CTS_MACRO_PS_PER_UM) CTS_BALANCE_ROUNDS=$(CTS_BALANCE_ROUNDS) \
-  CTS_BALANCE_STEP_PS=$(CTS_BALANCE_STEP_PS) CTS_SINK_SLEW_PS=$(CTS_SINK_SLEW_PS) CTS_SPLIT_SPAN_UM=$(CTS_SPLIT_SPAN_UM) CTS_REPAIR=$(CTS_REPAIR) MACRO_HALO=$(MACRO_HALO) HOLD_MARGIN=$(HOLD_MARGIN)
+  CTS_BALANCE_STEP_PS=$(CTS_BALANCE_STEP_PS) CTS_SINK_SLEW_PS=$(CTS_SINK_SLEW_PS) CTS_SPLIT_SPAN_UM=$(CTS_SPLIT_SPAN_UM) CTS_REPAIR=$(CTS_REPAIR) MACRO_HALO=$(MACRO_HALO) HOLD_MARGIN=$(HOLD_MARGIN) MIRROR=$(MIRROR)
 ROUTE_SETTINGS = SCAN_ENABLE=$(SCAN_ENABLE) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER)
 
@@ -220,7 +220,7 @@ $(STAMPS)/stitch: $(OUT)/3_place.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/3_place.odb flow/setup.tcl flow/stitch.tcl "$(SCAN_CHAINS)"
 
 $(STAMPS)/cts: $(OUT)/3_stitch.odb FORCE
-	@scripts/stamp.sh $@ $(OUT)/3_stitch.odb flow/setup.tcl flow/cts.tcl flow/clock_leaves.tcl $(SDC) "$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(THREADS)"
+	@scripts/stamp.sh $@ $(OUT)/3_stitch.odb flow/setup.tcl flow/cts.tcl flow/clock_leaves.tcl flow/mirror.tcl $(SDC) "$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(THREADS)"
 
 $(STAMPS)/groute: $(OUT)/4_cts.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/4_cts.odb flow/setup.tcl flow/groute.tcl flow/clock_leaves.tcl $(SDC) \

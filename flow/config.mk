@@ -43,6 +43,10 @@ GRID_STRAP_PITCH = 5.4
 # Placement
 PLACE_DENSITY       = 0.62
 PLACE_REPAIR_TIMING = 1
+# Order of cell mirroring at placement and after the tree: "tool" is the
+# tool's optimize_mirroring, whose order follows memory addresses (1.0 to
+# 1.2 as released); "ordered" is flow/mirror.tcl's, fixed by the design
+MIRROR              = tool
 VT_LIST             = L R SL
 MAX_SLVT_SHARE      = 28
 

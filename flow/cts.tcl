@@ -389,7 +389,8 @@ if {$::env(CTS_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 70
 }
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+mirror_cells
 check_placement -verbose
 global_connect
 write_db $out/4_cts.odb

@@ -40,7 +40,10 @@ if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup -max_utilization 70
   detailed_placement
 }
-optimize_mirroring
+# Mirror cells where that shortens wire (MIRROR: the tool's order or the
+# design's, see flow/mirror.tcl)
+source flow/mirror.tcl
+mirror_cells
 check_placement -verbose
 
 # Connect the supplies of the new cells

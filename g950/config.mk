@@ -11,6 +11,12 @@ SYNTH_PERIOD_PS = 1052
 # 1.0's outline and the pins that 1.0 shipped
 PIN_LEF         = views/bpu.lef
 
+# Placement and tree
+# Cell mirroring in the design's order: the tool's order follows memory
+# addresses, and from one netlist it mirrored 13,360 cells in run signoff-7
+# and 13,358 in run signoff-8, whose blocks then differed
+MIRROR          = ordered
+
 # Views
 # One SDC view for each mode and corner, each timed alone
 VIEW_SDC_CORNERS = ss tt ff

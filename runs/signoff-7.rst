@@ -39,6 +39,17 @@ that machine, and it decided nothing else. The start before it, on commit
 checkout the shell could not create ``build/g950-start.out`` and 1.0's
 placement would not have run; commit 0f292fc creates ``build/`` first.
 
+Later finding
+-------------
+
+Run signoff-8, on this machine, gave run g950-1's block from the same
+inputs, so the difference reported below is between runs, not between
+machine kinds. The two runs part in placement, where the tool's cell
+mirroring took nets in an order that follows memory addresses and two cells
+got another orientation (run record signoff-8, Cause). The statements below
+that the flow differs between machine kinds, and that views are bound to
+the machine kind that built them, are withdrawn; the rest stands as run.
+
 Stages
 ------
 

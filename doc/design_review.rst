@@ -509,10 +509,11 @@ follow.
      - run g950-1: +0.5 ps at global route with the tree built, no
        overflow; the extracted block read -9.3 ps and the timing ECO stage
        repaired it to +6.7 ps, so that stage has now run on a block with a
-       miss; in release run signoff-7, on another machine, the same commit
-       read -26.5 ps at global route and went on to detailed routing,
-       because the release target has no gate there (routed +7.2 ps), so
-       the rule binds development runs only
+       miss; release runs signoff-7 and signoff-9 read -26.5 ps at global
+       route and went on to detailed routing, because the release target
+       has no gate there (routed +7.2 ps), so the rule binds development
+       runs only (the other reading, +0.5 ps in runs g950-1 and
+       signoff-8, came from another cell mirroring, run signoff-8)
    * - G5
      - Development routes, the swap, a sign-off and a clean release run
        take 5.5 to 7 hours, more than a session can land.
@@ -524,4 +525,9 @@ follow.
      - run g950-1 (working-build sign-off with ``RECORD=1``, SIGNOFF
        PASS); release run signoff-7 started alone at a session's start and
        took 2 hours 54 minutes, and gave SIGNOFF FAIL on ``rebuilt`` alone
-       because the machine had changed since the working build
+       against the working build's models; its views were committed;
+       release run signoff-8 was stopped at detailed routing when its
+       placement had mirrored two cells otherwise; release run signoff-9
+       (commit 5da9acd, ordered mirroring) started 35 minutes into a
+       session, ran for 2 hours 14 minutes with nothing beside it but
+       three one-minute database dumps on one thread, and released 1.3

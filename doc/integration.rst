@@ -505,12 +505,12 @@ The grade (version 1.3) drops into 1.0's place: its outline, pins, pin
 order, supply straps and feed points are 1.0's, and its abstract under
 ``views/g950/`` has 1.0's pins. Its function is 1.1's. The figures below
 come from run signoff-7, the grade's first complete release run, from a
-clean checkout of commit 0f292fc, whose timing models and constraint views
-are the committed ones (printed with ``python3
+clean checkout of commit 0f292fc (printed with ``python3
 scripts/integration_figures.py build --grade g950`` on that run's build).
-That run gave ``SIGNOFF FAIL`` on ``rebuilt`` alone, because the models
-committed before it came from the working build of another machine; the
-grade is not released.
+They hold for release 1.3: its release run, signoff-9 on commit 5da9acd,
+built the same block (equal DEFs) and the same abstract, timing models and
+constraint views, which are the committed ones, and wrote the same 24
+sign-off figures.
 
 Clocks
 ~~~~~~

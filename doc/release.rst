@@ -251,26 +251,32 @@ corner                            ``bpu_func_ff.sdc``, and the same for ``shift`
 
 The known limits of 1.2 hold for the grade, with these changes:
 
-* Setup at SS is met by 7.5 ps in run signoff-7, into the address of
-  block-table bank 0 (6.2 ps in run g950-1, on the S stage into a
-  perceptron macro's read address).
-* The grade's flow gave another block on the machine of run signoff-7 than
-  on the machine of run g950-1, from the same commit at the same thread
-  count. The committed timing models and constraint views are those of run
-  signoff-7; on another machine kind they may not be rebuilt exactly.
+* Setup at SS is met by 7.5 ps in runs signoff-7 and signoff-9, into the
+  address of block-table bank 0 (6.2 ps in run g950-1, on the S stage into
+  a perceptron macro's read address).
+* The grade's placement and tree stages mirror cells in an order set by the
+  design (``flow/mirror.tcl``), because the tool's step takes nets in an
+  order that follows memory addresses and parted two release runs of one
+  commit (runs signoff-7 and signoff-8). With it, release run signoff-9
+  rebuilt run signoff-7's block and views exactly. Whether any later stage
+  takes an order from memory addresses is not known.
 * Each constraint view serves one corner. Use the view of the corner that
   you time.
 * The grade's timing ECO stage gave one register a delay buffer in front of
   its clock pin, because the tree builder had hung it on an upper tree net
   (36 ps ahead of the next sink in run g950-1).
 
-Version 1.3 is not released. Its working-build sign-off (run g950-1) gave
-``SIGNOFF PASS`` on ``signoff/bpu_g950.toml`` with 30 checks passed, and the
-project's five checks passed. Its first complete release run, ``make
-signoff-g950 RECORD=1`` from a clean checkout of commit 0f292fc (run
-signoff-7), gave ``SIGNOFF FAIL``: 29 checks passed and ``rebuilt`` failed,
-because the timing models built on that run's machine differ from the
-ones committed from the working build. The project's five checks passed.
-``signoff run signoff/bpu_g950.toml --release`` was not run. The committed
-views of the grade are now that run's, and the release run must be
-repeated from a clean checkout of a commit that holds them.
+Release 1.3 is commit 5da9acd, released by run signoff-9. From a clean
+checkout with an empty home folder and build folder, ``make signoff-g950
+RECORD=1`` gave ``SIGNOFF PASS`` on ``signoff/bpu_g950.toml`` with 29 checks
+passed (``lock`` not applicable, as no copy of the locked limits stood
+beside the clone), and the project's five checks passed, in 2 hours and 14
+minutes; ``signoff run signoff/bpu_g950.toml --release``, with a read-only
+copy of the locked limits beside the checkout, then gave ``SIGNOFF PASS`` with 31 checks
+passed, ``lock`` among them, and the release flag set.
+The views that the run built equal the committed ones under
+``views/g950/``, and the swapped block's DEF digest is in
+``runs/release-g950.sha256``. The working-build sign-off of run g950-1 had given
+``SIGNOFF PASS`` with 30 checks passed; release runs signoff-7 (``rebuilt``
+failed against the working build's models) and signoff-8 (stopped at
+detailed routing) did not release the grade.

@@ -708,8 +708,9 @@ Port paths are registered at both ends. A 470 ps fetch budget leaves about
 650 ps inside the block, and a 650 ps redirect and update budget about 490 ps.
 
 The 950 MHz grade runs ``clk`` at 1,052 ps, so 1,017 ps remain after the
-uncertainty. The routed paths of the grade (run signoff-7, the block whose
-views are committed, after its timing ECO and threshold swap, extracted,
+uncertainty. The routed paths of the grade (run signoff-7, whose block and
+views release run signoff-9 rebuilt exactly, after its timing ECO and
+threshold swap, extracted,
 SS, ``scripts/path_classes.tcl``) set the budget against the estimate
 above:
 

@@ -45,3 +45,6 @@ signoff-7,eco,16,7.2,0.0,879.8,7.1,,,,,,signoff-7.rst
 signoff-7,signoff,16,7.5,0.0,718.4,9.4,0,0,7717.7,46278,56.1,signoff-7.rst
 signoff-7,final-1.0,16,3.5,0.0,971.4,6.0,,,,,,signoff-7.rst
 signoff-8,groute,16,0.5,0.0,883.8,10.0,0,,,,,signoff-8.rst
+signoff-9,groute,16,-26.5,-26.5,884.0,10.0,0,,,,,signoff-9.rst
+signoff-9,eco,16,7.2,0.0,879.8,7.1,,,,,,signoff-9.rst
+signoff-9,signoff,16,7.5,0.0,718.4,9.4,0,0,7717.7,46278,56.1,signoff-9.rst

@@ -100,7 +100,7 @@ thread, with the default allocator and with
 change the order in a fresh process.
 
 1.0's placement uses the same step and has given one result so far: its
-placed database of this run, of run signoff-7 and of run g950-4 have
+placed database of this run, of run signoff-7 and of run signoff-9 have
 equal MD5 digests (``04eeee14cf54f7b611426cb957ca3336``, 13,480 cells mirrored), and its DEF
 was rebuilt with release 1.0's digest in run signoff-7's clone.
 
@@ -124,7 +124,7 @@ On this run's placed database, in a fresh process at one thread,
 ``ordered_mirroring`` gave the tool's result to the last orientation (2,435
 cells mirrored, equal orientation dumps, with the default allocator and
 with the perturbed one), in 10 s against the tool's 1.7 s. The grade's
-placement in run g950-4 with it mirrored 13,361 cells.
+placement in run signoff-9 with it mirrored 13,361 cells.
 
 This fixes the one difference found. Whether any later stage of the grade
 takes an order from memory addresses is not known; runs g950-1 and
@@ -135,9 +135,9 @@ through the timing ECO.
 Open after the run
 ------------------
 
-* Version 1.3 is not released. The grade's views must be rebuilt with the
-  fixed flow (run g950-4) and committed, and the release run repeated from
-  a clean checkout of that commit.
+* Version 1.3 was not released by this run. The next release run, signoff-9
+  on commit 5da9acd with the ordered mirroring, rebuilt run signoff-7's
+  block and views exactly and released it (run record signoff-9).
 * The statements of run signoff-7 that the grade's flow differs between
   machine kinds and that committed views are bound to the machine kind are
   withdrawn: the difference is between runs.

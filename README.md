@@ -24,11 +24,9 @@ Release 1.2 is commit a35d1d2, released by run signoff-6
 Version 1.3 is a 950 MHz grade of the same block for cores that run
 faster: 1.1's function implemented anew with `clk` at 1.052 ns in 1.0's
 outline and with the pins that 1.0 shipped (`make g950`, build folder
-`build/g950/`), followed by 1.2's threshold swap on its routed block. It passed
-sign-off on the working build (run g950-1) and has no release yet: its
-first complete release run (signoff-7), on a new machine, built a block
-that met every figure but did not equal the working build, so the
-committed timing models failed sign-off's `rebuilt` check.
+`build/g950/`), followed by 1.2's threshold swap on its routed block.
+Release 1.3 is commit 5da9acd, released by run signoff-9
+(`runs/signoff-9.rst`).
 
 ![Routed block](doc/images/bpu_routed.png)
 
@@ -94,28 +92,43 @@ equal those of releases 1.0 and 1.1, and the swap took the same batches
 and gave the same figures as run eco2-2, so the figures of 1.2 below hold
 for both runs.
 
+Release 1.3, the 950 MHz grade, is commit 5da9acd. `make signoff-g950
+RECORD=1` from a clean checkout of it, with an empty home folder and an
+empty build folder, gave **`SIGNOFF PASS`** on `signoff/bpu_g950.toml`
+(run signoff-9, `runs/signoff-9.rst`) with 29 checks passed, the project's
+five checks passed and `runs/signoff.csv` unchanged, in 2 hours and 14
+minutes; `lock` was not applicable there, because no copy of the locked
+limits stood beside the clone. `signoff run signoff/bpu_g950.toml
+--release` from the same checkout, with a read-only copy of the locked
+limits beside it, then gave **`SIGNOFF PASS`** with 31 checks passed (antenna, levels and faults not
+applicable; `lock` passed, and `record` compared 26 figures with
+`runs/signoff.csv`), the release flag set and no check left out. The grade's DEFs before and
+after the swap, its abstract, timing models and constraint views equal
+those of run signoff-7, so the grade's figures below, taken from that run,
+hold for both runs.
+
 What is still open:
-* The 950 MHz grade (version 1.3) is not released. Its release run,
-  `make signoff-g950 RECORD=1` from a clean checkout of commit 0f292fc
-  (run signoff-7, `runs/signoff-7.rst`), gave `SIGNOFF FAIL` with 29
-  checks passed and `rebuilt` failed: the timing models that it built
-  differ from the committed ones by more than 1% in 689 (FF) and 766 (SS)
-  entries, and the abstract is equal. The project's five checks passed.
-  `signoff run signoff/bpu_g950.toml --release` was not run. The committed
-  models and constraint views of the grade are now that run's, so a release
-  run must start again from a clean checkout of a commit that holds them.
-* The grade's flow does not give the same block on the machine of run
-  signoff-7 as on the machine of runs g950-1 to g950-3, with the same
-  commit and 12 threads in every stage. Placement and the tree printed the
-  same lines; global route read -24.5 ps before repair against -23.1 ps,
-  and from there the blocks differ. The cause was not found, so committed
-  views may fail `rebuilt` again on another machine kind.
-* In run signoff-7 the grade's block entered detailed routing at -26.5 ps
-  at global route (one clock-gating check, whose routed slack was over
-  +7.2 ps). The release target has no gate there; the entry rule of the
-  grade's plan (at least 0 at global route) binds development runs only.
-* The grade meets setup at SS by 7.5 ps in run signoff-7 (6.2 ps in run
-  g950-1). Its tree builder hung one register on an upper tree net, which
+* The tool's cell mirroring (`optimize_mirroring`), the last step of
+  placement and of the tree stage, takes nets in an order that follows
+  memory addresses, so two runs of one commit can part: release run
+  signoff-8 of the grade, on the machine of run signoff-7, mirrored two
+  cells otherwise and read +0.5 ps at global route against -26.5 ps
+  (`runs/signoff-8.rst`). What makes the addresses differ between runs
+  was not found. The grade now mirrors in an order set by the design
+  (`flow/mirror.tcl`, `MIRROR = ordered`), with which run signoff-9 gave
+  run signoff-7's block. 1.0 to 1.2 keep the tool's step, so that their
+  released blocks rebuild as released; their placements have repeated so
+  far (1.0's placed database had one digest in runs signoff-7 to
+  signoff-9), but the step could part two of their runs. The earlier
+  finding that the grade's flow differs between machine kinds is
+  withdrawn.
+* In runs signoff-7 and signoff-9 the grade's block entered detailed
+  routing at -26.5 ps at global route (one clock-gating check, whose
+  routed slack was over +7.2 ps). The release target has no gate there;
+  the entry rule of the grade's plan (at least 0 at global route) binds
+  development runs only.
+* The grade meets setup at SS by 7.5 ps in runs signoff-7 and signoff-9
+  (6.2 ps in run g950-1). Its tree builder hung one register on an upper tree net, which
   the timing ECO stage mends with a delay buffer (`ECO_SKEW_PS`). The tree
   stage itself does not yet keep sinks off upper nets.
 * The flow scripts that 1.0, 1.1 and 1.2 share with the grade changed
@@ -274,20 +287,20 @@ holds the locked limits of the grade and keeps ports, pins, pin order and
 outline against 1.0's placed database.
 
 The grade's figures come from run signoff-7 (`runs/signoff-7.rst`), the
-first complete release run: `make signoff-g950 RECORD=1` from a clean
-checkout of commit 0f292fc with an empty home folder and an empty build
-folder. It gave **`SIGNOFF FAIL`** on `signoff/bpu_g950.toml`: 29 checks
-passed and `rebuilt` failed, because the timing models that it built
-differ from the committed ones, which the working build of run g950-1 had
-made on an earlier machine. The project's five checks passed. The views
-under `views/g950/` and the grade's rows of `runs/signoff.csv` are now this
-run's. The working build of run g950-1 (`runs/g950-1.rst`), on the earlier
-machine, had given **`SIGNOFF PASS`** (30 checks passed) on a block that
-met setup at SS by 6.2 ps; its figures are given in run signoff-7's record
-beside this run's. The 1.0, 1.1 and 1.2 columns are those of the sections
+first complete release run, and hold for the release run signoff-9
+(`runs/signoff-9.rst`), whose DEFs, views and 24 recorded sign-off figures
+equal signoff-7's. Run signoff-7, `make signoff-g950 RECORD=1` from a clean
+checkout of commit 0f292fc, gave `SIGNOFF FAIL` on `rebuilt` alone, because
+the committed models were those of the working build of run g950-1, whose
+block had taken the other cell mirroring (`runs/signoff-8.rst`); its views
+were then committed. Run signoff-9, the same command on commit 5da9acd,
+gave **`SIGNOFF PASS`** and its `--release` run `SIGNOFF PASS` (31 checks passed, release flag set). The
+working build of run g950-1 (`runs/g950-1.rst`) had given **`SIGNOFF
+PASS`** (30 checks passed) on a block that met setup at SS by 6.2 ps; its
+figures are given in run signoff-7's record beside that run's. The 1.0, 1.1 and 1.2 columns are those of the sections
 above; where a figure comes from another run, the row says so.
 
-| figure | specification | 1.0 (run signoff-4) | 1.1 (run signoff-5) | 1.2 (run eco2-2) | grade (run signoff-7) |
+| figure | specification | 1.0 (run signoff-4) | 1.1 (run signoff-5) | 1.2 (run eco2-2) | grade (runs signoff-7, signoff-9) |
 |---|---|---|---|---|---|
 | `clk` period | 1.176 ns; 1.052 ns for the grade | 1.176 ns | 1.176 ns | 1.176 ns | 1.052 ns |
 | setup at SS, `clk` | met | +3.5 ps | +3.5 ps | +4.3 ps | +7.5 ps, into block-table bank 0's address |
@@ -312,7 +325,7 @@ above; where a figure comes from another run, the row says so.
 | outline, pins, pin order | 1.0's | | frozen | frozen | frozen: 4 of 4 items passed; die 23,616 um2 |
 | routing, DRC, LVS | no violation | none | none | none | router: no marker; DRC: no judged marker (50 of 247 windows); LVS passes |
 | constraint views | within 0.5 ps of the source at each corner | up to 1.6 ps (one file) | up to 1.6 ps (run sdc-views-1) | up to 1.6 ps (run eco2-2) | within 0.5 ps at SS, TT and FF in both modes (`make sdc-compare` on the block of run signoff-7, 7.2 min) |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` (run signoff-6) | `SIGNOFF FAIL` on `rebuilt` alone, the five project checks passed; no release |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` (run signoff-6) | `SIGNOFF PASS` (run signoff-9; `lock` not applicable there), the five project checks passed; `--release`: `SIGNOFF PASS` (31 checks passed, release flag set) |
 
 The 1.1 and 1.2 bins come from the swap stage's own timing of run eco2-2,
 the grade's from its swap in run signoff-7 (`make paths` on the swapped
@@ -346,7 +359,8 @@ swap in run signoff-7:
 ![Routed grade](doc/images/bpu_g950_routed.png)
 
 The picture is the grade's swapped block of run signoff-7
-(`build/g950/swap/6_final.odb`), drawn by `scripts/unit_picture.py` in the
+(`build/g950/swap/6_final.odb`, whose DEF equals that of release run
+signoff-9), drawn by `scripts/unit_picture.py` in the
 colours of the picture of 1.0 above. Its thresholds are drawn in
 `doc/images/bpu_g950_vt.png` by `scripts/vt_picture.py`: the LVT cells left
 gather in the middle column and in the south-east, around the update queue
@@ -433,10 +447,29 @@ release run of 1.2 did not use it).
 
 The 950 MHz grade is built by `make g950` and signed off by `make
 signoff-g950`, which also builds 1.0's placed database as the frozen start
-of its pins. It has no release yet. Its working-build sign-off, run g950-1,
-gave `SIGNOFF PASS` on the machine of that run. Its first complete release
-run, signoff-7 on commit 0f292fc, gave `SIGNOFF FAIL` on `rebuilt` alone on
-a new machine, and the release flag was not asked for (see Status).
+of its pins. Release 1.3 of Periclase-BPU, the grade, is commit 5da9acd,
+released by run signoff-9 (`runs/signoff-9.rst`). From a clean checkout of
+that commit, with an empty home folder and an empty build folder, `make
+signoff-g950 RECORD=1` gave `SIGNOFF PASS` on `signoff/bpu_g950.toml` (29
+checks passed; `lock` not applicable, as no copy of the locked limits stood
+beside the clone) with the project's five checks passed and
+`runs/signoff.csv` unchanged, in 2 hours and 14 minutes at 12 threads.
+`signoff run signoff/bpu_g950.toml --release` from the same checkout, with
+a read-only copy of the locked limits beside it, then gave `SIGNOFF PASS` with 31 checks passed (antenna, levels and faults
+not applicable), `lock` and `record` (26 of 26) among them, and the
+release flag set in its report.
+The grade's DEFs, abstract, timing models and constraint views equal those
+of run signoff-7, whose views the commit holds; the swapped block's DEF
+digest is in `runs/release-g950.sha256` (`make release-digests
+RELEASE_DIGESTS=runs/release-g950.sha256` compares it; it is kept apart
+from `runs/release.sha256`, which `make signoff-eco2` checks on builds
+without the grade). The grade's first two release runs
+did not release it: signoff-7 on commit 0f292fc failed `rebuilt` against
+the working build's models, and signoff-8 on commit 90c76ee was stopped at
+detailed routing once its placement had shown the other cell mirroring.
+Commit 5da9acd fixed the grade's mirroring order. The release notes give
+the grade's views and limits, and the integration notes its clocks, power
+and threshold mix.
 
 ## Running
 

@@ -61,7 +61,8 @@ them on the command line, and a separate ``OUT`` keeps such a run apart::
 
    make scan OUT=build/bpu-if15 PARAMETERS=IN_FLIGHT=15
 
-Runs use 12 threads (``THREADS``) so that results repeat. Detailed routing
+Runs use 12 threads (``THREADS``) so that results repeat; the tool's cell
+mirroring is the one step found to part two runs (see Placement). Detailed routing
 takes most of a run, 2 hours of the 3 hours 42 minutes of run signoff-2.
 
 Synthesis
@@ -178,6 +179,16 @@ fixes slew, capacitance and fanout, and the detailed placer legalizes. One
 cells are legalized again. Without it, weak gates stay on long address nets,
 because ``repair_design`` looks only at electrical limits
 (``PLACE_REPAIR_TIMING``, record ``runs/place-3.rst``).
+
+Last, cells are mirrored about their vertical axis where that shortens
+their nets, here and again after the clock tree's repair. The tool's
+``optimize_mirroring`` takes nets of equal length in an order that follows
+memory addresses, so two runs of one commit can mirror a few cells
+otherwise, and the blocks then part (the grade's runs signoff-7 and
+signoff-8 read -26.5 and +0.5 ps at global route). ``MIRROR = ordered``
+runs ``flow/mirror.tcl`` instead, the same rule in an order set by the
+design (nets by length, then by name), as the grade does. 1.0 to 1.2 keep
+``MIRROR = tool``, so that their released blocks rebuild as released.
 
 Timing at placement
 -------------------

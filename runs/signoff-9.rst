@@ -212,6 +212,16 @@ tool's notes: the DRC deck ran on 50 of the die's 247 windows, 6 of 34,565
 compare points of ``rtl`` rest on 20,000 random cycles rather than a
 proof, and paths through the SRAM macros rest on typical-only views.
 
+Repeat of placement
+-------------------
+
+CI on commit 44cb1de, from a clean clone after this run, placed 1.0 and the
+grade side by side (``make report`` and ``make g950-place``). Both placed
+databases have the MD5 digests of this run's: 1.0's
+``04eeee14cf54f7b611426cb957ca3336`` (13,480 cells mirrored by the tool)
+and the grade's ``21b846fac8fc4041ca5af3dae1201bba`` (13,361 mirrored in
+the design's order).
+
 Open after the run
 ------------------
 

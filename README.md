@@ -367,7 +367,9 @@ gather in the middle column and in the south-east, around the update queue
 and training.
 
 The grade closed at its clock with the flow of 1.0 and three settings of
-`g950/config.mk`. Synthesis at 1.052 ns made the logic about 60 ps faster,
+`g950/config.mk`; a fourth, `MIRROR = ordered`, fixes the order of the
+cell mirroring in placement and the tree stage (run signoff-8) and gave the
+same block as the tool's order had in run signoff-7. Synthesis at 1.052 ns made the logic about 60 ps faster,
 and the repair after the tree and at global route used SLVT and upsizing
 where the tree cost 140 ps. Two more fixes were tried at global route and
 not kept. A later macro clock (run g950-2) moved the S-stage paths by
@@ -512,8 +514,11 @@ beside it for its first seven minutes. On commit 1365737, which holds the
 grade's views of run signoff-7, all thirteen passed in 21.4 minutes
 (1,285 s) in the same way, on the machine of that run, beside a rebuild of
 1.0's block (its tree and global route) and, for its first seven minutes,
-a constraint comparison. The commits after it change documents and run
-records only.
+a constraint comparison. On commit 44cb1de, which records release 1.3 and
+holds the grade's ordered mirroring, all thirteen passed in 10.9 minutes
+(653 s) in the same way, with the machine otherwise idle; its placed
+databases of 1.0 and of the grade have the MD5 digests of those of release
+run signoff-9 (`04eeee14...` and `21b846fa...`).
 
 `make g950` runs the grade's stages from synthesis to the timing ECO and
 final stage in `build/g950/` with the settings of `g950/config.mk`

@@ -66,9 +66,12 @@ sign-off rows, from the sign-off script's summary.
 The block
 ---------
 
-Every flow line from synthesis to the views equals run signoff-7's, except
-placement's last step, where ``mirror: 13361 of 43196 candidates mirrored
-in design order`` stands for the tool's ``Mirrored 13360 instances``. A
+Every line that the flow printed from synthesis to the views and leakage
+tables equals run signoff-7's, apart from times and the order of the view
+jobs that run side by side (a ``diff`` of the two runs' outputs with the
+times taken out). In the placement log, the last step's line ``mirror:
+13361 of 43196 candidates mirrored in design order`` stands for the tool's
+``Mirrored 13360 instances`` of run signoff-7. A
 dump of the placed databases (name, place, orientation and master of each
 of the 47,702 instances) differs from run signoff-7's in one orientation
 (``_61780_``, an OAI22x1, R180 here and MX there) and from run

@@ -215,8 +215,8 @@ tool's notes: the DRC deck ran on 50 of the die's 247 windows, 6 of 34,565
 compare points of ``rtl`` rest on 20,000 random cycles rather than a
 proof, and paths through the SRAM macros rest on typical-only views.
 
-Repeat of placement
--------------------
+Repeats after the run
+---------------------
 
 CI on commit 44cb1de, from a clean clone after this run, placed 1.0 and the
 grade side by side (``make report`` and ``make g950-place``). Both placed
@@ -224,6 +224,19 @@ databases have the MD5 digests of this run's: 1.0's
 ``04eeee14cf54f7b611426cb957ca3336`` (13,480 cells mirrored by the tool)
 and the grade's ``21b846fac8fc4041ca5af3dae1201bba`` (13,361 mirrored in
 the design's order).
+
+1.0's flow after the change of the placement and tree scripts: in a clone
+of commit f3f4af2, with 1.0's databases from synthesis to placement taken
+from this run's clone (the frozen start, built by the same scripts), ``make
+final`` ran stitch to final at 12 threads from 16:36 to 17:49 UTC. Its
+stitched, tree and global-route databases (``3_stitch.odb``,
+``4_cts.odb``, ``5_groute.guide``) have the MD5 digests of the rebuild of
+1.0 in run signoff-7's clone, its ``cts:`` and ``groute:`` lines equal
+those, the router's passes were signoff-4's (17,376, 2,188, 1,321, 57, 9,
+9 and 0 violations, 42 minutes), ``eco: no setup, hold or electrical miss,
+so the routed block is kept``, the final lines +3.5 ps setup at SS and
++6.0 ps hold at FF, and ``make release-digests`` found its DEF equal to
+release 1.0's (``196f2723...``).
 
 Open after the run
 ------------------

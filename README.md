@@ -137,8 +137,14 @@ What is still open:
   route check). 1.0's block, rebuilt with `make final` from committed files
   of commit 0f292fc on the machine of run signoff-7, has the DEF digest of
   release 1.0 (`runs/release.sha256`), and its global route, router passes
-  and final timing lines are those of run signoff-4. 1.1's and 1.2's blocks
-  were not rebuilt after the changes, so their DEFs were not checked again.
+  and final timing lines are those of run signoff-4. After the grade's
+  mirroring change (placement and tree scripts), 1.0 was rebuilt again on
+  that machine from commit f3f4af2: placement from synthesis in release run
+  signoff-9's clone, the rest with `make final`; its placed, tree and
+  global-route databases equal those of the rebuild above, the router gave
+  signoff-4's passes, and its DEF has release 1.0's digest again (`make
+  release-digests`). 1.1's and 1.2's blocks were not rebuilt after the
+  changes, so their DEFs were not checked again.
 * The view SDC files of every block are now written by the timer with
   each budget's reference clock pin, but they miss the 0.5 ps bar of
   `make sdc-compare` against `constraints/`. On 1.1's block `func` agreed

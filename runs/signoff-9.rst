@@ -228,7 +228,8 @@ the design's order).
 1.0's flow after the change of the placement and tree scripts: in a clone
 of commit f3f4af2, with 1.0's databases from synthesis to placement taken
 from this run's clone (the frozen start, built by the same scripts), ``make
-final`` ran stitch to final at 12 threads from 16:36 to 17:49 UTC. Its
+build/bpu/5_groute.odb`` and then ``make final`` ran stitch to final at 12
+threads from 16:35 to 17:49 UTC. Its
 stitched, tree and global-route databases (``3_stitch.odb``,
 ``4_cts.odb``, ``5_groute.guide``) have the MD5 digests of the rebuild of
 1.0 in run signoff-7's clone, its ``cts:`` and ``groute:`` lines equal

@@ -140,7 +140,8 @@ What is still open:
   and final timing lines are those of run signoff-4. After the grade's
   mirroring change (placement and tree scripts), 1.0 was rebuilt again on
   that machine from commit f3f4af2: placement from synthesis in release run
-  signoff-9's clone, the rest with `make final`; its placed, tree and
+  signoff-9's clone, the rest with `make build/bpu/5_groute.odb` and
+  `make final`; its placed, tree and
   global-route databases equal those of the rebuild above, the router gave
   signoff-4's passes, and its DEF has release 1.0's digest again (`make
   release-digests`). 1.1's and 1.2's blocks were not rebuilt after the

@@ -35,11 +35,13 @@ CELL_LEFS  = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x
 TECH_LEF   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SDC        ?= constraints/func.sdc
 SHIFT_SDC  = constraints/shift.sdc
-# A block that drops into a released block's place copies its pins
+# A block that drops into a released block's place copies its pins, and one
+# with an outline of its own maps them onto it (PIN_MAP = 1)
 PIN_LEF    ?=
+PIN_MAP    ?=
 
 export FLOW_HOME PLATFORM_DIR DESIGN OUT REPORTS THREADS
-export CELL_LIBS MACRO_LIBS MACRO_LEFS CELL_LEFS TECH_LEF SDC SHIFT_SDC MACROS PIN_LEF
+export CELL_LIBS MACRO_LIBS MACRO_LEFS CELL_LEFS TECH_LEF SDC SHIFT_SDC MACROS PIN_LEF PIN_MAP
 export DONT_USE VT_LIST
 export TMPDIR = /tmp
 export TERM ?= xterm
@@ -84,8 +86,8 @@ $(STAMPS)/scan: $(OUT)/1_synth.v FORCE
 
 $(STAMPS)/floorplan: $(OUT)/1_scan.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/1_scan.odb flow/setup.tcl flow/floorplan.tcl \
-	  flow/macros.tcl flow/pins.tcl flow/pins_copy.tcl flow/grid.tcl $(PIN_LEF) \
-	  "$(PIN_LEF) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL)" \
+	  flow/macros.tcl flow/pins.tcl flow/pins_copy.tcl flow/pins_lef.tcl flow/pins_map.tcl flow/grid.tcl $(PIN_LEF) \
+	  "$(PIN_LEF) $(PIN_MAP) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL)" \
 	  "$(MIN_CENTER_WIDTH) $(GRID_STRAP_WIDTH) $(GRID_STRAP_PITCH)"
 
 $(STAMPS)/place: $(OUT)/2_floorplan.odb FORCE
@@ -366,8 +368,9 @@ signoff-eco2-only:
 	  bash scripts/signoff.sh
 
 # Feed points on the M9 straps for sign-off's static drop
+FEED_SOURCES ?= signoff/bpu.sources.toml
 feed-points: $(OUT)/2_floorplan.odb
-	env FEED_DB=$(OUT)/2_floorplan.odb FEED_OUT=signoff/bpu.sources.toml $(OPENROAD) scripts/feed_points.tcl
+	env FEED_DB=$(OUT)/2_floorplan.odb FEED_OUT=$(FEED_SOURCES) $(OPENROAD) scripts/feed_points.tcl
 
 include flow/views.mk
 
@@ -588,6 +591,53 @@ signoff-g950-only:
 	  SIGNOFF_BLOCK=$(G950_SWAP) SIGNOFF_DESIGN=g950/design.json SIGNOFF_BENCH=build/eco1/src/tb/bpu_tb.sv \
 	  SIGNOFF_GRADE=g950 SIGNOFF_FUNC_SDC=g950/func.sdc SIGNOFF_PERIOD_NS=1.052 \
 	  bash scripts/signoff.sh
+endif
+
+# Compact derivative 1.4
+# 1.1's function with IN_FLIGHT at 12 in an outline of its own, with spare
+# cells, built by the flow's own stages with the settings of if12/config.mk
+# in build/if12.
+ifeq ($(GRADE),)
+IF12_PATCHES = $(wildcard eco/eco1_*.patch) $(wildcard if12/if12_*.patch)
+IF12_SWAP    = build/if12/swap
+IF12_SWAP_SETTINGS = GRADE=if12 ECO2=$(IF12_SWAP) ECO2_BASE=build/if12
+.PHONY: if12 if12-src if12-place if12-early if12-feed-points signoff-if12 signoff-if12-only
+if12-src:
+	@bash scripts/eco_sources.sh if12 $(IF12_PATCHES)
+
+if12-place: if12-src
+	@$(MAKE) --no-print-directory GRADE=if12 report
+
+if12-early: if12-place
+	$(SIGNOFF) run signoff/bpu_if12.toml --early build/if12/3_place.odb --out build/signoff-early-if12
+
+if12-feed-points: if12-src
+	@$(MAKE) --no-print-directory GRADE=if12 feed-points
+
+# Route, then the threshold swap of 1.2 on the routed block, then fill, GDS
+# and views of the swapped block in build/if12/swap
+if12: if12-src
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory GRADE=if12 build/if12/6_final.odb && \
+	$(MAKE) --no-print-directory $(IF12_SWAP_SETTINGS) eco2-swap && \
+	$(MAKE) --no-print-directory GRADE=if12 OUT=$(IF12_SWAP) ECO_FINAL=1 $(IF12_SWAP)/6_final.gds && \
+	$(MAKE) --no-print-directory -j3 GRADE=if12 OUT=$(IF12_SWAP) ECO_FINAL=1 views block-timing leakage && \
+	$(MAKE) --no-print-directory GRADE=if12 leakage && \
+	echo "if12: built in $$(( $$(date +%s) - start )) s"
+
+# Sign-off of the derivative, with 1.0's placed database as its frozen start
+signoff-if12:
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory build/bpu/3_place.odb > build/if12-start.out 2>&1 & start=$$!; \
+	$(MAKE) --no-print-directory if12 || status=1; \
+	wait $$start || status=1; cat build/if12-start.out; \
+	[ $$status -eq 0 ] || exit 1; \
+	$(MAKE) --no-print-directory signoff-if12-only
+
+signoff-if12-only:
+	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) RECORD=$(RECORD) SIGNOFF_CONFIG=signoff/bpu_if12.toml \
+	  SIGNOFF_BLOCK=$(IF12_SWAP) SIGNOFF_DESIGN=if12/design.json SIGNOFF_BENCH=build/if12/src/tb/bpu_tb.sv \
+	  SIGNOFF_GRADE=if12 bash scripts/signoff.sh
 endif
 
 # Setup endpoints by slack bin, unit and path class at SS

@@ -96,9 +96,28 @@ source $platform/openRoad/make_tracks.tcl
 # from its abstract (PIN_LEF) and never runs the pin placer.
 source flow/macros.tcl
 if {[info exists ::env(PIN_LEF)] && $::env(PIN_LEF) ne ""} {
-  source flow/pins_copy.tcl
+  if {[info exists ::env(PIN_MAP)] && $::env(PIN_MAP) eq "1"} {
+    source flow/pins_map.tcl
+  } else {
+    source flow/pins_copy.tcl
+  }
 } else {
   source flow/pins.tcl
+}
+
+# Plan the spare cells
+# They are placed after global placement, but their area belongs to the
+# outline, so derive the core again with the clusters that fit beside the
+# macros.
+if {[info exists ::env(SPARE_PITCH)] && $::env(SPARE_PITCH) ne ""} {
+  source flow/spares.tcl
+  set spare_area [spare_plan $block]
+  set core_area [expr {($cell_area + $spare_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+  set spare_width [expr {ceil(sqrt($::env(CORE_ASPECT) * $core_area) / $site_width) * $site_width}]
+  set spare_height [expr {ceil(sqrt($core_area / $::env(CORE_ASPECT)) / (2 * $row_height)) * 2 * $row_height}]
+  puts [format "floorplan: with %.1f um2 of spares, 54%% of this netlist gives a %.3f x %.3f um core" \
+    $spare_area $spare_width $spare_height]
+  set cell_area [expr {$cell_area + $spare_area}]
 }
 
 # Insert taps and endcaps

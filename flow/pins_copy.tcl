@@ -5,30 +5,12 @@
 # the block drops into the released block's place. A signal port without
 # exactly one shape, or a LEF pin without a port, stops the stage.
 
+source flow/pins_lef.tcl
+
 proc copy_pins {block lef_file} {
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
-  set file [open $lef_file]
-  set shapes {}
-  set pin ""
-  set layer ""
-  set power 0
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
-      set pin $name
-      set layer ""
-      set power 0
-    } elseif {$pin ne "" && [regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
-      set power 1
-    } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
-      set layer $name
-    } elseif {$pin ne "" && !$power && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
-      dict lappend shapes $pin [list $layer $x0 $y0 $x1 $y1]
-    } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
-      set pin ""
-    }
-  }
-  close $file
+  set shapes [lef_pin_shapes $lef_file]
 
   set copied 0
   set failures {}

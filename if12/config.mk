@@ -1,0 +1,22 @@
+# Flow settings of the compact derivative of bpu (GRADE=if12)
+# Included after flow/config.mk: what is set here replaces the flow's value,
+# and every other setting is the flow's.
+
+# 1.1's function with IN_FLIGHT at 12, from its patched sources
+DESIGN_JSON     = if12/design.json
+OUT             = build/if12
+
+# Floorplan
+# Own 3:2 core at 54% of the scan netlist with its spares, and the pins that
+# 1.0 shipped, on 1.0's edges and in its order
+CORE_WIDTH      = 174.690
+CORE_HEIGHT     = 116.640
+PIN_LEF         = views/bpu.lef
+PIN_MAP         = 1
+FEED_SOURCES    = signoff/bpu_if12.sources.toml
+
+# Placement and tree
+MIRROR          = ordered
+
+# Views
+VIEW_SDC_CORNERS = ss tt ff

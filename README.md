@@ -29,19 +29,21 @@ block.
 | 1.2 | a35d1d2 | signoff-6 | `SIGNOFF PASS` on 1.0, 1.1 and 1.2 (30 passed on each), `--release`: `SIGNOFF PASS` (31 passed) | 1.176 ns | +4.331 ps (signoff-6) | 23,615.9 um2 (signoff-6) | 45,663 (signoff-6) | 1.36862 mW (signoff-6) |
 | 1.3 | 5da9acd | signoff-9 | `SIGNOFF PASS` (29 passed, `lock` not applicable), `--release`: `SIGNOFF PASS` (31 passed, `lock` among them) | 1.052 ns | +7.452 ps (signoff-9) | 23,615.9 um2 (signoff-9) | 46,278 (signoff-9) | 1.375 mW (signoff-7) |
 
-Each release run is `make signoff RECORD=1` (`make signoff-g950 RECORD=1`
-for 1.3) from a clean clone of the release commit, followed by `signoff run
+Each release run is `make signoff RECORD=1` (`make signoff-g950 RECORD=1` for
+1.3) from a clean clone of the release commit, followed by `signoff run
 --release` on the released block, and its record is in `runs/` under the
 run's name. The `clk` period, setup slack and die area are sign-off's
 `period_ns`, `setup_slack_ns` and `die_area_um2` in `runs/signoff.csv`, which
 each release run left unchanged and compared in its `--release` run
-(`record`, 26 of 26). The cell count is the flow's count of placed standard cells after the
-tree and repair, hold buffers included and fill left out (`runs/runs.csv`).
-Block leakage is sign-off's `leakage_power_mw`, which `runs/signoff.csv`
-does not hold, so it is taken from the run records. Run signoff-4 did not
-record it. 1.1's figure is that of 1.1's block in run signoff-6, whose DEF
-equals release 1.1's (run eco2-2 gives the same figure for run signoff-5),
-and 1.3's is that of run signoff-7, whose DEFs run signoff-9 repeats.
+(`record`, 26 of 26). The cell count is the flow's count of placed standard
+cells in the routed block (1.0's and the grade's after the tree and repair,
+1.1's and 1.2's after their ECOs), hold buffers included and fill left out
+(`runs/runs.csv`). Block leakage is sign-off's `leakage_power_mw`, which
+`runs/signoff.csv` does not hold, so it is taken from the run records. Run
+signoff-4 did not record it. 1.1's figure is that of 1.1's block in run
+signoff-6, whose DEF equals release 1.1's (run eco2-2 gives the same figure
+for run signoff-5), and 1.3's is that of run signoff-7, whose DEFs run
+signoff-9 repeats.
 
 The RTL is frozen at commit 46f02d2 (specification, section RTL freeze). The
 core outline is fixed at 182.574 x 122.040 um (22,281 um2) and the die at

@@ -745,7 +745,8 @@ so the grade's figures below, taken from that run, hold for both runs. The
 swapped block's DEF digest is in ``runs/release-g950.sha256``, and ``make
 release-digests RELEASE_DIGESTS=runs/release-g950.sha256`` compares it. It
 is kept apart from ``runs/release.sha256``, which ``make signoff-eco2``
-checks on builds without the grade.
+checks on builds without the grade. The integration notes give the grade's
+clocks, power and threshold mix.
 
 Earlier runs of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -20,3 +20,9 @@ MIRROR          = ordered
 
 # Views
 VIEW_SDC_CORNERS = ss tt ff
+
+# Timing ECO
+# The grade's settings: a sink hung more than 75 ps ahead of the latest on
+# its clock gets a delay buffer, and the ECO route checks a database copy
+ECO_SKEW_PS     = 75
+ECO_CHECK_DB    = 1

@@ -600,3 +600,23 @@ paths: | $(CELL_LIBS)
 	  PATHS_REPORT=$(REPORTS)/paths_$(basename $(notdir $(PATHS_DB))).rpt \
 	  $(OPENROAD) scripts/path_classes.tcl)
 	@grep "^paths: class" $(LOGS)/paths.log
+
+# Compact derivative 1.4, IN_FLIGHT 12
+IF12_IN_FLIGHT = 12
+IF12_CASES     = tests/cases/if12
+.PHONY: if12-cases if12-cases-check
+
+# Case files of the derivative from the reference model
+if12-cases:
+	$(PYTHON) model/gen_cases.py --in-flight $(IF12_IN_FLIGHT) --out $(IF12_CASES)
+
+# Compare the committed case files with a fresh generation
+if12-cases-check:
+	@scratch=$$(mktemp -d); trap 'rm -rf "$$scratch"' EXIT; \
+	echo "if12-cases: generating at IN_FLIGHT $(IF12_IN_FLIGHT)"; \
+	$(PYTHON) model/gen_cases.py --in-flight $(IF12_IN_FLIGHT) --out "$$scratch" > /dev/null || exit 1; \
+	if diff -r -q $(IF12_CASES) "$$scratch"; then \
+	  echo "if12-cases: $(IF12_CASES) equals the generator's $$(ls "$$scratch" | wc -l) files"; \
+	else \
+	  echo "if12-cases: FAIL $(IF12_CASES) differs from the generator, run make if12-cases"; exit 1; \
+	fi

@@ -572,6 +572,22 @@ def scenario_ooo(in_flight):
     runner.send_value(wrong ^ (1 << 10), accepted=False)
     runner.wait(8)
     runner.read(bpu.UPDATES_RETIRED, bpu.UPDATES_DROPPED)
+
+    # tags at and above IN_FLIGHT
+    # The updates carry start 0, which a read of a checkpoint beyond IN_FLIGHT
+    # gives in simulation, so only the tag check can drop them.
+    if in_flight < 16:
+        tags = [block.tag for block in runner.model.window]
+        outside = "tag f" if in_flight == 15 else "tags %x to f" % in_flight
+        runner.comment("with tags %x to %x in flight, updates and redirects on %s are dropped "
+                       "and ignored" % (tags[0], tags[-1], outside))
+        for tag in range(in_flight, 16):
+            update = bpu.Update(tag=tag, start=0, next=bpu.BLOCK_BYTES, taken=0, end=7,
+                                types=[bpu.TYPE_EMPTY] * 8)
+            runner.send_value(bpu.pack_update(update), accepted=False)
+            runner.redirect(tag, other_m, accepted=False)
+        runner.wait(8)
+        runner.read(bpu.UPDATES_DROPPED, bpu.REDIRECTS_IGNORED, bpu.REDIRECTS)
     runner.send([oldest])
     runner.wait(SETTLE)
     runner.read(bpu.UPDATES_RETIRED, bpu.UPDATES_DROPPED)

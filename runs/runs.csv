@@ -48,3 +48,4 @@ signoff-8,groute,16,0.5,0.0,883.8,10.0,0,,,,,signoff-8.rst
 signoff-9,groute,16,-26.5,-26.5,884.0,10.0,0,,,,,signoff-9.rst
 signoff-9,eco,16,7.2,0.0,879.8,7.1,,,,,,signoff-9.rst
 signoff-9,signoff,16,7.5,0.0,718.4,9.4,0,0,7717.7,46278,56.1,signoff-9.rst
+if12-bench-1,bench,12,,,,,,,,,,if12-bench-1.rst

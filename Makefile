@@ -88,10 +88,19 @@ $(STAMPS)/floorplan: $(OUT)/1_scan.odb FORCE
 	  "$(PIN_LEF) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL)" \
 	  "$(MIN_CENTER_WIDTH) $(GRID_STRAP_WIDTH) $(GRID_STRAP_PITCH)"
 
+# The spare settings join a stamp only when set, so that the released
+# blocks keep their stamps.
+SPARE_SETTINGS = SPARE_PITCH=$(SPARE_PITCH) SPARE_CELLS="$(SPARE_CELLS)" SPARE_FLOP=$(SPARE_FLOP) \
+  SPARE_FLOPS=$(SPARE_FLOPS) SPARE_CHANNEL_MACROS="$(SPARE_CHANNEL_MACROS)" \
+  SPARE_CHANNEL_CELLS="$(SPARE_CHANNEL_CELLS)" SPARE_TIE_CELLS="$(SPARE_TIE_CELLS)" SPARE_TIE_LOADS=$(SPARE_TIE_LOADS)
+SPARE_STAMP = $(if $(SPARE_PITCH),flow/spares.tcl "$(SPARE_PITCH) $(SPARE_CELLS) $(SPARE_FLOP) $(SPARE_FLOPS) \
+  $(SPARE_CHANNEL_MACROS) $(SPARE_CHANNEL_CELLS) $(SPARE_TIE_CELLS) $(SPARE_TIE_LOADS)")
+
 $(STAMPS)/place: $(OUT)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/2_floorplan.odb flow/setup.tcl flow/place.tcl \
 	  flow/pins.tcl flow/mirror.tcl $(SDC) \
-	  "$(PIN_LEF) $(THREADS) $(PLACE_DENSITY) $(PLACE_REPAIR_TIMING) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(SCAN_ENABLE) $(MIRROR)"
+	  "$(PIN_LEF) $(THREADS) $(PLACE_DENSITY) $(PLACE_REPAIR_TIMING) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(SCAN_ENABLE) $(MIRROR)" \
+	  $(SPARE_STAMP)
 
 $(STAMPS)/report: $(OUT)/3_place.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/3_place.odb flow/setup.tcl flow/report.tcl $(SDC)
@@ -123,7 +132,8 @@ $(OUT)/2_floorplan.odb: $(STAMPS)/floorplan $(CELL_LIBS)
 $(OUT)/3_place.odb: $(STAMPS)/place $(CELL_LIBS)
 	$(call run,3_place,env PLACE_DENSITY=$(PLACE_DENSITY) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
-	  SCAN_ENABLE=$(SCAN_ENABLE) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) MIRROR=$(MIRROR) $(OPENROAD) flow/place.tcl)
+	  SCAN_ENABLE=$(SCAN_ENABLE) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) MIRROR=$(MIRROR) \
+	  $(SPARE_SETTINGS) $(OPENROAD) flow/place.tcl)
 	@grep "^place:" $(LOGS)/3_place.log
 
 # Timing and flow checks at placement

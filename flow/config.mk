@@ -50,6 +50,25 @@ MIRROR              = tool
 VT_LIST             = L R SL
 MAX_SLVT_SHARE      = 28
 
+# Spare cells
+# Left empty, SPARE_PITCH adds none, and the released blocks build as they
+# were. Set, it places clusters on a grid of that pitch (um) after global
+# placement (flow/spares.tcl). The masters are listed once per cell of a
+# cluster; an empty SPARE_FLOP takes the design's most used scan flop.
+SPARE_PITCH          =
+SPARE_CELLS          = INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L \
+  NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+  AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_L
+SPARE_FLOP           =
+SPARE_FLOPS          = 2
+SPARE_CHANNEL_MACROS = u_bt_bank0 u_bt_bank1
+SPARE_CHANNEL_CELLS  = INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
+  NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+SPARE_TIE_CELLS      = TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L
+SPARE_TIE_LOADS      = 8
+# Every standard cell must lie this close to a cluster (um)
+SPARE_REACH          = 25
+
 # Routing layers
 MIN_ROUTING_LAYER     = M2
 MAX_ROUTING_LAYER     = M7

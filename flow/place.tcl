@@ -18,6 +18,14 @@ if {![info exists ::env(PIN_LEF)] || $::env(PIN_LEF) eq ""} {
 # Place again with timing, from the pins' final places
 global_placement -timing_driven -density $density
 
+# Add the spare clusters
+# They are fixed on legal sites before repair, so that legalization moves
+# the logic around them.
+if {[info exists ::env(SPARE_PITCH)] && $::env(SPARE_PITCH) ne ""} {
+  source flow/spares.tcl
+  spare_create $block
+}
+
 # Buffer the ports
 # Case analysis holds scan_en and scan_in constant in this mode, and the
 # resizer leaves constant nets alone, so release them for buffering and

@@ -41,6 +41,8 @@ PIN_LEF    ?=
 export FLOW_HOME PLATFORM_DIR DESIGN OUT REPORTS THREADS
 export CELL_LIBS MACRO_LIBS MACRO_LEFS CELL_LEFS TECH_LEF SDC SHIFT_SDC MACROS PIN_LEF
 export DONT_USE VT_LIST
+# The scan trace of sign-off and CI leaves these flops off the chains too
+export SCAN_SKIP
 export TMPDIR = /tmp
 export TERM ?= xterm
 
@@ -146,7 +148,8 @@ CHECK_DB ?= $(OUT)/3_place.odb
 check:
 	@env CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) \
 	  MACRO_HALO=$(MACRO_HALO) MACRO_CHANNEL=$(MACRO_CHANNEL) SCAN_ENABLE=$(SCAN_ENABLE) \
-	  SCAN_CHAINS=$(SCAN_CHAINS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_SKIP="$(SCAN_SKIP)" \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  MAX_SLVT_SHARE=$(MAX_SLVT_SHARE) CHECK_DB=$(CHECK_DB) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -227,7 +230,7 @@ final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 
 $(STAMPS)/stitch: $(OUT)/3_place.odb FORCE
-	@scripts/stamp.sh $@ $(OUT)/3_place.odb flow/setup.tcl flow/stitch.tcl "$(SCAN_CHAINS)"
+	@scripts/stamp.sh $@ $(OUT)/3_place.odb flow/setup.tcl flow/stitch.tcl "$(SCAN_CHAINS)" $(if $(SCAN_SKIP),"$(SCAN_SKIP)")
 
 $(STAMPS)/cts: $(OUT)/3_stitch.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/3_stitch.odb flow/setup.tcl flow/cts.tcl flow/clock_leaves.tcl flow/mirror.tcl $(SDC) "$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(THREADS)"
@@ -250,7 +253,7 @@ $(STAMPS)/gds: $(OUT)/6_final.def FORCE
 	@scripts/stamp.sh $@ $(OUT)/6_final.def "$(GDS_FILES)"
 
 $(OUT)/3_stitch.odb: $(STAMPS)/stitch $(CELL_LIBS)
-	$(call run,3_stitch,env SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) flow/stitch.tcl)
+	$(call run,3_stitch,env SCAN_CHAINS=$(SCAN_CHAINS) SCAN_SKIP="$(SCAN_SKIP)" $(OPENROAD) flow/stitch.tcl)
 	@grep "^stitch:" $(LOGS)/3_stitch.log
 
 $(OUT)/4_cts.odb: $(STAMPS)/cts $(CELL_LIBS) $(FAST_LIBS)

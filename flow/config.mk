@@ -22,6 +22,8 @@ SCAN_FLOP_FROM  = DFFHQNx*
 SCAN_FLOP_TO    = SDFHx
 SCAN_ENABLE     = scan_en
 SCAN_CHAINS     = 8
+# Instance-name patterns of scan flops left off the chains (spare flops)
+SCAN_SKIP       =
 
 # Floorplan
 # The core outline is fixed at RTL freeze, from the scan netlist at 54%

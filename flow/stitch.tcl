@@ -111,10 +111,26 @@ proc order_domain {branches start} {
   return $flops
 }
 
+proc skipped {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Group the scan flops of each domain by the net at their clock pin
+# Flops named in SCAN_SKIP (the spare flops) stay off the chains.
+set skip [expr {[info exists ::env(SCAN_SKIP)] ? $::env(SCAN_SKIP) : ""}]
+set left_off {}
 set branches {clk {} hclk {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[skipped [$inst getName] $skip]} {
+    lappend left_off [$inst getName]
     continue
   }
   set pin [$inst findITerm CLK]
@@ -127,6 +143,10 @@ foreach inst [$block getInsts] {
   dict update branches $domain nets {
     dict lappend nets [[$pin getNet] getName] [list $x $y $inst]
   }
+}
+
+if {[llength $skip]} {
+  puts "stitch: [llength $left_off] flops left off the chains by SCAN_SKIP ($skip)"
 }
 
 # Order each domain from the scan_in port of its first chain

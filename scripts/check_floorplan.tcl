@@ -248,10 +248,24 @@ proc source_port {net} {
   return ""
 }
 
+# Flops named in SCAN_SKIP (the spare flops) have SE tied and are listed
+set skip [expr {[info exists ::env(SCAN_SKIP)] ? $::env(SCAN_SKIP) : ""}]
 set off_enable 0
+set off_chain 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![string match SDFH* $name] && ![string match ICG* $name]} {
+    continue
+  }
+  set listed 0
+  foreach pattern $skip {
+    if {[string match SDFH* $name] && [string match $pattern [$inst getName]]} {
+      set listed 1
+    }
+  }
+  if {$listed} {
+    puts "check: note  [$inst getName] left off the chains by SCAN_SKIP, SE not on $::env(SCAN_ENABLE)"
+    incr off_chain
     continue
   }
   set net [[$inst findITerm SE] getNet]
@@ -262,6 +276,9 @@ foreach inst [$block getInsts] {
 set share [expr {100.0 * $scan_flops / max($flops, 1)}]
 result [expr {$flops > 0 && $scan_flops == $flops}] [format "%d of %d flops are scan flops (%.1f%%)" $scan_flops $flops $share]
 result [expr {$off_enable == 0}] "$off_enable scan flops or clock gates with SE off $::env(SCAN_ENABLE)"
+if {[llength $skip]} {
+  puts "check: $off_chain scan flops left off the chains by SCAN_SKIP ($skip)"
+}
 set scan_inputs [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
 set scan_outputs [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_out*}]]
 result [expr {$scan_inputs == $::env(SCAN_CHAINS) && $scan_outputs == $::env(SCAN_CHAINS)}] \

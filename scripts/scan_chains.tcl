@@ -170,11 +170,47 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $summary
 
 # Every scan flop must sit on exactly one chain
-if {$total != [llength $flops]} {
-  fail "[expr {[llength $flops] - $total}] scan flops are on no chain"
+# Flops named in SCAN_SKIP (the spare flops) must sit on none, with SI and
+# SE held by a tie cell.
+set skip [expr {[info exists ::env(SCAN_SKIP)] ? $::env(SCAN_SKIP) : ""}]
+set off 0
+set unlisted {}
+foreach flop $flops {
+  set listed 0
+  foreach pattern $skip {
+    if {[string match $pattern [$flop getName]]} {
+      set listed 1
+    }
+  }
+  if {!$listed} {
+    if {![info exists visited($flop)]} {
+      lappend unlisted [$flop getName]
+    }
+    continue
+  }
+  incr off
+  if {[info exists visited($flop)]} {
+    fail "[$flop getName] is named in SCAN_SKIP but sits on chain $visited($flop)"
+    continue
+  }
+  set tied 1
+  foreach pin {SI SE} {
+    lassign [trace_back [[$flop findITerm $pin] getNet]] kind driver
+    if {$kind ne "gate" || ![string match TIE* [[$driver getMaster] getName]]} {
+      set tied 0
+    }
+  }
+  if {$tied} {
+    puts "scan_chains: [$flop getName] off the chains (SCAN_SKIP), SI and SE tied"
+  } else {
+    fail "[$flop getName] is named in SCAN_SKIP but its SI or SE is not tied"
+  }
+}
+if {[llength $unlisted]} {
+  fail "[llength $unlisted] scan flops are on no chain: [lrange $unlisted 0 4]"
 }
 if {$errors > 0} {
   puts "scan_chains: FAIL with $errors errors"
   exit 1
 }
-puts "scan_chains: $total flops on $chains chains"
+puts "scan_chains: $total flops on $chains chains[expr {$off ? ", $off left off by SCAN_SKIP" : ""}]"

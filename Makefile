@@ -482,13 +482,14 @@ $(ECO2)/twins.tcl: scripts/vt_twins.py | $(CELL_LIBS) $(TYPICAL_LIBS)
 # Swap on 1.1's routed block, timed with its own extraction in both modes
 $(ECO2)/stamps/swap: $(ECO2)/twins.tcl FORCE
 	@scripts/stamp.sh $@ $(ECO2_BASE)/6_final.odb $(ECO2_BASE)/6_final.spef $(ECO2)/twins.tcl flow/setup.tcl \
-	  flow/eco2.tcl flow/eco2_check.tcl flow/eco2_shift.tcl $(SDC) $(SHIFT_SDC) "$(ECO2_SETTINGS) $(ECO2_THREADS)"
+	  flow/eco2.tcl flow/eco2_check.tcl flow/eco2_shift.tcl $(SDC) $(SHIFT_SDC) "$(ECO2_SETTINGS) $(ECO2_THREADS)" \
+	  $(if $(ECO2_SKIP),"$(ECO2_SKIP)")
 
 eco2-swap: $(ECO2)/5_eco.odb
 $(ECO2)/5_eco.odb: $(ECO2)/stamps/swap $(CELL_LIBS) $(FAST_LIBS)
 	$(call run,eco2_swap,env OUT=$(ECO2) REPORTS=$(REPORTS) ECO_BASE=$(ECO2_BASE)/6_final.odb \
 	  ECO_SPEF=$(ECO2_BASE)/6_final.spef ECO2_TWINS=$(ECO2)/twins.tcl ECO2_SHIFT_SDC=$(SHIFT_SDC) \
-	  $(ECO2_SETTINGS) FAST_LIBS="$(FAST_LIBS)" \
+	  $(ECO2_SETTINGS) ECO2_SKIP="$(ECO2_SKIP)" FAST_LIBS="$(FAST_LIBS)" \
 	  openroad -no_init -no_splash -exit -threads $(ECO2_THREADS) flow/eco2.tcl)
 	@grep "^eco2:" $(LOGS)/eco2_swap.log | grep -v "no twin"
 
@@ -550,7 +551,7 @@ eco2-summary:
 # Logic left on LVT and SLVT, and what holds it there
 eco2-residue: private LOGS = $(ECO2)/logs
 eco2-residue: | $(CELL_LIBS)
-	$(call run,eco2_residue,env OUT=$(ECO2) ECO2_TWINS=$(ECO2)/twins.tcl $(ECO2_SETTINGS) \
+	$(call run,eco2_residue,env OUT=$(ECO2) ECO2_TWINS=$(ECO2)/twins.tcl $(ECO2_SETTINGS) ECO2_SKIP="$(ECO2_SKIP)" \
 	  openroad -no_init -no_splash -exit -threads 4 flow/eco2_residue.tcl)
 	@grep "^residue:" $(ECO2)/logs/eco2_residue.log | tee $(ECO2)/reports/eco2_residue.rpt
 endif

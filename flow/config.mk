@@ -75,3 +75,7 @@ SPARE_REACH          = 25
 MIN_ROUTING_LAYER     = M2
 MAX_ROUTING_LAYER     = M7
 MIN_CLK_ROUTING_LAYER = M4
+
+# Threshold swap
+# Instance-name patterns of cells that keep their threshold (spare cells)
+ECO2_SKIP             =

@@ -85,8 +85,11 @@ close $kept
 
 # Find the cells that may swap
 # The clock tree, the macros, taps and fill keep their masters. Registers
-# are logic and may swap.
+# are logic and may swap. Cells named in ECO2_SKIP (the spare cells, which a
+# metal-only fix must find as placed) keep theirs too.
 set tree [clock_tree_cells $block]
+set skip [expr {[info exists ::env(ECO2_SKIP)] ? $::env(ECO2_SKIP) : ""}]
+set skipped 0
 set candidates {}
 set logic_cells {}
 set original {}
@@ -105,6 +108,16 @@ foreach inst [$block getInsts] {
     dict incr counts reference
     continue
   }
+  set keep 0
+  foreach pattern $skip {
+    if {[string match $pattern [$inst getName]]} {
+      set keep 1
+    }
+  }
+  if {$keep} {
+    incr skipped
+    continue
+  }
   dict incr counts logic
   if {[dict exists $::twin_step $master] || [string match *_R $master]} {
     lappend candidates $inst
@@ -115,6 +128,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco2: [expr {[dict get $counts logic] + [dict get $counts reference]}] logic cells, [dict get $counts tree] clock tree cells kept, [dict get $counts reference] registers kept beside reference pins"
+if {[llength $skip]} {
+  puts "eco2: $skipped cells kept by ECO2_SKIP ($skip)"
+}
 
 # Sum the logic leakage at TT by threshold, in nW
 proc logic_leakage {} {

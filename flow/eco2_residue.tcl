@@ -26,6 +26,7 @@ close $file
 # room would not keep the margin after its own predicted growth. The rest
 # had room alone but shared a path with other swaps.
 set tree [clock_tree_cells $block]
+set skip [expr {[info exists ::env(ECO2_SKIP)] ? $::env(ECO2_SKIP) : ""}]
 set classes {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -34,6 +35,16 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![regexp {_ASAP7_75t_(SL|L)$} $master -> threshold]} {
+    continue
+  }
+  set keep 0
+  foreach pattern $skip {
+    if {[string match $pattern $name]} {
+      set keep 1
+    }
+  }
+  if {$keep} {
+    dict lappend classes "$threshold|kept by ECO2_SKIP" [dict get $::twin_leakage $master]
     continue
   }
   set slack 1e9

@@ -30,6 +30,42 @@ if {[regexp {(\d+) unconstrained endpoint} $setup_log -> count] && $count > 0} {
   lappend failures "$count unconstrained endpoints"
 }
 
+# Judge the spare cells
+# Every spare is fixed and LVT, the gates and ties carry dont_touch and the
+# flops do not, and each flop is clocked by clk from a clock gate. Their
+# inputs are tied, so they start and end no path, and the endpoint check
+# above sees none of them.
+set spare_cells 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  incr spare_cells
+  set master [[$inst getMaster] getName]
+  set flop [string match SDF* $master]
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    lappend failures "spare $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {![string match *_ASAP7_75t_L $master]} {
+    lappend failures "spare $name is $master, not LVT"
+  }
+  if {$flop && [$inst isDoNotTouch]} {
+    lappend failures "spare flop $name is dont_touch, which stops the tree builder"
+  } elseif {!$flop && ![$inst isDoNotTouch]} {
+    lappend failures "spare $name is not dont_touch"
+  }
+  if {$flop} {
+    incr spare_flops
+    set clocks [lmap clock [get_property [get_pins $name/CLK] clocks] {get_property $clock full_name}]
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$clocks ne "clk" || $driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend failures "spare flop $name is clocked by '$clocks', not by clk from a clock gate"
+    }
+  }
+}
+
 # Check the macros: placed, fixed, inside the core and apart
 set core [$block getCoreArea]
 set macros {}
@@ -115,6 +151,9 @@ puts [format "report: %d cells, %d taps, cell area %.1f um2, macro area %.1f um2
   $cells $taps $cell_area $macro_area]
 puts [format "report: core %.3f x %.3f um, utilization %.1f%%, SLVT %.1f%% of cells" \
   [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $utilization $slvt_share]
+if {$spare_cells} {
+  puts "report: $spare_cells spare cells, of which $spare_flops flops clocked by clk from clock gates, tied and unread"
+}
 
 foreach clock {clk hclk} {
   set worst [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1]

@@ -153,6 +153,21 @@ check:
 	  MAX_SLVT_SHARE=$(MAX_SLVT_SHARE) CHECK_DB=$(CHECK_DB) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
+# Spare cells of a database: the inventory, and the distance from every
+# standard cell to its nearest cluster (SPARE_COVER = rows measures the rows
+# of a floorplan against the planned clusters instead)
+SPARE_DB    ?= $(OUT)/6_final.odb
+SPARE_COVER ?= cells
+.PHONY: spare-inventory spare-coverage
+spare-inventory:
+	@mkdir -p $(REPORTS)
+	@env SPARE_DB=$(SPARE_DB) SPARE_REPORT=$(REPORTS)/spares_$(basename $(notdir $(SPARE_DB))).rpt \
+	  $(OPENROAD) scripts/spare_inventory.tcl
+
+spare-coverage:
+	@env $(SPARE_SETTINGS) SPARE_DB=$(SPARE_DB) SPARE_REACH=$(SPARE_REACH) SPARE_COVER=$(SPARE_COVER) \
+	  $(OPENROAD) scripts/spare_coverage.tcl
+
 # Sign-off's early checks on the placed block
 early: $(OUT)/3_place.odb
 	$(SIGNOFF) run signoff/bpu.toml --early $(OUT)/3_place.odb --out build/signoff-early

@@ -109,8 +109,16 @@ proc spare_area {block kind} {
   return $area
 }
 
-# Is a point on a row and clear of every blockage?
-proc spare_free_point {block x y} {
+# Is a point on a row and clear of every macro, halo and blockage?
+# Rows are cut at the halos only by tapcell, so the macros are checked too,
+# for a floorplan that has placed them but not yet cut its rows.
+proc spare_free_point {block macros x y} {
+  foreach box $macros {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
@@ -172,6 +180,16 @@ proc spare_plan {block} {
   set x0 [expr {([$core xMin] + [$core xMax]) / 2.0 - ($columns - 1) * $pitch / 2.0}]
   set y0 [expr {([$core yMin] + [$core yMax]) / 2.0 - ($rows - 1) * $pitch / 2.0}]
 
+  set halo [expr {round([spare_setting MACRO_HALO 0] * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst isPlaced]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+
   set points {}
   set dropped 0
   set number 0
@@ -179,7 +197,7 @@ proc spare_plan {block} {
     for {set column 0} {$column < $columns} {incr column} {
       set x [expr {round($x0 + $column * $pitch)}]
       set y [expr {round($y0 + $row * $pitch)}]
-      if {[spare_free_point $block $x $y]} {
+      if {[spare_free_point $block $macros $x $y]} {
         lappend points [list [format c%02d $number] grid $x $y]
         incr number
       } else {

@@ -16,38 +16,41 @@ ASAP7 platform supplies the technology, cells and SRAM views. Nothing of the
 platform is copied into the repository. The Liberty files are unpacked into
 ``build/bpu/lib/`` when a stage first needs them.
 
-=====================  ===========================  ==========================================
-target                 writes                       work
-=====================  ===========================  ==========================================
-``make synth``         ``1_synth.v``                synthesis at the slow corner, LVT cells
-``make scan``          ``1_scan.odb``               every DFFHQN swapped for an SDFH
-``make floorplan``     ``2_floorplan.odb``          outline, macros, pins, taps, power grid
-``make place``         ``3_place.odb``              global placement, port buffers, repair,
-                                                    detailed placement
-``make report``        ``reports/3_place.rpt``      timing at placement and the flow checks
-``make stitch``        ``3_stitch.odb``             scan chains stitched by clock net
-``make cts``           ``4_cts.odb``                clock tree, setup and hold repair
-``make groute``        ``5_groute.odb``             global route, repair with its parasitics
-``make route``         ``5_route.odb``              detailed route on M2 to M7
-``make eco``           ``5_eco.odb``                timing ECO on the extracted routed block
-``make final``         ``6_final.*``                fill, database, DEF, netlists, SPEF
-``make gds``           ``6_final.gds``              GDS merged with the cell layouts
-``make views``         ``views/``                   abstract, timing models at SS and FF,
-                                                    SDC written by the timer, copies of
-                                                    GDS, netlists and SPEF
-``make sdc-compare``   ``sdc_compare/``             timing under each view SDC against
-                                                    its source at SS, TT and FF
-``make signoff``       ``build/signoff/bpu*/``      sign-off of 1.0 and of ECO 1.1, each with
-                                                    the project checks
-``make eco1``          ``build/eco1/``              functional ECO 1.1 on 1.0's routed block,
-                                                    through GDS and views
-``make leakage``       ``reports/leakage*``         leakage by part, threshold and unit at
-                                                    SS, TT and FF
-``make check``         (nothing)                    floorplan and scan targets
-``make early``         ``build/signoff-early/``     sign-off's early run on ``3_place.odb``
-``make image``         ``3_place.png``              picture of the placed block (KLayout)
-``make ci``            all but the picture          the CI steps, ending in a tally
-=====================  ===========================  ==========================================
+==========================  ===========================  ==========================================
+target                      writes                       work
+==========================  ===========================  ==========================================
+``make synth``              ``1_synth.v``                synthesis at the slow corner, LVT cells
+``make scan``               ``1_scan.odb``               every DFFHQN swapped for an SDFH
+``make floorplan``          ``2_floorplan.odb``          outline, macros, pins, taps, power grid
+``make place``              ``3_place.odb``              global placement, port buffers, repair,
+                                                         detailed placement
+``make report``             ``reports/3_place.rpt``      timing at placement and the flow checks
+``make stitch``             ``3_stitch.odb``             scan chains stitched by clock net
+``make cts``                ``4_cts.odb``                clock tree, setup and hold repair
+``make groute``             ``5_groute.odb``             global route, repair with its parasitics
+``make route``              ``5_route.odb``              detailed route on M2 to M7
+``make eco``                ``5_eco.odb``                timing ECO on the extracted routed block
+``make final``              ``6_final.*``                fill, database, DEF, netlists, SPEF
+``make gds``                ``6_final.gds``              GDS merged with the cell layouts
+``make views``              ``views/``                   abstract, timing models at SS and FF,
+                                                         SDC written by the timer, copies of
+                                                         GDS, netlists and SPEF
+``make sdc-compare``        ``sdc_compare/``             timing under each view SDC against
+                                                         its source at SS, TT and FF
+``make signoff``            ``build/signoff/bpu*/``      sign-off of 1.0 and of ECO 1.1, each with
+                                                         the project checks
+``make eco1``               ``build/eco1/``              functional ECO 1.1 on 1.0's routed block,
+                                                         through GDS and views
+``make leakage``            ``reports/leakage*``         leakage by part, threshold and unit at
+                                                         SS, TT and FF
+``make check``              (nothing)                    floorplan and scan targets
+``make spare-coverage``     (nothing)                    distance from every standard cell to its
+                                                         nearest spare cluster (``SPARE_DB``)
+``make spare-inventory``    ``reports/spares_*.rpt``     spare cells by master and by cluster
+``make early``              ``build/signoff-early/``     sign-off's early run on ``3_place.odb``
+``make image``              ``3_place.png``              picture of the placed block (KLayout)
+``make ci``                 all but the picture          the CI steps, ending in a tally
+==========================  ===========================  ==========================================
 
 Each stage logs to ``build/bpu/logs/`` and prints one line when it starts and
 one when it ends, followed by its main figures. Make reruns a stage only when
@@ -189,6 +192,125 @@ signoff-8 read -26.5 and +0.5 ps at global route). ``MIRROR = ordered``
 runs ``flow/mirror.tcl`` instead, the same rule in an order set by the
 design (nets by length, then by name), as the grade does. 1.0 to 1.2 keep
 ``MIRROR = tool``, so that their released blocks rebuild as released.
+
+Spare cells
+-----------
+
+A block that is to be fixed later by a change of metal alone carries spare
+cells in its base layers. The released blocks 1.0 to 1.3 have none, because
+``SPARE_PITCH`` is empty in ``flow/config.mk``, and the flow then runs as
+before. When you set it, ``flow/spares.tcl`` adds clusters of spare cells
+right after the timing-driven global placement, fixes them on legal sites in
+the row's orientation, and detailed placement then legalizes the logic
+around them. Every spare is named ``spare_cNN_FUNCTION`` (for example
+``spare_c03_nand2_1``), and so are its tie nets.
+
+The clusters stand on a square grid of ``SPARE_PITCH`` centred on the core,
+with as many columns and rows as leave no core edge more than half a pitch
+from the outer points. A point that falls on a macro, its halo or a
+blockage is dropped. The channel beside each block-table bank
+(``SPARE_CHANNEL_MACROS``) holds taps and the repair buffers of the bank's
+pins, which no grid cluster reaches, so each of those two channels gets one
+small cluster at the bank's mid-height. The other macro channels are
+reached from the grid.
+
+=====================  ==========================================================
+cluster                cells
+=====================  ==========================================================
+grid (19 cells,        INVx1 (2), BUFx2, NAND2x1 (2), NOR2x1 (2), AOI21x1,
+2.16 um2)              OAI21x1, OAI22x1, XOR2x2, XNOR2x2, the design's most used
+                       scan flop (2, SDFHx1), TIEHIx1 (2), TIELOx1 (3)
+channel (8 cells,      INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, TIEHIx1,
+0.61 um2)              TIELOx1
+=====================  ==========================================================
+
+All spares are LVT, because a metal-only fix cannot change a threshold. The
+channel cluster is kept to two rows, because the channel is 2.9 um wide and
+its rows are needed for the hold buffers of the bank's pins. A fix there is
+expected on the bank's pins (a buffer, an inversion or a gating term), so it
+has no flop, XOR or wide AOI and OAI gates. A flop there would also draw a
+clock wire of 50 to 90 um from the nearest clock gate.
+
+Inputs of NAND, OAI and XNOR gates are tied high, every other input low, so
+each cluster offers a constant of both values to a fix. A tie cell drives at
+most ``SPARE_TIE_LOADS`` (8) inputs. Outputs are left open. The spare flops
+have D, SI and SE tied low and QN open. Their clock pins are joined, when
+they are created, to the output of the clock gate on ``clk`` with a register
+nearest the cluster, never the macro gate. Every gate but the macro gate is
+off in the idle window, so the spare flops add no idle power, and the tree
+builder balances them with that gate's registers.
+
+The gates and tie cells and their nets carry dont_touch, so that no repair
+sizes, buffers, moves or removes them. The flops carry none, because a
+dont_touch flop stops the tree builder (ODB-0370). They keep their place and
+size because they are fixed, start and end no timing path and drive
+nothing, and the detailed placer and both mirroring steps leave fixed cells
+alone. The threshold swap leaves out the cells named in ``ECO2_SKIP``, and
+stitching leaves the flops named in ``SCAN_SKIP`` off the chains. Note that
+``global_connect`` skips dont_touch cells (ODB-0383), so ``flow/spares.tcl``
+joins the spares' supply pins itself.
+
+A derivative with spares sets these in its own ``config.mk``::
+
+   SPARE_PITCH = 23
+   SCAN_SKIP   = spare_*
+   ECO2_SKIP   = spare_*
+
+Every standard cell must lie within ``SPARE_REACH`` (25 um, straight line
+from the cell's centre to the cluster's centre) of a cluster.
+``make spare-coverage SPARE_DB=...`` measures every standard cell of a
+placed or routed database (fill left out) and fails beyond that, naming the
+worst cells. On a floorplan without spares, ``SPARE_COVER=rows`` measures
+every row at 0.5 um steps against the planned points instead. Measured that
+way, the worst distance changes with the pitch in steps, as columns and rows
+of points move on and off the macros:
+
+============  ======================  ===================================
+pitch         1.0's floorplan         174.582 x 116.640 um core
+============  ======================  ===================================
+20 um         24.0 um, 50 clusters    24.9 um, 40 clusters
+22 um         26.2 um (fails)         20.3 um, 38 clusters
+23 um         21.6 um, 38 clusters    20.4 um, 38 clusters
+24 um         21.7 um, 38 clusters    25.4 um (fails)
+25 um         27.0 um (fails)         27.8 um (fails)
+29 and 30 um  21.0 and 21.7 um,       30.7 and 28.5 um (fail)
+              29 clusters
+============  ======================  ===================================
+
+23 um is the largest pitch that passes on both outlines, and on the other
+two near the derivative's (116.100 um tall, and 174.636 um wide), with
+about 3.4 um to spare. It gives 36 grid clusters and two channel clusters,
+700 cells and 78.9 um2: 1.1% of 1.0's standard-cell area and 1.25% of the
+derivative's 6,300 um2. Measure the derivative's own floorplan the same way
+before you place it. ``spare_plan`` returns the planned points, cells and
+area for a block whose macros are placed, so a floorplan can add the spare
+area to the cell area from which it derives the core. The spare area is
+about 1% of the cells, so a second pass on the new core settles it.
+
+``make spare-inventory SPARE_DB=...`` writes the spare cells by master, with
+their placement status and dont_touch count, and each cluster with its place
+and the clock gate behind its flops.
+
+The checks of the flow name or judge the spares:
+
+* The placement report fails on a spare that is not fixed or not LVT, on a
+  gate or tie cell without dont_touch, on a flop with it, and on a flop not
+  clocked by ``clk`` from a clock gate. It prints their count.
+* ``make check`` lists each flop of ``SCAN_SKIP`` by name, with its SE off
+  ``scan_en``.
+* The scan trace (``scripts/scan_chains.tcl``, which the scan simulation
+  runs) prints each flop of ``SCAN_SKIP`` with its tied SI and SE, and fails
+  on one that sits on a chain or is not tied.
+* Equivalence will find the spare flops in the final netlist and not in the
+  synthesized one or the RTL. They drive nothing, so no compared output or
+  register depends on them.
+* Gate-level simulation starts the spare flops at random. Each loads 0 at
+  the first edge of its gate, and every clock gate on ``clk`` passes the
+  clock while the core is in reset. The spare gates have constant inputs
+  and drive nothing.
+
+For a metal-only fix, clear dont_touch on the spares and tie nets that the
+fix uses before you reconnect them (sign-off help, closing, section ECOs).
 
 Timing at placement
 -------------------
@@ -803,7 +925,8 @@ macro groups, orientation and columns, halos and channel blockages, pin edges
 and layers, supply straps only on M1, M2, M8 and M9, every flop a scan flop
 with SE on ``scan_en``, the number of scan ports, and the SLVT share. It
 prints one line for each item and exits non-zero if one fails or if the
-database is missing.
+database is missing. Flops named in ``SCAN_SKIP`` (the spare flops) are
+listed with a note instead.
 
 Continuous integration
 ----------------------

@@ -48,3 +48,6 @@ signoff-8,groute,16,0.5,0.0,883.8,10.0,0,,,,,signoff-8.rst
 signoff-9,groute,16,-26.5,-26.5,884.0,10.0,0,,,,,signoff-9.rst
 signoff-9,eco,16,7.2,0.0,879.8,7.1,,,,,,signoff-9.rst
 signoff-9,signoff,16,7.5,0.0,718.4,9.4,0,0,7717.7,46278,56.1,signoff-9.rst
+spares-1,place,16,34.1,0.0,993.0,29.8,,,7356.0,44073,54.0,spares-1.rst
+spares-1,cts,16,4.9,0.0,963.8,2.3,,,7688.0,46110,,spares-1.rst
+spares-1,groute,16,0.8,0.0,959.0,9.9,0,,,,,spares-1.rst

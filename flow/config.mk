@@ -56,7 +56,7 @@ MAX_SLVT_SHARE      = 28
 # Left empty, SPARE_PITCH adds none, and the released blocks build as they
 # were. Set, it places clusters on a grid of that pitch (um) after global
 # placement (flow/spares.tcl). The masters are listed once per cell of a
-# cluster; an empty SPARE_FLOP takes the design's most used scan flop.
+# cluster, and an empty SPARE_FLOP takes the design's most used scan flop.
 SPARE_PITCH          =
 SPARE_CELLS          = INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L \
   NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \

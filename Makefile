@@ -43,6 +43,8 @@ PIN_MAP    ?=
 export FLOW_HOME PLATFORM_DIR DESIGN OUT REPORTS THREADS
 export CELL_LIBS MACRO_LIBS MACRO_LEFS CELL_LEFS TECH_LEF SDC SHIFT_SDC MACROS PIN_LEF PIN_MAP
 export DONT_USE VT_LIST
+# The scan trace of sign-off and CI leaves these flops off the chains too
+export SCAN_SKIP
 export TMPDIR = /tmp
 export TERM ?= xterm
 
@@ -90,10 +92,19 @@ $(STAMPS)/floorplan: $(OUT)/1_scan.odb FORCE
 	  "$(PIN_LEF) $(PIN_MAP) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL)" \
 	  "$(MIN_CENTER_WIDTH) $(GRID_STRAP_WIDTH) $(GRID_STRAP_PITCH)"
 
+# The spare settings join a stamp only when set, so that the released
+# blocks keep their stamps.
+SPARE_SETTINGS = SPARE_PITCH=$(SPARE_PITCH) SPARE_CELLS="$(SPARE_CELLS)" SPARE_FLOP=$(SPARE_FLOP) \
+  SPARE_FLOPS=$(SPARE_FLOPS) SPARE_CHANNEL_MACROS="$(SPARE_CHANNEL_MACROS)" \
+  SPARE_CHANNEL_CELLS="$(SPARE_CHANNEL_CELLS)" SPARE_TIE_CELLS="$(SPARE_TIE_CELLS)" SPARE_TIE_LOADS=$(SPARE_TIE_LOADS)
+SPARE_STAMP = $(if $(SPARE_PITCH),flow/spares.tcl "$(SPARE_PITCH) $(SPARE_CELLS) $(SPARE_FLOP) $(SPARE_FLOPS) \
+  $(SPARE_CHANNEL_MACROS) $(SPARE_CHANNEL_CELLS) $(SPARE_TIE_CELLS) $(SPARE_TIE_LOADS)")
+
 $(STAMPS)/place: $(OUT)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/2_floorplan.odb flow/setup.tcl flow/place.tcl \
 	  flow/pins.tcl flow/mirror.tcl $(SDC) \
-	  "$(PIN_LEF) $(THREADS) $(PLACE_DENSITY) $(PLACE_REPAIR_TIMING) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(SCAN_ENABLE) $(MIRROR)"
+	  "$(PIN_LEF) $(THREADS) $(PLACE_DENSITY) $(PLACE_REPAIR_TIMING) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(SCAN_ENABLE) $(MIRROR)" \
+	  $(SPARE_STAMP)
 
 $(STAMPS)/report: $(OUT)/3_place.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/3_place.odb flow/setup.tcl flow/report.tcl $(SDC)
@@ -125,7 +136,8 @@ $(OUT)/2_floorplan.odb: $(STAMPS)/floorplan $(CELL_LIBS)
 $(OUT)/3_place.odb: $(STAMPS)/place $(CELL_LIBS)
 	$(call run,3_place,env PLACE_DENSITY=$(PLACE_DENSITY) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \
-	  SCAN_ENABLE=$(SCAN_ENABLE) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) MIRROR=$(MIRROR) $(OPENROAD) flow/place.tcl)
+	  SCAN_ENABLE=$(SCAN_ENABLE) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) MIRROR=$(MIRROR) \
+	  $(SPARE_SETTINGS) $(OPENROAD) flow/place.tcl)
 	@grep "^place:" $(LOGS)/3_place.log
 
 # Timing and flow checks at placement
@@ -138,9 +150,25 @@ CHECK_DB ?= $(OUT)/3_place.odb
 check:
 	@env CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) \
 	  MACRO_HALO=$(MACRO_HALO) MACRO_CHANNEL=$(MACRO_CHANNEL) SCAN_ENABLE=$(SCAN_ENABLE) \
-	  SCAN_CHAINS=$(SCAN_CHAINS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_SKIP="$(SCAN_SKIP)" \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  MAX_SLVT_SHARE=$(MAX_SLVT_SHARE) CHECK_DB=$(CHECK_DB) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# Spare cells of a database: the inventory, and the distance from every
+# standard cell to its nearest cluster (SPARE_COVER = rows measures the rows
+# of a floorplan against the planned clusters instead)
+SPARE_DB    ?= $(OUT)/6_final.odb
+SPARE_COVER ?= cells
+.PHONY: spare-inventory spare-coverage
+spare-inventory:
+	@mkdir -p $(REPORTS)
+	@env SPARE_DB=$(SPARE_DB) SPARE_REPORT=$(REPORTS)/spares_$(basename $(notdir $(SPARE_DB))).rpt \
+	  $(OPENROAD) scripts/spare_inventory.tcl
+
+spare-coverage:
+	@env $(SPARE_SETTINGS) SPARE_DB=$(SPARE_DB) SPARE_REACH=$(SPARE_REACH) SPARE_COVER=$(SPARE_COVER) \
+	  $(OPENROAD) scripts/spare_coverage.tcl
 
 # Sign-off's early checks on the placed block
 early: $(OUT)/3_place.odb
@@ -219,7 +247,7 @@ final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 
 $(STAMPS)/stitch: $(OUT)/3_place.odb FORCE
-	@scripts/stamp.sh $@ $(OUT)/3_place.odb flow/setup.tcl flow/stitch.tcl "$(SCAN_CHAINS)"
+	@scripts/stamp.sh $@ $(OUT)/3_place.odb flow/setup.tcl flow/stitch.tcl "$(SCAN_CHAINS)" $(if $(SCAN_SKIP),"$(SCAN_SKIP)")
 
 $(STAMPS)/cts: $(OUT)/3_stitch.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/3_stitch.odb flow/setup.tcl flow/cts.tcl flow/clock_leaves.tcl flow/mirror.tcl $(SDC) "$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(THREADS)"
@@ -242,7 +270,7 @@ $(STAMPS)/gds: $(OUT)/6_final.def FORCE
 	@scripts/stamp.sh $@ $(OUT)/6_final.def "$(GDS_FILES)"
 
 $(OUT)/3_stitch.odb: $(STAMPS)/stitch $(CELL_LIBS)
-	$(call run,3_stitch,env SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) flow/stitch.tcl)
+	$(call run,3_stitch,env SCAN_CHAINS=$(SCAN_CHAINS) SCAN_SKIP="$(SCAN_SKIP)" $(OPENROAD) flow/stitch.tcl)
 	@grep "^stitch:" $(LOGS)/3_stitch.log
 
 $(OUT)/4_cts.odb: $(STAMPS)/cts $(CELL_LIBS) $(FAST_LIBS)
@@ -472,13 +500,14 @@ $(ECO2)/twins.tcl: scripts/vt_twins.py | $(CELL_LIBS) $(TYPICAL_LIBS)
 # Swap on 1.1's routed block, timed with its own extraction in both modes
 $(ECO2)/stamps/swap: $(ECO2)/twins.tcl FORCE
 	@scripts/stamp.sh $@ $(ECO2_BASE)/6_final.odb $(ECO2_BASE)/6_final.spef $(ECO2)/twins.tcl flow/setup.tcl \
-	  flow/eco2.tcl flow/eco2_check.tcl flow/eco2_shift.tcl $(SDC) $(SHIFT_SDC) "$(ECO2_SETTINGS) $(ECO2_THREADS)"
+	  flow/eco2.tcl flow/eco2_check.tcl flow/eco2_shift.tcl $(SDC) $(SHIFT_SDC) "$(ECO2_SETTINGS) $(ECO2_THREADS)" \
+	  $(if $(ECO2_SKIP),"$(ECO2_SKIP)")
 
 eco2-swap: $(ECO2)/5_eco.odb
 $(ECO2)/5_eco.odb: $(ECO2)/stamps/swap $(CELL_LIBS) $(FAST_LIBS)
 	$(call run,eco2_swap,env OUT=$(ECO2) REPORTS=$(REPORTS) ECO_BASE=$(ECO2_BASE)/6_final.odb \
 	  ECO_SPEF=$(ECO2_BASE)/6_final.spef ECO2_TWINS=$(ECO2)/twins.tcl ECO2_SHIFT_SDC=$(SHIFT_SDC) \
-	  $(ECO2_SETTINGS) FAST_LIBS="$(FAST_LIBS)" \
+	  $(ECO2_SETTINGS) ECO2_SKIP="$(ECO2_SKIP)" FAST_LIBS="$(FAST_LIBS)" \
 	  openroad -no_init -no_splash -exit -threads $(ECO2_THREADS) flow/eco2.tcl)
 	@grep "^eco2:" $(LOGS)/eco2_swap.log | grep -v "no twin"
 
@@ -540,7 +569,7 @@ eco2-summary:
 # Logic left on LVT and SLVT, and what holds it there
 eco2-residue: private LOGS = $(ECO2)/logs
 eco2-residue: | $(CELL_LIBS)
-	$(call run,eco2_residue,env OUT=$(ECO2) ECO2_TWINS=$(ECO2)/twins.tcl $(ECO2_SETTINGS) \
+	$(call run,eco2_residue,env OUT=$(ECO2) ECO2_TWINS=$(ECO2)/twins.tcl $(ECO2_SETTINGS) ECO2_SKIP="$(ECO2_SKIP)" \
 	  openroad -no_init -no_splash -exit -threads 4 flow/eco2_residue.tcl)
 	@grep "^residue:" $(ECO2)/logs/eco2_residue.log | tee $(ECO2)/reports/eco2_residue.rpt
 endif

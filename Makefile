@@ -90,7 +90,7 @@ $(STAMPS)/floorplan: $(OUT)/1_scan.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/1_scan.odb flow/setup.tcl flow/floorplan.tcl \
 	  flow/macros.tcl flow/pins.tcl flow/pins_copy.tcl flow/pins_lef.tcl flow/pins_map.tcl flow/grid.tcl $(PIN_LEF) \
 	  "$(PIN_LEF) $(PIN_MAP) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL)" \
-	  "$(MIN_CENTER_WIDTH) $(GRID_STRAP_WIDTH) $(GRID_STRAP_PITCH)"
+	  "$(MIN_CENTER_WIDTH) $(GRID_STRAP_WIDTH) $(GRID_STRAP_PITCH)" $(SPARE_STAMP)
 
 # The spare settings join a stamp only when set, so that the released
 # blocks keep their stamps.
@@ -129,7 +129,7 @@ $(OUT)/2_floorplan.odb: $(STAMPS)/floorplan $(CELL_LIBS)
 	  CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
 	  CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(MACRO_HALO) MACRO_CHANNEL=$(MACRO_CHANNEL) \
 	  MIN_CENTER_WIDTH=$(MIN_CENTER_WIDTH) GRID_STRAP_WIDTH=$(GRID_STRAP_WIDTH) \
-	  GRID_STRAP_PITCH=$(GRID_STRAP_PITCH) $(OPENROAD) flow/floorplan.tcl)
+	  GRID_STRAP_PITCH=$(GRID_STRAP_PITCH) $(SPARE_SETTINGS) $(OPENROAD) flow/floorplan.tcl)
 	@grep "^floorplan:" $(LOGS)/2_floorplan.log
 
 # Placement

@@ -111,7 +111,9 @@ if {[info exists ::env(PIN_LEF)] && $::env(PIN_LEF) ne ""} {
 # macros.
 if {[info exists ::env(SPARE_PITCH)] && $::env(SPARE_PITCH) ne ""} {
   source flow/spares.tcl
-  set spare_area [spare_plan $block]
+  set plan [spare_plan $block]
+  set spare_area [dict get $plan area]
+  puts [format "floorplan: %d spare clusters of %d cells planned" [llength [dict get $plan points]] [dict get $plan cells]]
   set core_area [expr {($cell_area + $spare_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
   set spare_width [expr {ceil(sqrt($::env(CORE_ASPECT) * $core_area) / $site_width) * $site_width}]
   set spare_height [expr {ceil(sqrt($core_area / $::env(CORE_ASPECT)) / (2 * $row_height)) * 2 * $row_height}]

@@ -9,7 +9,7 @@ OUT             = build/if12
 # Floorplan
 # Own 3:2 core at 54% of the scan netlist with its spares, and the pins that
 # 1.0 shipped, on 1.0's edges and in its order
-CORE_WIDTH      = 174.690
+CORE_WIDTH      = 174.798
 CORE_HEIGHT     = 116.640
 PIN_LEF         = views/bpu.lef
 PIN_MAP         = 1
@@ -17,6 +17,14 @@ FEED_SOURCES    = signoff/bpu_if12.sources.toml
 
 # Placement and tree
 MIRROR          = ordered
+
+# Spare cells
+# Clusters on a 23 um grid leave no standard cell more than 25 um from one
+# (the largest pitch that passed on 1.0's floorplan and on trial outlines
+# near this one); the spare flops stay off the chains and out of the swap
+SPARE_PITCH     = 23
+SCAN_SKIP       = spare_*
+ECO2_SKIP       = spare_*
 
 # Views
 VIEW_SDC_CORNERS = ss tt ff

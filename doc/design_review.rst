@@ -531,3 +531,62 @@ follow.
        (commit 5da9acd, ordered mirroring) started 35 minutes into a
        session, ran for 2 hours 14 minutes with nothing beside it but
        three one-minute database dumps on one thread, and released 1.3
+
+Compact derivative 1.4
+----------------------
+
+A review of the plan for the compact derivative, 1.1's function with
+``IN_FLIGHT`` at 12 in an outline of its own with spare cells, found four
+faults. Their fixes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A spare flip-flop with a tied clock stops the stitch stage, which
+       follows every scan flop's clock back to a port. One hung on the tree
+       only after stitching has an open clock there, and a ``dont_touch``
+       flop stops the tree builder (ODB-0370).
+     - high
+     - The spare flops are clocked when they are created, from the
+       nearest clock gate on ``clk`` that is off in the idle window (never
+       the macro gate). ``SCAN_SKIP = spare_*`` keeps them off the chains,
+       and ``dont_touch`` goes on the spare gates and tie cells only.
+     - run spares-1 (stitching leaves 72 spare flops off the chains, the
+       tree takes them without ODB-0370); the derivative's stitch and tree
+       logs
+   * - C2
+     - The testbench opens its case files by a fixed path, so the
+       derivative would replay the depth-16 files, whose redirects to tags
+       12 to 15 are ignored at a depth of 12.
+     - high
+     - The case files at depth 12 are generated into ``tests/cases/if12/``
+       by ``model/gen_cases.py``, and that folder is one of the values that
+       the derivative's testbench patch changes.
+     - run if12-bench-1 (bench 16 of 16, 12 of 16 without the patch);
+       ``make if12-cases-check`` in CI
+   * - C3
+     - No cluster outside a block-table bank's channel reaches the
+       channel's taps and repair buffers within 25 um.
+     - medium
+     - Each of the two block-table channels gets one small cluster at
+       mid-height, and the 25 um rule is measured over every standard
+       cell.
+     - ``make spare-coverage`` (run spares-1: fails with the west
+       channel's cluster removed, worst 37.95 um); the derivative's routed
+       block
+   * - C4
+     - 1.0's west pins spread evenly over the shorter edge put AHB pins
+       beside block-table bank 0 and move ``clk`` off the middle.
+     - medium
+     - ``flow/pins_map.tcl`` keeps 1.0's groups, pitch and order, and moves
+       each west group with the bank end, die middle or corner that it
+       faces.
+     - ``make check`` on the derivative (AHB pins clear of bank 0, ``clk``
+       at the middle); sign-off's ``frozen`` (ports and pin order)

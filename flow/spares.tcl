@@ -390,9 +390,11 @@ proc spare_create {block} {
     }
 
     # Tie the inputs
+    # Tie nets take a suffix of their own, because a Verilog netlist cannot
+    # hold a net and an instance of one name.
     foreach connection $connections {
       lassign $connection suffix pin tie
-      set net_name spare_${cluster}_$tie
+      set net_name spare_${cluster}_${tie}_net
       set net [$block findNet $net_name]
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $net_name]

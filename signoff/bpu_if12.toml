@@ -7,10 +7,15 @@ design = "if12/design.json"
 patience = 3
 
 # The derivative's routed block after its threshold swap
+# -D block=build/if12/3_place judges the placed netlist, spares included,
+# with the checks that need no layout.
+[vars]
+block = "build/if12/swap/6_final"
+
 [files]
 synth = "build/if12/1_synth.v"
-odb = "build/if12/swap/6_final.odb"
-gds = "build/if12/swap/6_final.gds"
+odb = "$block.odb"
+gds = "$block.gds"
 
 # Ports and pin order of the block that 1.0 shipped
 # The outline is the derivative's own, so pins keep 1.0's edges, order, layers

@@ -1,7 +1,7 @@
 # Sign-off configuration of the compact derivative 1.4 of bpu: 1.1's function
 # with IN_FLIGHT at 12, in an outline of its own, with spare cells
 
-include = ["signoff/bpu_if12.limits.toml"]
+include = ["signoff/bpu_if12.limits.toml", "signoff/bpu_if12.sources.toml"]
 design = "if12/design.json"
 # a flat block of about 40,000 cells, so every tool gets three times its time-out
 patience = 3

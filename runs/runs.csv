@@ -52,3 +52,6 @@ if12-bench-1,bench,12,,,,,,,,,,if12-bench-1.rst
 spares-1,place,16,34.1,0.0,993.0,29.8,,,7356.0,44073,54.0,spares-1.rst
 spares-1,cts,16,4.9,0.0,963.8,2.3,,,7688.0,46110,,spares-1.rst
 spares-1,groute,16,0.8,0.0,959.0,9.9,0,,,,,spares-1.rst
+if12-1,place,12,66.4,0.0,953.9,30.1,,,6333.1,38827,54.0,if12-1.rst
+if12-1,cts,12,8.2,0.0,939.7,-2.9,,,6602.6,40493,,if12-1.rst
+if12-1,groute,12,1.0,0.0,931.3,10.0,0,,,,,if12-1.rst

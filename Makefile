@@ -663,8 +663,10 @@ signoff-if12:
 	[ $$status -eq 0 ] || exit 1; \
 	$(MAKE) --no-print-directory signoff-if12-only
 
+# The scan trace leaves the derivative's spare flops off the chains too
+IF12_SCAN_SKIP := $(shell sed -n 's/^SCAN_SKIP *= *//p' if12/config.mk)
 signoff-if12-only:
-	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) RECORD=$(RECORD) SIGNOFF_CONFIG=signoff/bpu_if12.toml \
+	@SCAN_SKIP='$(IF12_SCAN_SKIP)' SIGNOFF_JOBS=$(SIGNOFF_JOBS) RECORD=$(RECORD) SIGNOFF_CONFIG=signoff/bpu_if12.toml \
 	  SIGNOFF_BLOCK=$(IF12_SWAP) SIGNOFF_DESIGN=if12/design.json SIGNOFF_BENCH=build/if12/src/tb/bpu_tb.sv \
 	  SIGNOFF_GRADE=if12 bash scripts/signoff.sh
 endif

@@ -148,6 +148,19 @@ pins                              place
 
 Pins are on M4 (west) and M5 (north and south), on routing tracks.
 
+A block that takes the pins of a shipped abstract sets ``PIN_LEF`` to it, and
+the pin placer never runs. In 1.0's outline (the 950 MHz grade) each pin's
+layer and rectangle are copied (``flow/pins_copy.tcl``). In an outline of
+its own (the compact derivative, ``PIN_MAP = 1``) ``flow/pins_map.tcl``
+keeps each pin's edge, layer, shape and order and each group's pitch, and
+moves whole groups by whole tracks: the north and south edges with their
+middle, and each west group with the feature that it faces in 1.0, which is
+the block-table bank's lower or upper end for the AHB responses and
+requests, the die's middle for the clocks, resets and scan, and the top
+corner for ``ahb_htrans[0]``. The script stops on a pin that would come
+within 2 um of a corner or on its neighbour's track. On 1.0's own outline
+it moves no pin.
+
 Power grid
 ----------
 
@@ -203,7 +216,9 @@ before. When you set it, ``flow/spares.tcl`` adds clusters of spare cells
 right after the timing-driven global placement, fixes them on legal sites in
 the row's orientation, and detailed placement then legalizes the logic
 around them. Every spare is named ``spare_cNN_FUNCTION`` (for example
-``spare_c03_nand2_1``), and so are its tie nets.
+``spare_c03_nand2_1``), and its tie nets take the tie cell's name with
+``_net`` added, because a Verilog netlist cannot hold a net and an instance
+of one name.
 
 The clusters stand on a square grid of ``SPARE_PITCH`` centred on the core,
 with as many columns and rows as leave no core edge more than half a pitch

@@ -222,6 +222,9 @@ ECO_SKEW_PS      ?= 0
 ECO_SKEW_BUFFER  = BUFx4_ASAP7_75t_SL
 # The ECO route checks a database copy instead of a DEF (1)
 ECO_CHECK_DB     ?= 0
+# Checks of the spliced ECO route before it gives up (empty: 4); the
+# setting joins the stamp only when set
+ECO_ROUTE_CHECKS ?=
 ECO_ENABLE       = 1
 GROUTE_ADJUSTMENT = M2:0.5 M3:0.4 M4:0.3 M5:0.3 M6:0.2 M7:0.2
 FAST_LIBS  = $(subst _SS_,_FF_,$(CELL_LIBS))
@@ -261,7 +264,8 @@ $(STAMPS)/route: $(OUT)/5_groute.odb FORCE
 
 $(STAMPS)/eco: $(OUT)/5_route.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/5_route.odb flow/setup.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route_scratch.tcl flow/extract.tcl $(SDC) \
-	  "$(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_ROUNDS) $(ECO_ENABLE) $(ECO_SKEW_PS) $(ECO_CHECK_DB) $(ROUTE_SETTINGS) $(THREADS)"
+	  "$(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_ROUNDS) $(ECO_ENABLE) $(ECO_SKEW_PS) $(ECO_CHECK_DB) $(ROUTE_SETTINGS) $(THREADS)" \
+	  $(if $(ECO_ROUTE_CHECKS),"$(ECO_ROUTE_CHECKS)")
 
 $(STAMPS)/final: $(OUT)/5_eco.odb FORCE
 	@scripts/stamp.sh $@ $(OUT)/5_eco.odb flow/setup.tcl flow/final.tcl $(SDC) "$(FILL_CELLS)"
@@ -294,7 +298,7 @@ $(OUT)/5_eco.odb:
 else
 $(OUT)/5_eco.odb: $(STAMPS)/eco $(CELL_LIBS) $(FAST_LIBS)
 	$(call run,5_eco,env ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
-	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_ENABLE=$(ECO_ENABLE) ECO_SKEW_PS=$(ECO_SKEW_PS) ECO_SKEW_BUFFER=$(ECO_SKEW_BUFFER) ECO_CHECK_DB=$(ECO_CHECK_DB) \
+	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_ENABLE=$(ECO_ENABLE) ECO_SKEW_PS=$(ECO_SKEW_PS) ECO_SKEW_BUFFER=$(ECO_SKEW_BUFFER) ECO_CHECK_DB=$(ECO_CHECK_DB) ECO_ROUTE_CHECKS=$(ECO_ROUTE_CHECKS) \
 	  $(ROUTE_SETTINGS) FAST_LIBS="$(FAST_LIBS)" $(OPENROAD) flow/eco.tcl)
 	@grep "^eco:" $(LOGS)/5_eco.log
 endif

@@ -380,6 +380,9 @@ proc eco_route {nets reports_dir {round_passes 10}} {
   set done {}
   set retries 0
   set checks 4
+  if {[info exists ::env(ECO_ROUTE_CHECKS)] && $::env(ECO_ROUTE_CHECKS) ne ""} {
+    set checks $::env(ECO_ROUTE_CHECKS)
+  }
   for {set check 0} {$check <= $checks} {incr check} {
     # Route in the scratch session, adding neighbours in later rounds
     set rounds 3

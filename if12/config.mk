@@ -34,3 +34,6 @@ VIEW_SDC_CORNERS = ss tt ff
 # its clock gets a delay buffer, and the ECO route checks a database copy
 ECO_SKEW_PS     = 75
 ECO_CHECK_DB    = 1
+# Run if12-2's ECO route still left one corner-spacing marker after the
+# fourth check, each check having left fewer (9, 6, 2, 2, 1)
+ECO_ROUTE_CHECKS = 8

@@ -95,3 +95,27 @@ bpu_g950,setup_slack_ns,0.007452
 bpu_g950,synth_cells,44666
 bpu_g950,timed_endpoints,47206
 bpu_g950,wire_length_um,410998
+bpu_if12,bench_blocks_per_kcycle,1000
+bpu_if12,bench_cycles,10439
+bpu_if12,bench_empty_table_blocks_per_kcycle,1000
+bpu_if12,bench_full_end_ns,5046
+bpu_if12,bench_full_start_ns,1519
+bpu_if12,bench_idle_end_ns,12176
+bpu_if12,bench_idle_start_ns,8649
+bpu_if12,bench_loop_blocks_per_kcycle,1000
+bpu_if12,bench_partial_end_ns,8598
+bpu_if12,bench_partial_start_ns,5071
+bpu_if12,bench_redirect_cycles,4
+bpu_if12,cell_area_um2,6625.98
+bpu_if12,core_area_um2,20388.4
+bpu_if12,die_area_um2,21666.1
+bpu_if12,excepted_endpoints,344
+bpu_if12,exceptions,13
+bpu_if12,hold_slack_ns,0.006947
+bpu_if12,max_delays_ns,11.176
+bpu_if12,period_ns,1.176
+bpu_if12,power_mw,49.135
+bpu_if12,setup_slack_ns,0.014535
+bpu_if12,synth_cells,39168
+bpu_if12,timed_endpoints,39534
+bpu_if12,wire_length_um,345230

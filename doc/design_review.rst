@@ -559,8 +559,9 @@ faults. Their fixes follow.
        the macro gate). ``SCAN_SKIP = spare_*`` keeps them off the chains,
        and ``dont_touch`` goes on the spare gates and tie cells only.
      - run spares-1 (stitching leaves 72 spare flops off the chains, the
-       tree takes them without ODB-0370); the derivative's stitch and tree
-       logs
+       tree takes them without ODB-0370); run if12-1 (the same on the
+       derivative, ``clk`` spread 43.0 ps); run if12-2 (scan shift through
+       all eight chains with the spare flops off them, idle power 9.7%)
    * - C2
      - The testbench opens its case files by a fixed path, so the
        derivative would replay the depth-16 files, whose redirects to tags
@@ -579,8 +580,8 @@ faults. Their fixes follow.
        mid-height, and the 25 um rule is measured over every standard
        cell.
      - ``make spare-coverage`` (run spares-1: fails with the west
-       channel's cluster removed, worst 37.95 um); the derivative's routed
-       block
+       channel's cluster removed, worst 37.95 um); run if12-2 (44,398 cells
+       of the swapped block, the farthest 19.79 um from its cluster)
    * - C4
      - 1.0's west pins spread evenly over the shorter edge put AHB pins
        beside block-table bank 0 and move ``clk`` off the middle.
@@ -589,4 +590,6 @@ faults. Their fixes follow.
        each west group with the bank end, die middle or corner that it
        faces.
      - ``make check`` on the derivative (AHB pins clear of bank 0, ``clk``
-       at the middle); sign-off's ``frozen`` (ports and pin order)
+       at y 62.41 against the middle at 60.48, run if12-1); sign-off's
+       ``frozen``, ports and pin order against 1.0's placed database (2 of
+       2 items, runs if12-1 and if12-2)

@@ -529,17 +529,17 @@ port register within 10.5 ps of it. Time the grade with the constraint
 view of the corner that you time (``bpu_func_ss.sdc`` at SS, and so on),
 because each view names the reference register of its own corner.
 
-=====================  =====================  =====================
-figure                 SS                     FF
-=====================  =====================  =====================
-``clk`` setup          239.4 ps (fetch_ready)  112.0 ps (fetch_ready)
-``clk`` hold           179.6 ps (hresetn)      130.6 ps (hresetn)
-``clk`` to output      551.8 ps (fetch_valid)  315.5 ps (fetch_valid)
-``hclk`` setup         575.9 ps (ahb_hwdata)   303.9 ps (ahb_hwdata)
-``hclk`` data hold     4.9 ps (ahb_haddr[3])   20.7 ps (ahb_haddr[3])
-``hclk`` to output     689.2 ps (ahb_hrdata)   347.7 ps (ahb_hrdata)
-``clk`` latency        197.5 to 264.7 ps       128.4 to 175.0 ps
-=====================  =====================  =====================
+==================  ======================  ======================
+figure              SS                      FF
+==================  ======================  ======================
+``clk`` setup       239.4 ps (fetch_ready)  112.0 ps (fetch_ready)
+``clk`` hold        179.6 ps (hresetn)      130.6 ps (hresetn)
+``clk`` to output   551.8 ps (fetch_valid)  315.5 ps (fetch_valid)
+``hclk`` setup      575.9 ps (ahb_hwdata)   303.9 ps (ahb_hwdata)
+``hclk`` data hold  4.9 ps (ahb_haddr[3])   20.7 ps (ahb_haddr[3])
+``hclk`` to output  689.2 ps (ahb_hrdata)   347.7 ps (ahb_hrdata)
+``clk`` latency     197.5 to 264.7 ps       128.4 to 175.0 ps
+==================  ======================  ======================
 
 Threshold mix and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -569,3 +569,93 @@ partial load is 39.8% and idle 9.7% of full load. Sign-off's total for the
 workload is 55.63 mW, of which 48.71 mW are the macros with the grade's
 SRAM powers (4.5 and 1.7 mW at full rate). The static drop is 2.32%
 (16.2 mV) on VDD and 2.25% on VSS, against 2.07% for 1.0.
+
+The compact derivative
+----------------------
+
+The derivative (version 1.4) is 1.1's function with ``IN_FLIGHT`` at 12
+(``ID`` reads 0x000C0101) in a smaller outline, with 1.0's ports, pin order,
+clocks, modes and port budgets. Its abstract, timing models and constraint
+views are under ``views/if12/``. It is not released yet. The figures below
+come from run if12-2, the derivative's working build, which passed sign-off
+(printed with ``SCAN_SKIP='spare_*' python3 scripts/integration_figures.py
+build --grade if12`` on that build).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+==========================  ==========================  ===========
+outline                     size                        area
+==========================  ==========================  ===========
+core                        174.798 x 116.640 um        20,388 um2
+die (2.16 um margin)        179.118 x 120.960 um        21,666 um2
+==========================  ==========================  ===========
+
+The pins keep 1.0's edges, layers (M4 west, M5 north and south), shapes
+and order, and each group keeps its pitch. The north and south groups sit
+3.888 um further west than in 1.0, because each edge moved with its middle.
+On the west edge the AHB responses stay below block-table bank 0 and the
+requests above it, each 2.160 um lower than in 1.0 with its bank end, the
+clocks, resets and scan pins are 2.688 um lower with the die's middle
+(``clk`` at y 62.412 um), and ``ahb_htrans[0]`` keeps its distance from the
+top corner (y 118.908 um).
+
+=====  =====  ====  ========================
+edge   layer  pins  span (um)
+=====  =====  ====  ========================
+west   M4     107   y 12.060 to 118.908
+north  M5     114   x 78.588 to 133.596
+south  M5     175   x 29.724 to 141.468
+east   none   0
+=====  =====  ====  ========================
+
+The abstract blocks M1 to M8 over the whole outline and gives the supply
+straps on M9: 65 straps of 0.8 um, 2.7 um apart, with 1.0's pitch.
+
+Clocks
+~~~~~~
+
+======  ==========================  =======================================
+clock   period                      notes
+======  ==========================  =======================================
+clk     1.176 ns (850 MHz)          insertion 302.4 ps and skew 44.2 ps at
+                                    SS
+hclk    2.5 ns                      asynchronous to ``clk``, as in 1.0
+======  ==========================  =======================================
+
+The mean ``clk`` register arrival is 263.9 ps at SS, with all 301 port
+registers within 17.0 ps of it, and the mean ``hclk`` arrival 142.7 ps.
+Time the derivative with the constraint view of the corner that you time.
+
+==================  ======================  =======================
+figure              SS                      FF
+==================  ======================  =======================
+``clk`` setup       338.2 ps (fetch_ready)  202.3 ps (fetch_ready)
+``clk`` hold        171.9 ps (hresetn)      126.9 ps (hresetn)
+``clk`` to output   531.4 ps (fetch_valid)  291.6 ps (fetch_valid)
+``hclk`` setup      517.7 ps (ahb_hwdata)   242.2 ps (ahb_hwdata)
+``hclk`` data hold  3.8 ps (ahb_hwdata[6])  21.2 ps (ahb_hwdata[6])
+``hclk`` to output  775.1 ps (ahb_hrdata)   381.2 ps (ahb_hrdata)
+``clk`` latency     198.9 to 273.2 ps       131.3 to 182.4 ps
+==================  ======================  =======================
+
+Power
+~~~~~
+
+Feed the M9 straps from above as for 1.0. The derivative's feed points for
+static drop are 232 on VDD and 239 on VSS, at most 19.9 um apart along a
+strap (``signoff/bpu_if12.sources.toml``). With them the drop is 1.98%
+(13.8 mV) on VDD and 1.87% on VSS, which leaves 1.02% of the 3% rail budget
+to the core. Sign-off's total for the workload is 49.14 mW, of which
+43.41 mW are the macros, and the leakage at TT is 1.355 mW. The project's
+power check read 11.460, 4.572 and 1.111 mW of standard-cell power in the
+full, partial and idle windows, so partial load is 39.9% and idle 9.7% of
+full load.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative holds 700 spare cells in 38 clusters, listed with their
+places in ``views/if12/bpu_spares.rpt``. They are tied, drive nothing, and
+need nothing from the integration. A later metal-only fix can use them,
+with the flops clocked from the clock gate named in the inventory.

@@ -792,6 +792,66 @@ edge, the update queue and redirect registers above the south edge, and the
 register block in the west, with the AHB pins above and below the west
 block-table bank.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative (version 1.4) sets ``IN_FLIGHT`` to 12 and keeps
+every other parameter, port and period. Its outline is derived by the same
+rule from its own scan netlist, with the planned spare cells counted as
+standard cells:
+
+============================================  ============
+item                                          area
+============================================  ============
+standard cells after scan, 39,168 cells       6,237.7 um2
+spare cells, 38 clusters of 700 cells         78.9 um2
+macros                                        4,681.6 um2
+core at 54% utilization                       20,367 um2
+============================================  ============
+
+For ``C`` = 20,367 um2 the 3:2 core is 174.79 x 116.52 um, which the
+floorplan snaps up to the 0.054 um site and to pairs of 0.27 um rows:
+
+==========================  ==========================  ===========
+outline                     size                        area
+==========================  ==========================  ===========
+core                        174.798 x 116.640 um        20,388 um2
+die (2.16 um margin)        179.118 x 120.960 um        21,666 um2
+==========================  ==========================  ===========
+
+The die is 1,950 um2 (8.3%) smaller than 1.0's and within the 22,000 um2
+goal of the derivative's limits. Both macro groups keep their form: each
+is 48.44 x 86.00 um with its halos, which leaves 15.3 um above and below it
+and 77.92 um of logic between the groups. The outline is fixed in
+``if12/config.mk``, and the floorplan prints the core that 54% of the
+current netlist with its spares would give.
+
+The routed paths of the derivative (run if12-2, after its timing ECO and
+threshold swap, extracted, SS, ``scripts/path_classes.tcl``) set its timing
+budget against the estimate above:
+
+===========================  ========  ===========================================
+path                         routed    notes
+===========================  ========  ===========================================
+restore into a macro         1,028 ps  ``redirect_sampled`` to ``u_bt_bank0``
+                                       ``addr_in[6]``, 18 cells, 162 ps of wire,
+                                       +14.5 ps
+S stage                      1,088 ps  ``s_carry_word[37]`` to ``r_tag[8]``, 21
+                                       cells, 58 ps of wire, +22.3 ps
+R stage                      1,078 ps  ``r_bank`` to ``s_sum_word[36]``, 17 cells,
+                                       78 ps of wire, +39.9 ps
+macro write                  1,050 ps  ``u_update.head`` to ``u_px_s2_b1``
+                                       ``wdata_in[35]``, 20 cells, 59 ps of
+                                       wire, +20.2 ps
+===========================  ========  ===========================================
+
+The restore path into the bank's address carries the most wire (162 ps),
+because the redirect registers lie in the middle column and the bank on
+the west edge. Its 1,028 ps of data, the macro's 55 ps of setup and a
+capture clock 43 ps ahead of the launch (after 9 ps of pessimism removal)
+leave 14.5 ps of the 1,141 ps that remain after uncertainty. Only three
+endpoints come within 20 ps, all on block-table address pins.
+
 Pins
 ~~~~
 
@@ -880,8 +940,8 @@ reads 0x02C, and expects ERROR at 0x034, 0x038, the aliases of ``ID`` at
 ``+test=resets`` reads ``ID`` after the power-up resets, in the first
 transfer after ``hresetn`` rises with the core still in reset, and after
 both resets. Every ``ID`` read must answer OKAY with no wait state and
-0x00100101, and its ``IN_FLIGHT`` field must match the tag wrap seen in the
-records.
+0x00100101 (0x000C0101 in the compact derivative), and its ``IN_FLIGHT``
+field must match the tag wrap seen in the records.
 
 Macro accesses
 ~~~~~~~~~~~~~~

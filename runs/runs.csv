@@ -55,3 +55,6 @@ spares-1,groute,16,0.8,0.0,959.0,9.9,0,,,,,spares-1.rst
 if12-1,place,12,66.4,0.0,953.9,30.1,,,6333.1,38827,54.0,if12-1.rst
 if12-1,cts,12,8.2,0.0,939.7,-2.9,,,6602.6,40493,,if12-1.rst
 if12-1,groute,12,1.0,0.0,931.3,10.0,0,,,,,if12-1.rst
+if12-2,route,12,-5.6,,,7.3,,0,,,,if12-2.rst
+if12-2,eco,12,12.6,0.0,942.9,7.3,,0,,,,if12-2.rst
+if12-2,signoff,12,14.5,0.0,774.3,6.9,0,0,6626.0,40809,55.5,if12-2.rst

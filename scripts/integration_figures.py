@@ -3,7 +3,9 @@
 import argparse
 import collections
 import csv
+import fnmatch
 import json
+import os
 import re
 import sys
 import tomllib
@@ -20,6 +22,8 @@ REPORT = "bpu"
 CHECKS = "signoff-checks"
 CLOCKS = ("clk", "hclk")
 SCAN_CHAINS = 8
+# Flops left off the chains on purpose (the spare flops of a derivative)
+SCAN_SKIP = os.environ.get("SCAN_SKIP", "").split()
 
 
 class BadInput(Exception):
@@ -415,6 +419,7 @@ def scan_section(build):
     flops = [name for name, (master, _) in cells.items() if master.startswith("SDFH")]
     say(f"netlist {len(cells)} instances, {len(flops)} scan flops")
     total = 0
+    chained = set()
     for chain in range(SCAN_CHAINS):
         out = f"scan_out[{chain}]"
         kind, gate, _ = trace_back(out, inputs, cells, drivers)
@@ -442,11 +447,18 @@ def scan_section(build):
             raise BadInput(f"chain {chain} starts at {link[0]} {link[1]}, not at scan_in[{chain}]")
         domains = collections.Counter(clock_port(cells[flop][1].get("CLK", ""), inputs, cells, drivers) for flop in order)
         total += len(order)
+        chained.update(order)
         say(f"chain {chain}: scan_in[{chain}] to scan_out[{chain}], {len(order)} flops, clock "
             + ", ".join(f"{clock} {count}" if len(domains) > 1 else clock for clock, count in domains.most_common()))
     say(f"chains hold {total} of {len(flops)} scan flops")
-    if total != len(flops):
-        raise BadInput(f"{len(flops) - total} scan flops are on no chain")
+    skipped = sorted(flop for flop in flops if any(fnmatch.fnmatchcase(flop, pattern) for pattern in SCAN_SKIP))
+    if chained.intersection(skipped):
+        raise BadInput(f"{len(chained.intersection(skipped))} flops named in SCAN_SKIP sit on a chain")
+    if skipped:
+        say(f"{len(skipped)} scan flops left off the chains by SCAN_SKIP ({' '.join(SCAN_SKIP)}): "
+            + ", ".join(skipped[:4]) + (" and more" if len(skipped) > 4 else ""))
+    if total + len(skipped) != len(flops):
+        raise BadInput(f"{len(flops) - total - len(skipped)} scan flops are on no chain")
 
 
 # Supply feed points and static drop

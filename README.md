@@ -63,9 +63,17 @@ integration notes give pins, clocks, resets, scan, supply and power.
   detailed routing, as in runs signoff-7 and signoff-9 (-26.5 ps).
 * The tree stage does not keep sinks off upper tree nets. The grade's timing
   ECO stage mends such a sink with a delay buffer (`ECO_SKEW_PS`).
-* 1.1's and 1.2's blocks were not rebuilt after the flow scripts that they
-  share with the grade changed. 1.0's was, and its DEF has release 1.0's
-  digest.
+* The compact derivative 1.4 is signed off on its working build only. Its
+  release run from a clean checkout has not been made.
+* The derivative changed shared flow scripts (pin mapping, spare cells,
+  stitching, the swap's skip list, the ECO route's checks) behind settings
+  whose defaults keep the released behaviour. The blocks of 1.0, 1.1 and
+  1.2 and the grade's swapped block have not been rebuilt on this flow, so
+  their DEFs are not yet shown to equal the releases' (`make
+  release-digests`). 1.1's and 1.2's were not rebuilt after the grade's
+  changes either.
+* A spare-cell fix has not been tried on the derivative: no metal-only ECO
+  script exists yet.
 * The view SDC files of 1.0 to 1.2 miss the 0.5 ps bar of `make sdc-compare`
   (up to 1.6 ps of hold at FF in `shift`).
 * Setup at SS is met by 3.5 ps on 1.0 and 1.1, on a path into a perceptron
@@ -79,12 +87,45 @@ integration notes give pins, clocks, resets, scan, supply and power.
 
 ## Compact derivative 1.4
 
-Version 1.4 is a compact derivative that implements 1.1's function with
-`IN_FLIGHT` at 12 and `clk` at 850 MHz, in a 3:2 outline of its own at 54%
-utilization, with 1.0's ports and pin order and spare cells for metal-only
-ECOs. It is to be built by `make if12` in `build/if12/`, a target that the
-Makefile does not hold yet, and signed off with `signoff/bpu_if12.toml`. The
-work is in progress, and the block is not signed off.
+Version 1.4 is a compact derivative for cores that need less area: 1.1's
+function with `IN_FLIGHT` at 12 (`ID` reads 0x000C0101), at 850 MHz, in a
+3:2 outline of its own at 54% utilization, with 1.0's ports and pin order
+and 700 spare cells in the base layers for a later metal-only fix. Its
+sources are 1.1's with one more patch (`if12/if12_rtl.patch`), its testbench
+patch changes only the values that the depth fixes (`if12/if12_tb.patch`),
+and its case files are generated at depth 12 into `tests/cases/if12/`.
+`make if12` builds it in `build/if12/` from synthesis to the swapped block,
+GDS and views, and `make signoff-if12` builds it and 1.0's placed database
+(its frozen start) from committed files and signs it off with
+`signoff/bpu_if12.toml`.
+
+**Status: not released.** The working build of commit e535b9f (run if12-2,
+`runs/if12-2.rst`) gave **`SIGNOFF PASS`** on `signoff/bpu_if12.toml`, 30
+checks passed, with the project's five checks passed and its rows written
+to `runs/signoff.csv`. The release run from a clean checkout has not been
+made, and the blocks of 1.0 to 1.3 have not yet been rebuilt on the
+derivative's flow, which changed shared scripts (pins, spares, stitching,
+swap, ECO route) behind settings whose defaults keep the released behaviour.
+
+| figure | specification | 1.0 (run signoff-4) | 1.2 (runs eco2-2, signoff-6) | 1.4 (run if12-2) |
+|---|---|---|---|---|
+| `IN_FLIGHT`, `ID` | 12 to 16 | 16, none | 16, 0x00100101 | 12, 0x000C0101 |
+| setup at SS, `clk` 1.176 ns | met | +3.5 ps | +4.3 ps | +14.5 ps |
+| hold at SS, TT, FF (`func`) | met | +24.5, +13.9, +6.0 ps | +24.1, +13.5, +5.8 ps | +30.2, +16.1, +7.0 ps |
+| `clk` insertion and skew at SS | at most 350, 80 ps | 306.5, 52.6 ps | 306.3, 52.4 ps | 302.4, 44.2 ps |
+| core, die | 3:2 at 54% | 182.574 x 122.040 um, 23,616 um2 | the same | 174.798 x 116.640 um, 21,666 um2 (1,950 um2 less) |
+| standard cells after scan | | 44,650 | 44,666 | 39,168 |
+| cells placed after the tree and repair | | 45,582 | 45,663 | 40,809, 700 spares among them |
+| utilization by the floorplan check | | 55.7% | 55.7% | 55.5% |
+| SLVT share | at most 28% | 3.1% | 2.9% | 2.8% |
+| block leakage at TT (sign-off) | | not recorded | 1.369 mW | 1.355 mW |
+| idle, partial-load power | at most 15%, 45% | 9.5%, 39.7% | 9.5%, 39.7% | 9.7%, 39.9% |
+| static IR drop | at most 3% | 2.07% | 2.07% | 1.98% |
+| spare cells | every cell within 25 um, at most 2% | none | none | 38 clusters, 1.19% of the cell area, farthest cell 19.8 um |
+
+The release notes (section Version 1.4, the compact derivative) give the
+full comparison, the views and the spare inventory, and the run records
+if12-bench-1, spares-1, if12-1 and if12-2 give the runs.
 
 ## Routed block
 
@@ -158,6 +199,17 @@ database into slack bins, units and path classes (`scripts/path_classes.tcl`).
 per-corner constraint view against `g950/func.sdc` and
 `constraints/shift.sdc` at its corner.
 
+`make if12` builds the compact derivative in the same way in `build/if12/`
+with the settings of `if12/config.mk`, from its patched sources
+(`make if12-src`), and `make signoff-if12` builds it and 1.0's placed
+database and signs it off. `make if12-place` runs it through placement,
+`make if12-early` adds sign-off's early checks, and `make if12-cases`
+writes its case files at depth 12 (`make if12-cases-check` compares them
+with the generator). `make GRADE=if12 spare-inventory SPARE_DB=...` lists
+the spare cells of a database by master and by cluster, and `make GRADE=if12
+spare-coverage SPARE_DB=...` measures every standard cell's distance to its
+nearest cluster and fails above 25 um.
+
 `make signoff` builds 1.0's block to GDS and runs the sign-off tool in
 both modes at every corner, beside the project's own checks (clock tree,
 reset X-check, scan shift, power ratios, floorplan and SLVT), and then does
@@ -228,9 +280,10 @@ folder outside the checkout if you want results to outlive it.
 | `views/eco1/` | the abstract and timing models of ECO 1.1, generated by `make eco1` |
 | `views/eco2/` | the abstract and timing models of the threshold swap 1.2, generated by `make eco2` |
 | `views/g950/` | the abstract, timing models and per-corner constraint views of the 950 MHz grade, generated by `make g950` |
+| `views/if12/` | the abstract, timing models, per-corner constraint views and spare inventory of the compact derivative, generated by `make if12` and `make spare-inventory` |
 | `eco/` | the RTL and testbench patches of ECO 1.1 and its design file |
 | `g950/` | the 950 MHz grade's design file, flow settings and generated `func.sdc` |
-| `if12/` | the compact derivative 1.4's design file and its patch on 1.1's sources (`IN_FLIGHT` 12) |
+| `if12/` | the compact derivative 1.4's design file, flow settings and patches on 1.1's sources (`IN_FLIGHT` 12) and testbench |
 | `flow/`, `Makefile` | the implementation flow |
 | `scripts/` | CI and sign-off drivers and the project's own checks |
 | `signoff/` | the sign-off configurations of 1.0, ECO 1.1, the threshold swap 1.2, the 950 MHz grade and the compact derivative 1.4, the limits of the specification, the grade and the derivative, the feed points and the open items |

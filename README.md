@@ -188,6 +188,19 @@ holds the grade's ordered mirroring, all thirteen passed in 10.9 minutes
 databases of 1.0 and of the grade have the MD5 digests of those of release
 run signoff-9 (`04eeee14...` and `21b846fa...`).
 
+CI now has twenty steps: the thirteen above and, for the compact
+derivative, its sign-off configuration, its case files against the
+generator, its patched sources, `signoff run signoff/bpu_if12.toml --only
+lock,design,bench,coverage,mutants`, its flow through placement beside 1.0's
+and the grade's, its early sign-off checks and its floorplan check. From a
+clean clone of commit e535b9f, beside a read-only copy of the lock folder,
+with an empty home folder and `CI=true`, all twenty passed in 14.2 minutes
+(852 s), beside the documentation work of the session only. Its placed
+databases of 1.0 and of the grade again have the digests of release run
+signoff-9, after the derivative's changes to the placement script, and its
+placed database of the derivative equals that of run if12-2's working build
+(`b983755f...`).
+
 `make g950` runs the grade's stages from synthesis to the timing ECO and
 final stage in `build/g950/` with the settings of `g950/config.mk`
 (`make GRADE=g950 ...` runs any other target of the flow for it), then 1.2's

@@ -195,7 +195,8 @@ lock,design,bench,coverage,mutants`, its flow through placement beside 1.0's
 and the grade's, its early sign-off checks and its floorplan check. From a
 clean clone of commit e535b9f, beside a read-only copy of the lock folder,
 with an empty home folder and `CI=true`, all twenty passed in 14.2 minutes
-(852 s), beside the documentation work of the session only. Its placed
+(852 s), with the rebuilds of 1.0's chain and of the grade running beside
+it from its fourth minute. Its placed
 databases of 1.0 and of the grade again have the digests of release run
 signoff-9, after the derivative's changes to the placement script, and its
 placed database of the derivative equals that of run if12-2's working build

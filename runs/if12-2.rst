@@ -107,7 +107,9 @@ SI and SE tied), and power (idle 9.69% and partial load 39.90% of full
 load). ``make sdc-compare`` found every figure of the six constraint views
 within 0.5 ps of ``constraints/``, and ``make spare-coverage`` on the
 swapped block measured 44,398 cells, the farthest 19.79 um from its
-cluster.
+cluster. The spare inventory of the swapped block equals that of the placed
+one line for line (masters, counts, fixed status, ``dont_touch``, cluster
+places and flop clock gates), so no repair, route or swap touched a spare.
 
 Not run: the release run from a clean checkout, and the rebuilds of the
 released blocks on this flow.

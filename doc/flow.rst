@@ -534,8 +534,10 @@ only the rerouted nets that the markers name, with the other rerouted nets
 and the held nets that the markers name kept as ordinary wiring, so that
 the router judges their corners too. A kept net whose pin has no access
 point among the special wiring (DRT-1231) is held again. The route stops
-after four such checks and reports the markers that are left. Both the
-timing ECO and ECO 1.1 use it (run eco-7).
+after four such checks (``ECO_ROUTE_CHECKS``, eight for the compact
+derivative, whose fourth check left one marker in run if12-2) and reports
+the markers that are left. Both the timing ECO and ECO 1.1 use it (run
+eco-7).
 
 Functional ECO 1.1
 ------------------

@@ -783,7 +783,9 @@ build/bpu/5_groute.odb`` and ``make final``. Its placed, tree and
 global-route databases equal those of the rebuild above, the router gave
 signoff-4's passes, and its DEF has release 1.0's digest again (``make
 release-digests``). 1.1's and 1.2's blocks were not rebuilt after the
-changes, so their DEFs were not checked again.
+changes then. Run rebuild-1 later rebuilt all four released blocks from
+clean clones on the compact derivative's flow (commit aa07a0a), and every
+DEF had its release's digest.
 
 The grade against 1.0, 1.1 and 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1124,8 +1126,9 @@ The known limits of 1.2 hold for the derivative, with these changes:
   because simulation reads 0 from a checkpoint beyond the depth.
 * ``rtl`` proves 28,831 of 28,833 compare points and checks two
   (``u_update.drops_pending[1]`` and ``[3]``) over 20,000 random cycles.
-* The release run from a clean checkout has not been made, and the blocks
-  of 1.0 to 1.3 have not been rebuilt on the derivative's flow.
+* The release run from a clean checkout has not been made. The blocks of
+  1.0 to 1.3 rebuild as released on the derivative's flow (run rebuild-1,
+  commit aa07a0a).
 
 The derivative against 1.0 and 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

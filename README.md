@@ -65,13 +65,9 @@ integration notes give pins, clocks, resets, scan, supply and power.
   ECO stage mends such a sink with a delay buffer (`ECO_SKEW_PS`).
 * The compact derivative 1.4 is signed off on its working build only. Its
   release run from a clean checkout has not been made.
-* The derivative changed shared flow scripts (pin mapping, spare cells,
-  stitching, the swap's skip list, the ECO route's checks) behind settings
-  whose defaults keep the released behaviour. The blocks of 1.0, 1.1 and
-  1.2 and the grade's swapped block have not been rebuilt on this flow, so
-  their DEFs are not yet shown to equal the releases' (`make
-  release-digests`). 1.1's and 1.2's were not rebuilt after the grade's
-  changes either.
+* The derivative's flow has not been run from a clean checkout to sign-off
+  (its release run), so whether it repeats exactly there is not yet known.
+  Its placed database in CI equals the working build's.
 * A spare-cell fix has not been tried on the derivative: no metal-only ECO
   script exists yet.
 * The view SDC files of 1.0 to 1.2 miss the 0.5 ps bar of `make sdc-compare`
@@ -103,9 +99,12 @@ GDS and views, and `make signoff-if12` builds it and 1.0's placed database
 `runs/if12-2.rst`) gave **`SIGNOFF PASS`** on `signoff/bpu_if12.toml`, 30
 checks passed, with the project's five checks passed and its rows written
 to `runs/signoff.csv`. The release run from a clean checkout has not been
-made, and the blocks of 1.0 to 1.3 have not yet been rebuilt on the
-derivative's flow, which changed shared scripts (pins, spares, stitching,
-swap, ECO route) behind settings whose defaults keep the released behaviour.
+made. The derivative changed shared scripts (pins, spares, stitching,
+swap, ECO route) behind settings whose defaults keep the released
+behaviour, and on the flow of commit aa07a0a, the derivative's, the blocks
+of 1.0, 1.1 and 1.2 and the grade's swapped block were rebuilt from clean
+clones with DEFs equal to their releases' (`make release-digests`, run
+rebuild-1, `runs/rebuild-1.rst`).
 
 | figure | specification | 1.0 (run signoff-4) | 1.2 (runs eco2-2, signoff-6) | 1.4 (run if12-2) |
 |---|---|---|---|---|

@@ -37,7 +37,10 @@ built side by side with empty home and build folders, at 12 threads:
 The chain took 1 hour 56 minutes (21:21 to 23:17 UTC), most of it in 1.0's
 detailed routing (49 minutes beside the grade's). The DEFs of 1.0, 1.1 and
 1.2 have the digests of ``runs/release.sha256``, so the three released
-blocks rebuild as released on the derivative's flow. On the way, 1.0's
+blocks rebuild as released on the derivative's flow. The abstracts and
+timing models of 1.1 and 1.2 equal those under ``views/eco1/`` and
+``views/eco2/`` byte for byte. ``make eco2`` builds no views of 1.0, so
+1.0's were not compared. On the way, 1.0's
 placed, stitched and tree databases had the MD5 digests of the earlier
 rebuild of 1.0 on commit f3f4af2, whose DEF also equals release 1.0's
 (``04eeee14...`` for the placed one). Its global-route database differed
@@ -63,8 +66,8 @@ has release run signoff-9's digest (``a1da663c...``), and
 ``make release-digests RELEASE_DIGESTS=runs/release-g950.sha256``, run as
 soon as the swapped block's final stage had written its DEF (23:41 UTC,
 while ``make g950`` went on with the views and leakage tables), passed on
-the swapped DEF. The views of this rebuild were not compared with the
-committed ones.
+the swapped DEF. Once built, its abstract, both timing models and six
+constraint views equalled those under ``views/g950/`` byte for byte.
 
 Result
 ------

@@ -58,3 +58,8 @@ if12-1,groute,12,1.0,0.0,931.3,10.0,0,,,,,if12-1.rst
 if12-2,route,12,-5.6,,,7.3,,0,,,,if12-2.rst
 if12-2,eco,12,12.6,0.0,942.9,7.3,,0,,,,if12-2.rst
 if12-2,signoff,12,14.5,0.0,774.3,6.9,0,0,6626.0,40809,55.5,if12-2.rst
+signoff-10,cts,12,8.2,0.0,939.7,-2.9,,,6602.6,40493,,signoff-10.rst
+signoff-10,groute,12,1.0,0.0,931.3,10.0,0,,,,,signoff-10.rst
+signoff-10,route,12,-5.6,,,7.3,,0,,,,signoff-10.rst
+signoff-10,eco,12,12.6,0.0,942.9,7.3,,0,,,,signoff-10.rst
+signoff-10,signoff,12,14.5,0.0,774.3,6.9,0,0,6626.0,40809,55.5,signoff-10.rst

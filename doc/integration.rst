@@ -576,9 +576,10 @@ The compact derivative
 The derivative (version 1.4) is 1.1's function with ``IN_FLIGHT`` at 12
 (``ID`` reads 0x000C0101) in a smaller outline, with 1.0's ports, pin order,
 clocks, modes and port budgets. Its abstract, timing models and constraint
-views are under ``views/if12/``. It is not released yet. The figures below
-come from run if12-2, the derivative's working build, which passed sign-off
-(printed with ``SCAN_SKIP='spare_*' python3 scripts/integration_figures.py
+views are under ``views/if12/``. It is release 1.4, commit 5b0b2d2, made by
+release run signoff-10. The figures below come from run if12-2, the
+derivative's working build, whose DEFs, abstract and timing models the
+release run repeated exactly (printed with ``SCAN_SKIP='spare_*' python3 scripts/integration_figures.py
 build --grade if12`` on that build).
 
 Outline and pins

@@ -10,7 +10,9 @@ time and power it is described in the integration notes.
 Release 1.1 adds a read-only ``ID`` register by a functional ECO on the
 routed block of release 1.0. Release 1.2 recovers leakage on 1.1's routed
 block by a threshold swap. Release 1.3 is a grade of 1.1's function with
-``clk`` at 1.052 ns in 1.0's outline.
+``clk`` at 1.052 ns in 1.0's outline. Release 1.4 is a compact derivative
+of 1.1's function with ``IN_FLIGHT`` at 12, in an outline of its own and with
+spare cells for metal-only fixes.
 
 Release 1.0
 -----------
@@ -1025,7 +1027,7 @@ the timing ECO stage mended one early clock sink, a register that the tree
 builder had hung on an upper tree net. In run g950-1 it was 36 ps ahead of
 the others, which broke the 80 ps skew limit at SS.
 
-Version 1.4, the compact derivative
+Release 1.4, the compact derivative
 -----------------------------------
 
 Version 1.4 is a compact derivative for cores that need less area. It
@@ -1035,9 +1037,8 @@ at 54% utilization of its scan netlist with its spares. Its ports are 1.0's,
 on 1.0's edges, layers and pitch and in 1.0's order, and 700 spare cells in
 38 clusters let a later fix be made by a change of metal alone. It is built
 by ``make if12`` in ``build/if12/``, and 1.2's threshold swap runs on its
-routed block in ``build/if12/swap/``. Version 1.4 is not released: its
-working build passed sign-off (run if12-2), and the release run has not
-been made.
+routed block in ``build/if12/swap/``. Release 1.4 is commit 5b0b2d2,
+made by run signoff-10 (Release run below).
 
 The limits of the derivative are ``signoff/bpu_if12.limits.toml``, the
 specification's with a size ceiling of 78,000 cells and a die-area goal of
@@ -1072,7 +1073,11 @@ spare inventory                   ``make GRADE=if12 OUT=build/if12/swap``
 
 ``make sdc-compare GRADE=if12 OUT=build/if12/swap ECO_FINAL=1
 COMPARE_VIEWS=views/if12`` found every figure of the six constraint views
-within 0.5 ps of its source at its corner (run if12-2, 4.3 min).
+within 0.5 ps of its source at its corner (run if12-2, 4.3 min). Each
+constraint view serves one corner: use the view of the corner that you time.
+The views of the release run equal the committed ones except that four of
+them (TT and FF) list the three derates of each SRAM library in the other
+order (run signoff-10); sorted, they are equal.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1118,23 +1123,58 @@ Known limits
 
 The known limits of 1.2 hold for the derivative, with these changes:
 
-* Setup at SS is met by 14.5 ps on the working build, into the address of
-  block-table bank 0 from ``redirect_sampled``.
+* Setup at SS is met by 14.5 ps (runs if12-2 and signoff-10), into the
+  address of block-table bank 0 from ``redirect_sampled``.
 * The derivative's vectors at depth 12 (``tests/cases/if12/``) send updates
   and redirects on tags 12 to 15 in ``scn_ooo``, and the mutant that these
   catch (bit 0 of ``IN_FLIGHT`` in the update window check) is caught only
   because simulation reads 0 from a checkpoint beyond the depth.
-* ``rtl`` proves 28,831 of 28,833 compare points and checks two
-  (``u_update.drops_pending[1]`` and ``[3]``) over 20,000 random cycles.
-* The release run from a clean checkout has not been made. The blocks of
-  1.0 to 1.3 rebuild as released on the derivative's flow (run rebuild-1,
-  commit aa07a0a).
+* ``rtl`` does not prove every compare point: two to three of the 28,833
+  rest on 20,000 random cycles, and which ones differs between runs
+  (``u_update.drops_pending[1]`` and ``[3]`` in run if12-2;
+  ``drops_pending[2]``, ``[3]`` and ``[4]`` in both sign-off runs of run
+  signoff-10).
+* The constraint view writer (``flow/sdc_view.tcl``) keeps the timer's
+  order of the SRAM libraries' derate lines, which changed between run
+  if12-2 and run signoff-10 in four of the six views.
+* The spares are placed, tied, fixed and inventoried, but no metal-only ECO
+  script has used them yet.
+* The DRC deck runs on 47 of the derivative's 234 windows (run
+  signoff-10), so the rest of the layout is not checked for DRC.
+* The blocks of 1.0 to 1.3 rebuild as released on the derivative's flow
+  (run rebuild-1, commit aa07a0a).
+
+Release run
+~~~~~~~~~~~
+
+Release 1.4 is commit 5b0b2d2, released by run signoff-10. ``make
+signoff-if12`` builds the derivative with ``make if12``, also builds 1.0's
+placed database as the frozen start of its ports and pin order, and signs
+off the derivative. From a clean checkout of that commit, with an empty home
+folder, an empty ``build/`` and a read-only copy of the locked limits beside
+it, ``make signoff-if12 RECORD=1`` gave ``SIGNOFF PASS`` on
+``signoff/bpu_if12.toml`` with 30 checks passed (``lock`` among them;
+antenna, levels, faults and record not applicable), the project's five
+checks passed and ``runs/signoff.csv`` unchanged, in 1 hour and 39 minutes
+at 12 threads. ``signoff run signoff/bpu_if12.toml --release`` from the
+same checkout then gave ``SIGNOFF PASS`` with 31 checks passed (antenna,
+levels and faults not applicable), with ``record`` comparing 26 figures
+with ``runs/signoff.csv`` (26 of 26), the release flag set in its report
+and no check left out.
+
+The release run's DEFs before and after the swap equal those of the working
+build of run if12-2, its abstract and timing models equal the committed
+files, and its spare inventory equals ``views/if12/bpu_spares.rpt``, so the
+figures below, taken from run if12-2, hold for the release. The swapped
+block's DEF digest is in ``runs/release-if12.sha256``, and ``make
+release-digests RELEASE_DIGESTS=runs/release-if12.sha256`` compares it.
 
 The derivative against 1.0 and 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's figures come from run if12-2 (working build, commit
-e535b9f). The 1.0 and 1.2 columns are those of the figure tables of those
+e535b9f) and hold for release run signoff-10, whose DEFs, abstract, timing
+models and 24 recorded sign-off figures equal if12-2's. The 1.0 and 1.2 columns are those of the figure tables of those
 releases.
 
 .. list-table::
@@ -1145,7 +1185,7 @@ releases.
      - specification
      - 1.0 (run signoff-4)
      - 1.2 (runs eco2-2, signoff-6)
-     - 1.4 (run if12-2)
+     - 1.4 (runs if12-2, signoff-10)
    * - setup at SS, ``clk`` 1.176 ns
      - met
      - +3.5 ps
@@ -1252,13 +1292,13 @@ releases.
      - no violation
      - none
      - none
-     - none
+     - none (DRC on 47 of 234 windows, run signoff-10)
    * - sign-off
      - SIGNOFF PASS
      - ``SIGNOFF PASS``, ``--release``: ``SIGNOFF PASS``
      - ``SIGNOFF PASS``, ``--release``: ``SIGNOFF PASS``
-     - ``SIGNOFF PASS`` on the working build, five project checks passed;
-       no release run yet
+     - ``SIGNOFF PASS`` on the working build and in release run signoff-10,
+       five project checks passed, ``--release``: ``SIGNOFF PASS``
 
 Logic cells by unit and threshold after the swap (RVT/LVT/SLVT), from the
 flow's leakage tables of run if12-2. The spare gates and ties count under

@@ -827,8 +827,9 @@ and 77.92 um of logic between the groups. The outline is fixed in
 current netlist with its spares would give.
 
 The routed paths of the derivative (run if12-2, after its timing ECO and
-threshold swap, extracted, SS, ``scripts/path_classes.tcl``) set its timing
-budget against the estimate above:
+threshold swap, extracted, SS, ``scripts/path_classes.tcl``; release run
+signoff-10 gave the same DEF) set its timing budget against the estimate
+above:
 
 ===========================  ========  ===========================================
 path                         routed    notes

@@ -18,7 +18,9 @@ eco2`), with no cell moved and no wire changed. Version 1.3 is a 950 MHz grade
 for cores that run faster: 1.1's function implemented anew with `clk` at
 1.052 ns in 1.0's outline and with the pins that 1.0 shipped (`make g950`,
 build folder `build/g950/`), followed by 1.2's threshold swap on its routed
-block.
+block. Version 1.4 is a compact derivative: 1.1's function with `IN_FLIGHT`
+at 12 in an outline of its own, 1,950 um2 smaller, with 1.0's pins and 700
+spare cells for metal-only fixes (`make if12`, build folder `build/if12/`).
 
 ## Releases
 
@@ -28,25 +30,27 @@ block.
 | 1.1 | e941e1b | signoff-5 | `SIGNOFF PASS` on 1.0 and 1.1 (30 passed on each), `--release`: `SIGNOFF PASS` (31 passed) | 1.176 ns | +3.494 ps (signoff-5) | 23,615.9 um2 (signoff-5) | 45,663 (signoff-5) | 1.42276 mW (signoff-6) |
 | 1.2 | a35d1d2 | signoff-6 | `SIGNOFF PASS` on 1.0, 1.1 and 1.2 (30 passed on each), `--release`: `SIGNOFF PASS` (31 passed) | 1.176 ns | +4.331 ps (signoff-6) | 23,615.9 um2 (signoff-6) | 45,663 (signoff-6) | 1.36862 mW (signoff-6) |
 | 1.3 | 5da9acd | signoff-9 | `SIGNOFF PASS` (29 passed, `lock` not applicable), `--release`: `SIGNOFF PASS` (31 passed, `lock` among them) | 1.052 ns | +7.452 ps (signoff-9) | 23,615.9 um2 (signoff-9) | 46,278 (signoff-9) | 1.375 mW (signoff-7) |
+| 1.4 | 5b0b2d2 | signoff-10 | `SIGNOFF PASS` on `signoff/bpu_if12.toml` (30 passed, `lock` among them), `--release`: `SIGNOFF PASS` (31 passed) | 1.176 ns | +14.535 ps (signoff-10) | 21,666 um2 (signoff-10) | 40,809, 700 spares among them (signoff-10) | 1.355 mW (signoff-10) |
 
 Each release run is `make signoff RECORD=1` (`make signoff-g950 RECORD=1` for
-1.3) from a clean clone of the release commit, followed by `signoff run
---release` on the released block, and its record is in `runs/` under the
+1.3, `make signoff-if12 RECORD=1` for 1.4) from a clean clone of the
+release commit, followed by `signoff run --release` on the released block, and its record is in `runs/` under the
 run's name. The `clk` period, setup slack and die area are sign-off's
 `period_ns`, `setup_slack_ns` and `die_area_um2` in `runs/signoff.csv`, which
 each release run left unchanged and compared in its `--release` run
 (`record`, 26 of 26). The cell count is the flow's count of placed standard
-cells in the routed block (1.0's and the grade's after the tree and repair,
-1.1's and 1.2's after their ECOs), hold buffers included and fill left out
+cells in the routed block (1.0's, the grade's and 1.4's after the tree and
+repair, 1.1's and 1.2's after their ECOs), hold buffers included and fill left out
 (`runs/runs.csv`). Block leakage is sign-off's `leakage_power_mw`, which
 `runs/signoff.csv` does not hold, so it is taken from the run records. Run
 signoff-4 did not record it. 1.1's figure is that of 1.1's block in run
 signoff-6, whose DEF equals release 1.1's (run eco2-2 gives the same figure
 for run signoff-5), and 1.3's is that of run signoff-7, whose DEFs run
-signoff-9 repeats.
+signoff-9 repeats. 1.4's figures are those of its release run signoff-10,
+which equal those of its working build (run if12-2).
 
-The RTL is frozen at commit 46f02d2 (specification, section RTL freeze). The
-core outline is fixed at 182.574 x 122.040 um (22,281 um2) and the die at
+The RTL is frozen at commit 46f02d2 (specification, section RTL freeze). For
+1.0 to 1.3 the core outline is fixed at 182.574 x 122.040 um (22,281 um2) and the die at
 186.894 x 126.360 um (23,616 um2). The release notes give, for each release,
 the views handed over, how to build them, the known limits, the figures
 against the specification and the history of its release runs. The
@@ -63,20 +67,20 @@ integration notes give pins, clocks, resets, scan, supply and power.
   detailed routing, as in runs signoff-7 and signoff-9 (-26.5 ps).
 * The tree stage does not keep sinks off upper tree nets. The grade's timing
   ECO stage mends such a sink with a delay buffer (`ECO_SKEW_PS`).
-* The compact derivative 1.4 is signed off on its working build only. Its
-  release run from a clean checkout has not been made.
-* The derivative's flow has not been run from a clean checkout to sign-off
-  (its release run), so whether it repeats exactly there is not yet known.
-  Its placed database in CI equals the working build's.
+* The constraint views of 1.4 at TT and FF state the SRAM derates in an
+  order that the timer chooses and that changed between the working build
+  and the release run (run signoff-10); their content is the same, and the
+  view writer does not sort these lines yet.
 * A spare-cell fix has not been tried on the derivative: no metal-only ECO
   script exists yet.
 * The view SDC files of 1.0 to 1.2 miss the 0.5 ps bar of `make sdc-compare`
   (up to 1.6 ps of hold at FF in `shift`).
 * Setup at SS is met by 3.5 ps on 1.0 and 1.1, on a path into a perceptron
-  macro's read address (4.3 ps on 1.2, 7.5 ps on the grade).
+  macro's read address (4.3 ps on 1.2, 7.5 ps on the grade, 14.5 ps on
+  1.4).
 * The ECO route finds corner spacing against held nets only by checking the
   spliced block with the router's checker after the route.
-* The DRC deck samples 50 of the die's 247 windows, and figures on paths
+* The DRC deck samples 50 of the die's 247 windows (47 of 234 on 1.4), and figures on paths
   through the SRAM macros rest on their typical-only views.
 * Release run signoff-4 did not read the testbench of commit a3d5514.
 * Some reset cases are covered by no test (specification, section Resets).
@@ -95,18 +99,24 @@ GDS and views, and `make signoff-if12` builds it and 1.0's placed database
 (its frozen start) from committed files and signs it off with
 `signoff/bpu_if12.toml`.
 
-**Status: not released.** The working build of commit e535b9f (run if12-2,
-`runs/if12-2.rst`) gave **`SIGNOFF PASS`** on `signoff/bpu_if12.toml`, 30
-checks passed, with the project's five checks passed and its rows written
-to `runs/signoff.csv`. The release run from a clean checkout has not been
-made. The derivative changed shared scripts (pins, spares, stitching,
-swap, ECO route) behind settings whose defaults keep the released
-behaviour, and on the flow of commit aa07a0a, the derivative's, the blocks
-of 1.0, 1.1 and 1.2 and the grade's swapped block were rebuilt from clean
-clones with DEFs equal to their releases' (`make release-digests`, run
-rebuild-1, `runs/rebuild-1.rst`).
+**Status: released.** Release 1.4 is commit 5b0b2d2, made by run
+signoff-10 (`runs/signoff-10.rst`): `make signoff-if12 RECORD=1` from a
+clean clone with an empty home and build folder gave **`SIGNOFF PASS`** on
+`signoff/bpu_if12.toml` (30 checks passed, `lock` among them), with the
+project's five checks passed, and `signoff run signoff/bpu_if12.toml
+--release` gave **`SIGNOFF PASS`** (31 passed, `record` 26 of 26). Its DEFs
+before and after the swap equal those of the working build of run if12-2
+(digest of the swapped DEF in `runs/release-if12.sha256`), and its
+abstract and timing models equal the committed `views/if12/` files. The
+derivative changed shared scripts (pins, spares, stitching, swap, ECO
+route) behind settings whose defaults keep the released behaviour, and on
+the flow of commit aa07a0a, the derivative's, the blocks of 1.0, 1.1 and
+1.2 and the grade's swapped block were rebuilt from clean clones with DEFs
+equal to their releases' (`make release-digests`, run rebuild-1,
+`runs/rebuild-1.rst`). Run signoff-10 also placed 1.0's block again, the
+derivative's frozen start, with the digest of release run signoff-9's.
 
-| figure | specification | 1.0 (run signoff-4) | 1.2 (runs eco2-2, signoff-6) | 1.4 (run if12-2) |
+| figure | specification | 1.0 (run signoff-4) | 1.2 (runs eco2-2, signoff-6) | 1.4 (runs if12-2, signoff-10) |
 |---|---|---|---|---|
 | `IN_FLIGHT`, `ID` | 12 to 16 | 16, none | 16, 0x00100101 | 12, 0x000C0101 |
 | setup at SS, `clk` 1.176 ns | met | +3.5 ps | +4.3 ps | +14.5 ps |
@@ -124,7 +134,7 @@ rebuild-1, `runs/rebuild-1.rst`).
 
 The release notes (section Version 1.4, the compact derivative) give the
 full comparison, the views and the spare inventory, and the run records
-if12-bench-1, spares-1, if12-1 and if12-2 give the runs.
+if12-bench-1, spares-1, if12-1, if12-2 and signoff-10 give the runs.
 
 ## Routed block
 
@@ -221,7 +231,12 @@ writes its case files at depth 12 (`make if12-cases-check` compares them
 with the generator). `make GRADE=if12 spare-inventory SPARE_DB=...` lists
 the spare cells of a database by master and by cluster, and `make GRADE=if12
 spare-coverage SPARE_DB=...` measures every standard cell's distance to its
-nearest cluster and fails above 25 um.
+nearest cluster and fails above 25 um. In release run signoff-10, `make
+signoff-if12 RECORD=1` from a clean clone took 1 hour and 39 minutes at 12
+threads with the machine otherwise idle: 81 minutes for the derivative's
+stages to its views and leakage tables (37 minutes of detailed routing and
+17.5 minutes of timing ECO), with 1.0's placement beside them, and 19
+minutes for sign-off and the project's checks.
 
 `make signoff` builds 1.0's block to GDS and runs the sign-off tool in
 both modes at every corner, beside the project's own checks (clock tree,

@@ -209,7 +209,11 @@ it from its fourth minute. Its placed
 databases of 1.0 and of the grade again have the digests of release run
 signoff-9, after the derivative's changes to the placement script, and its
 placed database of the derivative equals that of run if12-2's working build
-(`b983755f...`).
+(`b983755f...`). On commit 6b46dbb, which records release 1.4, all twenty passed in 21.5
+minutes (1,289 s) in the same way, with the machine otherwise idle (flow
+through placement 709 s, against 852 s for the whole of the run on
+e535b9f; the cause of the difference was not traced), and its three placed
+databases again have the digests of runs signoff-9 and signoff-10.
 
 `make g950` runs the grade's stages from synthesis to the timing ECO and
 final stage in `build/g950/` with the settings of `g950/config.mk`

@@ -6,8 +6,8 @@ Run signoff-10 is the release run of version 1.4, the compact derivative
 signoff-if12 RECORD=1`` on a fresh clone of commit 5b0b2d2, with an empty
 home folder and an empty ``build/``, at 12 threads, on the machine of run
 if12-2 (AMD EPYC, 15 cores, 47 GB), with a read-only copy of the
-specification's locked limits at ``../shared/lock`` beside the clone and
-nothing else running. The command line was::
+specification's locked limits beside the clone, where ``lock`` looks for
+them, and nothing else running. The command line was::
 
    env -i PATH="$PATH" HOME=<empty folder> FLOW_HOME=$FLOW_HOME PDK_ROOT=$PDK_ROOT \
      PYTHON_EXE=$PYTHON_EXE bash -c 'make signoff-if12 RECORD=1'

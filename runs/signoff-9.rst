@@ -12,8 +12,8 @@ grade's cells are mirrored in an order set by the design
 The verdict was **``SIGNOFF PASS``** on ``signoff/bpu_g950.toml``, with 29
 checks passed, and the project's five checks passed. ``lock`` was not
 applicable in this verdict, because the clone had no copy of the
-specification's locked limits beside it (``there is no ../shared/lock, so
-nothing was compared``). Then ``signoff run signoff/bpu_g950.toml
+specification's locked limits beside it (the tool said that it found no
+copy of the locked limits, so nothing was compared). Then ``signoff run signoff/bpu_g950.toml
 --release`` from the same checkout, with a read-only copy of the locked
 limits put beside it, gave **``SIGNOFF PASS``** with 31 checks passed and
 the release flag set (see Release below). Release 1.3 is therefore commit
@@ -109,7 +109,7 @@ Sign-off
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no copy of the locked limits found, so nothing was compared)
    PASS  rebuilt      3 of 3 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 54 s
@@ -163,7 +163,7 @@ Release
 ``signoff run signoff/bpu_g950.toml --release --out
 build/signoff-release-g950`` from the same checkout, with the same empty
 home folder and a read-only copy of the specification's locked limits put
-at ``../shared/lock`` beside the clone, ran from 16:06:39 to 16:15:52 UTC
+beside the clone where ``lock`` looks for them, ran from 16:06:39 to 16:15:52 UTC
 (9.2 minutes), with nothing else running. It ran every check again on the
 grade's block, compared the run's figures with ``runs/signoff.csv``, and
 gave:

@@ -81,7 +81,6 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # two-flop synchronizer. Each is referenced to its own clock, so that the
 # timer constrains its synchronizers, and bounded to one core period, so
 # that the synchronizers of one reset see it within a cycle of each other.
-# hresetn also masks ahb_hreadyout and ahb_hresp directly.
 set_input_delay {*}$core -max 0 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 0 [get_ports hresetn]

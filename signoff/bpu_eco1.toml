@@ -87,10 +87,10 @@ modes = ["func"]
 reason = "asynchronous core reset, synchronized into each clock domain"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["hresetn"]
 modes = ["func"]
-reason = "asynchronous fabric reset, synchronized into each clock domain; it also holds ahb_hreadyout and ahb_hresp low directly, so that no transfer is accepted before its synchronizer asserts"
+reason = "asynchronous fabric reset, synchronized into each clock domain"
 
 # Configuration, hclk to clk
 [[crossing]]

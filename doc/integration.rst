@@ -276,11 +276,13 @@ order                          either reset may be applied alone, and with
 redirects after ``rst_n``      ignored at ``clk`` edges 1 to 3 after
 rises                          ``rst_n`` rises
 start redirect                 at edge 5 or later
-table clear                    256 cycles from the core's release, ending at
-                               edge 259, when ``update_ready`` rises
+table clear                    256 cycles from the core's release, edges 3
+                               to 258, with ``update_ready`` high from edge
+                               259
 =============================  ===============================================
 
-During a fabric reset ``ahb_hreadyout`` is low and no transfer is taken.
+During a fabric reset ``ahb_hreadyout`` is low. Address the slave no earlier
+than the third ``hclk`` edge after ``hresetn`` rises.
 During a core reset counter reads get an ERROR response, and other transfers
 behave normally.
 

@@ -394,8 +394,10 @@ Throughput and latency
 
 With ``fetch_ready`` high in every cycle, no redirect, and updates returned
 within the window below, the block delivers one record per cycle, which is
-1,000 records in 1,000 cycles. Training and allocation never cost a
-prediction cycle.
+1,000 records in 1,000 cycles. Training never costs a prediction cycle. An
+update that writes the block table holds retirement for three cycles, so the
+full rate needs at most one such update in three, and when every update
+writes the table one block is predicted every three cycles.
 
 The block stops starting new blocks while ``IN_FLIGHT`` - 1 blocks are in
 flight, and continues as soon as the oldest retires. At one block per cycle
@@ -460,10 +462,11 @@ Only word transfers are supported.
      - [7:0] minor revision (1), [15:8] major revision (1),
        [20:16] ``IN_FLIGHT`` (16 in this build)
 
-All other bits are reserved. ``PREDICT_EN`` at 0 forces every lookup to miss,
+All other bits are reserved. Reserved bits read 0. ``PREDICT_EN`` at 0 forces every lookup to miss,
 ``TRAIN_EN`` at 0 stops perceptron training, ``ALLOC_EN`` at 0 stops block
 table writes, and ``COUNT_EN`` at 0 holds every counter. ``CORE_RESET`` reads
-1 while the core is in reset, as seen through a synchronizer on ``hclk``.
+1 while the core is in reset. ``CORE_RESET`` follows ``rst_n`` at the second
+``hclk`` edge after each change.
 ``CONFIG_BUSY`` reads 1 while a configuration transfer to the core is waiting
 or in progress.
 
@@ -534,7 +537,7 @@ The counters wrap at 2\ :sup:`32` and reset to 0 with the core.
      - at once
    * - write with a reserved bit set
      - ERROR
-     - at once
+     - after one wait state
    * - address above 0x030 (above 0x02C in 1.0), ``ahb_hsize`` other
        than 010, or
        ``ahb_haddr[1:0]`` not 00
@@ -595,8 +598,9 @@ falls, and is released at the second rising edge after it rises.
    * - AHB
      - counter reads get ERROR. Other reads and all writes behave normally,
        and written values reach the core after the reset.
-     - ``ahb_hreadyout`` is low and no transfer is taken. A transfer in
-       progress is abandoned.
+     - ``ahb_hreadyout`` is low. A transfer in progress is abandoned.
+       Address the slave no earlier than the third ``hclk`` edge after
+       ``hresetn`` rises.
    * - configuration
      - the core starts from the reset values, then the held values are sent
        again and ``CONFIG_BUSY`` reads 1 until the core has them
@@ -632,17 +636,22 @@ phase, every event from the core's release onward moves one edge later.
      - a redirect is taken, but can be lost with a late phase
    * - 5 on
      - send the start redirect here or later
+   * - 258
+     - the last edge of the clear
    * - 259
-     - the clear ends, ``update_ready`` rises and the start redirect is acted
-       on
+     - ``update_ready`` is high, and a held start redirect is acted on
 
 A redirect taken during the clear is held, and a later one replaces it. Each
 of them is accepted and counted in ``REDIRECTS``. The held redirect is acted
-on as the start redirect when the clear ends, and its latency counts as if it
-had been sampled at that edge. A start redirect sampled after the clear is
+on as the start redirect when the clear ends. Edge 258 is the last edge of
+the clear. From edge 259 ``update_ready`` is high, a held start redirect
+counts as sampled at edge 258, and a redirect sampled at edge 259 comes after
+it. A start redirect sampled after the clear is
 acted on at once. The held configuration is sent again to the core during the
 clear, so the first block after a core reset already uses the values that
-software reads back.
+software reads back. The re-send after a reset carries no clear, so a
+``COUNTER_CLEAR`` written while the core is in reset has no effect beyond the
+reset's own.
 
 Scan
 ----
@@ -665,7 +674,9 @@ Requests that meet
      - A lookup made before the update is transferred sees none of its
        writes, and one made after its writes are complete sees all of them.
        In between, each macro row read holds either the old or the new value,
-       so a record can combine a new block-table entry with old weights.
+       so a record can combine a new block-table entry with old weights. The
+       region table of upper target bits follows the same rule as a macro
+       row.
    * - two updates for different blocks on one entry
      - They take effect one after the other in ring order, whatever their
        transfer order, and the later one modifies the entry as the earlier
@@ -699,10 +710,9 @@ Requests that meet
      - They act in sampling order, and the latency bound counts from the
        second. A second redirect on ``k`` or an older block is accepted and
        also removes ``T``. A second redirect on a block that the first removed
-       is ignored and counted. A second redirect on ``T``, whose record fetch
-       cannot have received yet, is accepted, and the record of ``T`` is still
-       sent with the ``next`` that was predicted for it. The new path can then need to wait for a tag (see `Throughput and
-       latency`_).
+       is ignored and counted. The new path can then need to wait for a tag
+       (see `Throughput and latency`_). Send no redirect on ``T`` before fetch
+       has received ``T``'s record.
    * - redirect during the clear or just after a core reset
      - ignored in the ignore window, held during the clear and acted on at its
        end (see `Resets`_)
@@ -736,9 +746,10 @@ Requests that meet
        reset. The read completes within its usual bound, with OKAY and a
        snapshot or with ERROR.
    * - AHB access during the fabric reset
-     - ``ahb_hreadyout`` is low, so no transfer is taken. The first transfer
-       after the release is served normally, except that a configuration
-       write waits for the transfer of the reset values.
+     - ``ahb_hreadyout`` is low. Address the slave no earlier than the
+       third ``hclk`` edge after ``hresetn`` rises. The first transfer after
+       that is served normally, except that a configuration write waits for
+       the transfer of the reset values.
    * - redirect or update while a configuration transfer is in progress
      - The order is free. Each block uses whichever values are loaded when
        its step is done.

@@ -168,7 +168,8 @@ The figures come from run signoff-4 unless the row says otherwise.
      - run signoff-4
    * - throughput
      - 1,000 blocks in 1,000 cycles
-     - 1000 (``FIGURE blocks_per_kcycle``), also on the final netlist
+     - 1000 (``FIGURE blocks_per_kcycle``, the workload's full-load window,
+       in which no update writes the block table), also on the final netlist
      - run signoff-4 (bench, gatesim)
    * - redirect to first prediction
      - at most 5 cycles
@@ -925,7 +926,8 @@ run, the row says so.
      - 2.07%
      - 2.07%
      - 2.32% (16.2 mV)
-   * - throughput, redirect
+   * - throughput in the full-load window, where no update writes the
+       block table, and redirect
      - 1,000 per 1,000 cycles, at most 5
      - 1000, 4
      - 1000, 4
@@ -1278,7 +1280,8 @@ releases.
      - 2.07%
      - 2.07%
      - 1.98% (13.8 mV)
-   * - throughput, redirect
+   * - throughput in the full-load window, where no update writes the
+       block table, and redirect
      - 1,000 per 1,000 cycles, at most 5
      - 1000, 4
      - 1000, 4

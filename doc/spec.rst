@@ -318,9 +318,7 @@ This bound assumes that fetch has taken every older record.
 
 Two redirects are handled in the order in which they are sampled, one per
 cycle. A redirect that names a block already removed by an earlier one is
-ignored. A redirect on block ``T`` before ``T``'s record has been sent removes
-the blocks after ``T``, and ``T``'s record is still sent with the ``next``
-that was predicted for it.
+ignored. Send no redirect on ``T`` before fetch has received ``T``'s record.
 
 The backend sends the redirect for a block before that block's update. A
 redirect that arrives after the update has retired names a free tag, or a
@@ -412,7 +410,7 @@ The written value is computed from the entry as it stands when it is written
 
    * the entry's tag differs from the preceding tag: the entry becomes
      tag = preceding tag, hyst = 0001, slot 0 = the exit, slots 1 to 3 all
-     zero, and perceptron row 0 at the checkpoint's location is cleared;
+     zero, and slot 0's perceptron row at the checkpoint's location is cleared;
    * a non-empty slot has offset ``U.end``: its type, target and region are
      rewritten;
    * else the lowest empty slot takes the exit, or else the lowest slot with
@@ -423,7 +421,8 @@ The written value is computed from the entry as it stands when it is written
    The exit written is offset ``U.end``, type ``U.types[U.end]``, target
    ``U.next[19:0]`` and a region pointer for ``U.next[47:20]``: the lowest
    region entry equal to it, or else the entry at the replacement pointer,
-   which is overwritten, after which the pointer advances by one.
+   which is overwritten, after which the pointer advances by one. When no
+   slot is written, no region entry is taken.
 
 A cleared perceptron row ends as zeros even when the same update also trains
 that slot. An update that writes the block table is counted in
@@ -442,7 +441,8 @@ only train retire one per cycle without end. Its writes to the macros are
 complete 8 cycles after it retires.
 A lookup made before the update was accepted sees none of its writes; a lookup
 made after its writes are complete sees all of them; a lookup in between sees,
-for each macro row, the value before or after.
+for each macro row, the value before or after. The region table follows the
+same rule as a macro row.
 
 Updates and predictions use the two banks of each table so that neither waits
 for the other: the loop reads bank ``bank[n]`` for block ``n``, which
@@ -489,8 +489,10 @@ Throughput
 
 With fetch ready every cycle, updates returned within the window and no
 redirect, one block is predicted every cycle: 1,000 records in 1,000 cycles.
-Training and allocation never take a loop cycle, because the bank that the
-loop reads alternates every cycle.
+Training never costs a prediction cycle. An update that writes the block
+table holds retirement for three cycles, so the full rate needs at most one
+such update in three, and when every update writes the table one block is
+predicted every three cycles.
 
 Configuration registers
 -----------------------
@@ -513,10 +515,11 @@ The response is ERROR (the usual two-cycle AHB-Lite error response) and the
 transfer has no effect for: an address outside the map, a size other than 32
 bits, an unaligned address, a write to a read-only register, a write with a
 reserved bit set, and a counter read while the core is in reset. A read of
-COUNTER_CLEAR returns 0. ``ahb_htrans`` IDLE and BUSY are answered OKAY with
+COUNTER_CLEAR returns 0. Reserved bits read 0. ``ahb_htrans`` IDLE and BUSY are answered OKAY with
 no wait state.
 
-``CORE_RESET`` is the core reset as seen in the fabric clock domain.
+``CORE_RESET`` is 1 while the core is in reset. ``CORE_RESET`` follows
+``rst_n`` at the second ``hclk`` edge after each change.
 ``CONFIG_BUSY`` is 1 while a configuration transfer to the core is waiting or
 outstanding.
 
@@ -606,14 +609,17 @@ clears its tables for 256 cycles (below). The fabric side keeps its registers
 and, once both ends of the crossing are out of reset, sends the held
 configuration again through the normal toggle and acknowledge, so the core
 ends up with the values that software reads back. The re-sent values are in
-force before the clear ends. Counter reads during the core reset are answered
+force before the clear ends. The re-send after a reset carries no clear, so a
+COUNTER_CLEAR written while the core is in reset has no effect beyond the
+reset's own. Counter reads during the core reset are answered
 ERROR at once. Configuration writes are accepted and
 reach the core after it leaves reset.
 
 **Fabric reset alone.** The AHB slave and the held configuration return to
 their reset values. From the second ``hclk`` edge after ``hresetn`` falls
 until the second edge after it rises, the slave is in reset and
-``ahb_hreadyout`` is low, so no transfer is accepted. (A transfer started
+``ahb_hreadyout`` is low. Address the slave no earlier than the third
+``hclk`` edge after ``hresetn`` rises. (A transfer started
 before the reset takes effect is cut short by it.) After the release
 the reset values are sent to the core as a configuration transfer. The core
 keeps predicting throughout; its counters are unchanged.
@@ -631,8 +637,10 @@ synchronizer's setup time before edge 1, redirects from edge 4 on are taken;
 with a late phase, one sampled at edge 4 can also be lost, so the backend sends
 its start redirect at edge 5 or later. Redirects taken during the clear are
 held, the last one replacing earlier ones, and the held redirect is acted on
-as the start redirect when the clear ends: it counts as sampled at the last
-edge of the clear, and the 5-cycle bound runs from there. Every redirect taken
+as the start redirect when the clear ends. Edge 258 is the last edge of the
+clear. From edge 259 ``update_ready`` is high, a held start redirect counts as
+sampled at edge 258, and a redirect sampled at edge 259 comes after it. The
+5-cycle bound of a held redirect runs from edge 258. Every redirect taken
 during the clear counts in ``REDIRECTS``, including those replaced by a later
 one, and the start redirect counts once. A redirect sampled while ``rst_n`` is low is ignored. The clear's 256 cycles count from the first edge at which
 the core is out of reset (edge 3 in simulation).

@@ -384,9 +384,11 @@ their updates. Each retired block is counted in ``UPDATES_RETIRED``, and in
 ``MISPREDICTS``, ``TRAININGS`` and ``TABLE_WRITES`` when it was mispredicted,
 trained a slot or wrote the block table.
 
-An update never retires in the cycle in which it is transferred. Once it is
-waiting and every older block has retired, it retires within 4 cycles, plus
-4 cycles for each update ahead of it that trains or writes the block table.
+An update never retires in the cycle in which it is transferred. It
+retires within 4 cycles of the later of the cycle in which it starts waiting
+and the retirement of the block before it, or within 8 cycles of that later
+cycle when that block wrote the block table. Each redirect sampled at the edge
+after another can add one cycle.
 Its table writes are complete 8 cycles after it retires.
 
 Throughput and latency

@@ -433,10 +433,11 @@ The checkpoint is then freed.
 Update timing
 -------------
 
-An update retires no earlier than the cycle after it is accepted. Once it is
-waiting and every older block in flight has retired, it retires within
-4 cycles, plus 1 cycle for each update ahead of it that trains and 4 cycles
-for each that writes the block table. Training is pipelined, so updates that
+An update retires no earlier than the cycle after it is accepted. It
+retires within 4 cycles of the later of the cycle in which it starts waiting
+and the retirement of the block before it, or within 8 cycles of that later
+cycle when that block wrote the block table. Each redirect sampled at the edge
+after another can add one cycle. Training is pipelined, so updates that
 only train retire one per cycle without end. Its writes to the macros are
 complete 8 cycles after it retires.
 A lookup made before the update was accepted sees none of its writes; a lookup

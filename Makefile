@@ -566,7 +566,7 @@ eco2-summary:
 	  done; \
 	  echo "Logic left on LVT and SLVT"; cat $(ECO2)/reports/eco2_residue.rpt; echo; \
 	  echo "Standard-cell power by window, 1.1 then 1.2"; \
-	  grep -h "^power: \(full\|partial\|idle\)" $(ECO2)/logs/eco2_power_before.log $(ECO2)/logs/eco2_power_after.log; \
+	  grep -h "^power: [A-Z]* *\(full\|partial\|idle\) " $(ECO2)/logs/eco2_power_before.log $(ECO2)/logs/eco2_power_after.log; \
 	} > $(ECO2)/reports/eco2_summary.rpt
 	@echo "eco2: report in $(ECO2)/reports/eco2_summary.rpt"
 

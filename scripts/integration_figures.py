@@ -505,20 +505,25 @@ def supply_section(report, build):
 # Power
 def power_section(report, build, limits_path):
     log = need(build / CHECKS / "power.log").read_text()
-    corner = search(r"power: \d+ standard-cell libraries at (\w+)", log, "corner in power.log").group(1)
+    corners = re.findall(r"power: \d+ standard-cell libraries at (\w+) \(([\d.]+) V, (-?[\d.]+) C\)", log)
+    if not corners:
+        raise BadInput("no corner in power.log")
     netlist = search(r"power: netlist (\S+),", log, "netlist in power.log").group(1)
-    spef = search(r"power: parasitics from (\S+) on", log, "parasitics in power.log").group(1)
+    spef = search(r"power: \w+ parasitics from (\S+) on", log, "parasitics in power.log").group(1)
     windows = search(r"power: full (\d+) to (\d+) ns, partial (\d+) to (\d+) ns, idle (\d+) to (\d+) ns",
                      log, "windows in power.log").groups()
-    cells = {}
-    for window in ("full", "partial", "idle"):
-        cells[window] = float(search(rf"power: {window}\s+([\d.]+) mW standard cells", log,
-                                     f"{window} power in power.log").group(1))
-    verdict = search(r"power: (PASS|FAIL)", log, "verdict in power.log").group(1)
-    say(f"cell power {corner}, {netlist} with {spef}, full {windows[0]} to {windows[1]} ns, "
+    verdict = search(r"power: (PASS|FAIL)$", log, "verdict in power.log", re.M).group(1)
+    say(f"cell power judged at {corners[0][0]}, {netlist} with {spef}, full {windows[0]} to {windows[1]} ns, "
         f"partial {windows[2]} to {windows[3]} ns, idle {windows[4]} to {windows[5]} ns, {verdict}")
-    for window in ("full", "partial", "idle"):
-        say(f"cells {window}: {cells[window]:.3f} mW, {cells[window] / cells['full'] * 100:.1f}% of full load")
+    by_corner = {}
+    for corner, volts, celsius in corners:
+        cells = by_corner[corner] = {}
+        for window in ("full", "partial", "idle"):
+            cells[window] = float(search(rf"power: {corner} {window}\s+([\d.]+) mW standard cells", log,
+                                         f"{window} power at {corner} in power.log").group(1))
+        for window in ("full", "partial", "idle"):
+            say(f"cells {corner} ({volts} V, {celsius} C) {window}: {cells[window]:.3f} mW, "
+                f"{cells[window] / cells['full'] * 100:.1f}% of full load")
 
     # Whole workload from sign-off
     entry = item(report, "power", "total")
@@ -530,7 +535,9 @@ def power_section(report, build, limits_path):
     macros = figure(report, "macro_power_mw")
     cell_total = sum(figure(report, f"{kind}_power_mw") for kind in ("clock", "sequential", "combinational"))
     say(f"sign-off {found.group(3)} {found.group(4)}, run {found.group(2)}, {span_note}")
-    say(f"sign-off total {total:.2f} mW, cells {cell_total:.3f} mW (mean of the three windows {sum(cells.values()) / 3:.3f}), "
+    mean_corner = found.group(4).upper() if found.group(4).upper() in by_corner else corners[0][0]
+    mean = sum(by_corner[mean_corner].values()) / 3
+    say(f"sign-off total {total:.2f} mW, cells {cell_total:.3f} mW (mean of the three windows at {mean_corner} {mean:.3f}), "
         f"macros {macros:.3f} mW")
 
     # Macros by master

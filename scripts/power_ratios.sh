@@ -56,25 +56,52 @@ work=$root/$(basename "$netlist" .v)
 mkdir -p "$root/lib" "$work"
 echo "power: netlist $netlist, database $odb, work area $work"
 
-# Unpack the typical-corner Liberty
-libs=()
-for group in AO INVBUF OA SIMPLE SEQ; do
-  for vt in L R SL; do
-    matches=("$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib*)
-    [ -f "${matches[0]}" ] || fail "no TT Liberty for $group ${vt}VT"
-    source_lib=${matches[0]}
-    lib=$root/lib/$(basename "${source_lib%.gz}")
-    if [ ! -s "$lib" ]; then
-      case $source_lib in
-        *.gz) zcat "$source_lib" > "$lib.part" ;;
-        *) cp "$source_lib" "$lib.part" ;;
-      esac
-      mv "$lib.part" "$lib"
-    fi
-    libs+=("$lib")
+# Corners
+# The specification's targets are at SS (0.63 V, 100 C), so the ratios are
+# judged at the first corner of POWER_CORNERS, SS by default. The others are
+# reported beside it and not judged.
+corners=(${POWER_CORNERS:-SS TT})
+judged=${corners[0]}
+[ "$judged" = SS ] || echo "power: ratios judged at $judged, not at the specification's SS"
+
+# Unpack a corner's standard-cell Liberty, one file per group and threshold,
+# into the array named by the second argument
+unpack_corner() {
+  local corner=$1
+  local -n list=$2
+  local group vt matches source_lib lib
+  list=()
+  for group in AO INVBUF OA SIMPLE SEQ; do
+    for vt in L R SL; do
+      matches=("$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*)
+      [ -f "${matches[0]}" ] || fail "no $corner Liberty for $group ${vt}VT"
+      source_lib=${matches[0]}
+      lib=$root/lib/$(basename "${source_lib%.gz}")
+      if [ ! -s "$lib" ]; then
+        case $source_lib in
+          *.gz) zcat "$source_lib" > "$lib.part" ;;
+          *) cp "$source_lib" "$lib.part" ;;
+        esac
+        mv "$lib.part" "$lib"
+      fi
+      list+=("$lib")
+    done
   done
+}
+
+# The cell models of the simulation come from the typical Liberty, whose
+# functions are those of every corner
+unpack_corner TT libs
+declare -A corner_libs
+for corner in "${corners[@]}"; do
+  unpack_corner "$corner" found
+  corner_libs[$corner]="${found[*]}"
+  simple=$(grep -l "cell *( *INVx1_ASAP7_75t_R *)" ${found[*]} | head -n 1)
+  voltage=$(grep -m 1 -o "nom_voltage *: *[0-9.]*" "$simple" | grep -o "[0-9.]*$")
+  temperature=$(grep -m 1 -o "nom_temperature *: *[-0-9.]*" "$simple" | grep -o "[-0-9.]*$")
+  [ -n "$voltage" ] && [ -n "$temperature" ] || fail "no voltage or temperature in the $corner Liberty"
+  echo "power: ${#found[@]} standard-cell libraries at $corner ($voltage V, $temperature C)"
 done
-echo "power: ${#libs[@]} standard-cell libraries at TT"
 
 # Build the cell models from the Liberty functions
 read_libs=
@@ -174,47 +201,58 @@ if [ $fault = 1 ]; then
   echo "power: FAULT, the idle window reads the full-load activity"
 fi
 
-# Report the power of each window
-echo "power: reporting power in OpenROAD"
-step_time=$(date +%s)
-POWER_LIBS="${libs[*]} $macro_libs" POWER_ODB=$odb POWER_SPEF=$spef \
-  POWER_SDC=$sdc POWER_SCOPE=bpu_tb/dut \
-  POWER_WINDOWS="full:$work/full.vcd partial:$work/partial.vcd idle:$idle_vcd" \
-  openroad -no_init -no_splash -exit -threads 4 scripts/power_ratios.tcl > "$work/power.log" 2>&1 \
-  || { grep -v 'STA-1212' "$work/power.log" | tail -n 20; fail "OpenROAD stopped, see $work/power.log"; }
-grep -E '^power: (ESTIMATE|parasitics|FAIL)' "$work/power.log" || true
-echo "power: reported in $(( $(date +%s) - step_time )) s"
+# Report the power of each window at each corner
+for corner in "${corners[@]}"; do
+  log=$work/power_$(echo $corner | tr A-Z a-z).log
+  echo "power: reporting power at $corner in OpenROAD"
+  step_time=$(date +%s)
+  POWER_LIBS="${corner_libs[$corner]} $macro_libs" POWER_ODB=$odb POWER_SPEF=$spef \
+    POWER_SDC=$sdc POWER_SCOPE=bpu_tb/dut \
+    POWER_WINDOWS="full:$work/full.vcd partial:$work/partial.vcd idle:$idle_vcd" \
+    openroad -no_init -no_splash -exit -threads 4 scripts/power_ratios.tcl > "$log" 2>&1 \
+    || { grep -v 'STA-1212' "$log" | tail -n 20; fail "OpenROAD stopped at $corner, see $log"; }
+  grep -E '^power: (ESTIMATE|parasitics|FAIL)' "$log" | sed "s/^power: /power: $corner /" || true
+  echo "power: reported at $corner in $(( $(date +%s) - step_time )) s"
+done
 
 # Check the ratios
 # Each window must annotate at least 99% of the pins, so that a dump that
-# misses the netlist cannot pass on propagated defaults.
-declare -A cells
+# misses the netlist cannot pass on propagated defaults. The ratios are
+# judged at the first corner only.
 verdict=PASS
-for name in full partial idle; do
-  line=$(grep "^power: window $name " "$work/power.log" || true)
-  [ -n "$line" ] || fail "no $name figures in $work/power.log"
-  read -r cells_mw annotated expected <<< "$(awk '{ print $5, $15, $17 }' <<< "$line")"
-  [[ $cells_mw =~ ^[0-9.]+$ && $annotated =~ ^[0-9]+$ && $expected =~ ^[0-9]+$ ]] \
-    || fail "unparsed line: $line"
-  cells[$name]=$cells_mw
-  share=$(awk -v a=$annotated -v e=$expected 'BEGIN { printf "%.2f", 100 * a / e }')
-  printf "power: %-8s %9.3f mW standard cells, %s of %s pins annotated (%s%%)\n" \
-    $name $cells_mw $annotated $expected $share
-  if awk -v a=$annotated -v e=$expected 'BEGIN { exit !(a < 0.99 * e) }'; then
-    echo "power: $name activity is not annotated"
-    verdict=FAIL
-  fi
-done
-awk -v f=${cells[full]} 'BEGIN { exit !(f > 0) }' || fail "full-load power is zero"
-for check in "idle 15" "partial 45"; do
-  read -r name limit <<< "$check"
-  ratio=$(awk -v w=${cells[$name]} -v f=${cells[full]} 'BEGIN { printf "%.2f", 100 * w / f }')
-  if awk -v w=${cells[$name]} -v f=${cells[full]} -v l=$limit 'BEGIN { exit !(w > l / 100 * f) }'; then
-    echo "power: $name is $ratio% of full load, over the $limit% limit"
-    verdict=FAIL
-  else
-    echo "power: $name is $ratio% of full load, within the $limit% limit"
-  fi
+for corner in "${corners[@]}"; do
+  log=$work/power_$(echo $corner | tr A-Z a-z).log
+  declare -A cells=()
+  for name in full partial idle; do
+    line=$(grep "^power: window $name " "$log" || true)
+    [ -n "$line" ] || fail "no $name figures at $corner in $log"
+    read -r cells_mw annotated expected <<< "$(awk '{ print $5, $15, $17 }' <<< "$line")"
+    [[ $cells_mw =~ ^[0-9.]+$ && $annotated =~ ^[0-9]+$ && $expected =~ ^[0-9]+$ ]] \
+      || fail "unparsed line: $line"
+    cells[$name]=$cells_mw
+    share=$(awk -v a=$annotated -v e=$expected 'BEGIN { printf "%.2f", 100 * a / e }')
+    printf "power: %s %-8s %9.3f mW standard cells, %s of %s pins annotated (%s%%)\n" \
+      $corner $name $cells_mw $annotated $expected $share
+    if awk -v a=$annotated -v e=$expected 'BEGIN { exit !(a < 0.99 * e) }'; then
+      echo "power: $corner $name activity is not annotated"
+      verdict=FAIL
+    fi
+  done
+  awk -v f=${cells[full]} 'BEGIN { exit !(f > 0) }' || fail "full-load power is zero at $corner"
+  for check in "idle 15" "partial 45"; do
+    read -r name limit <<< "$check"
+    ratio=$(awk -v w=${cells[$name]} -v f=${cells[full]} 'BEGIN { printf "%.2f", 100 * w / f }')
+    over=0
+    awk -v w=${cells[$name]} -v f=${cells[full]} -v l=$limit 'BEGIN { exit !(w > l / 100 * f) }' && over=1
+    if [ $corner != $judged ]; then
+      echo "power: $corner $name is $ratio% of full load (not judged; the limit of $limit% applies at $judged)"
+    elif [ $over = 1 ]; then
+      echo "power: $corner $name is $ratio% of full load, over the $limit% limit"
+      verdict=FAIL
+    else
+      echo "power: $corner $name is $ratio% of full load, within the $limit% limit"
+    fi
+  done
 done
 if [ $estimate = 1 ]; then
   echo "power: these figures rest on estimated parasitics"

@@ -11,7 +11,7 @@ proc capture {args} {
   return $text
 }
 
-# Read the typical corner
+# Read the corner's Liberty
 # Standard cells come first, so that the SDC units are theirs (ps, fF).
 foreach lib $::env(POWER_LIBS) {
   read_liberty $lib

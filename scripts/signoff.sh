@@ -67,17 +67,32 @@ fi
 grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" "$logs/signoff.log" | sed "s/^/signoff: /"
 wait $checks
 
+# Power ratios listed as misses in signoff/pending
+# A listed miss still fails the check. A listed ratio that is met fails too,
+# so that a stale row is removed.
+listed=$(awk -v key="power_ratios:$name:" 'index($1, key) == 1 { print substr($1, length(key) + 1) }' \
+  signoff/pending 2>/dev/null | sort -u)
+for item in $listed; do
+  if grep -q "^power: [A-Z]* $item is .* over the" "$logs/power.log" 2>/dev/null; then
+    echo "signoff: power: $item listed in signoff/pending as power_ratios:$name:$item"
+  else
+    echo "signoff: power: $item is listed in signoff/pending as power_ratios:$name:$item but is not over its limit"
+    echo "FAIL  power, stale row power_ratios:$name:$item in signoff/pending" > "$logs/pending.result"
+  fi
+done
+
 # Tally
 passed=0
 failed=0
-for name in signoff floorplan clocks xcheck scan power; do
-  if [ ! -f "$logs/$name.result" ]; then
-    echo "signoff: FAIL  $name (no result)"
+for result in signoff floorplan clocks xcheck scan power pending; do
+  if [ ! -f "$logs/$result.result" ]; then
+    [ $result = pending ] && continue
+    echo "signoff: FAIL  $result (no result)"
     failed=$((failed + 1))
     continue
   fi
-  echo "signoff: $(cat "$logs/$name.result")"
-  if grep -q "^pass" "$logs/$name.result"; then
+  echo "signoff: $(cat "$logs/$result.result")"
+  if grep -q "^pass" "$logs/$result.result"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))

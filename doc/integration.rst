@@ -353,19 +353,22 @@ Power is taken from the bench's sustained workload (``+test=workload
 window in which fetch accepts one record in four cycles (5,071 to 8,598 ns)
 and an idle window (8,649 to 12,176 ns). ``scripts/power_ratios.sh``
 simulates ``6_final.v``, annotates each window's activity on the final
-netlist with ``6_final.spef`` and reports standard-cell power at the typical
-corner (TT).
+netlist with ``6_final.spef`` and reports standard-cell power at SS (0.63 V,
+100 C), where the specification sets its limits, and at TT beside it.
 
-=========  ================  ============
-window     standard cells    of full load
-=========  ================  ============
-full       13.045 mW         100%
-partial    5.178 mW          39.7%
-idle       1.242 mW          9.5%
-=========  ================  ============
+=========  ===============  ============  ===============  ============
+window     SS               of full load  TT               of full load
+=========  ===============  ============  ===============  ============
+full       11.768 mW        100%          13.045 mW        100%
+partial    5.281 mW         44.9%         5.178 mW         39.7%
+idle       2.161 mW         18.4%         1.242 mW         9.5%
+=========  ===============  ============  ===============  ============
 
-The specification allows at most 45% at partial load and 15% idle, so both
-ratios are met (run signoff-4).
+The specification allows at most 45% at partial load and 15% idle, at SS.
+On 1.0 partial load is within its limit and idle power is over it, because
+leakage at 100 C and the clock tree that the idle window keeps running
+outweigh the full-load switching, which falls at 0.63 V (run power-ss-1 at
+SS, run signoff-4 at TT).
 
 Sign-off's power check covers the whole workload from 1,519 to 12,176 ns in
 one figure, at TT in functional mode, with the macros:
@@ -420,10 +423,10 @@ figure                         1.0 (run signoff-4)         1.1 (run signoff-5)
 ``clk`` hold, FF               115.0 ps (redirect_tag[3])  117.6 ps (hresetn)
 =============================  ==========================  ==========================
 
-Power did not move measurably. The project's power check read 13.045,
+Power did not move measurably. At TT the project's power check read 13.045,
 5.178 and 1.243 mW of standard-cell power in the full, partial and idle
 windows (1.242 mW idle for 1.0), and sign-off's total stayed at 49.99 mW.
-The static drop stayed at 2.07%.
+The static drop stayed at 2.07%. 1.1's ratios at SS have not been measured.
 
 Changes in 1.2
 --------------
@@ -494,9 +497,10 @@ figure                               1.1 (run signoff-5)         1.2 (run eco2-2
 Power
 ~~~~~
 
-The project's power check read 12.266, 4.864 and 1.170 mW of standard-cell
+At TT the project's power check read 12.266, 4.864 and 1.170 mW of standard-cell
 power in the full, partial and idle windows (13.045, 5.178 and 1.243 mW
-for 1.1), so the idle and partial-load ratios stay at 9.5% and 39.7%.
+for 1.1), so the idle and partial-load ratios stay at 9.5% and 39.7% at TT.
+The ratios at SS have not been measured on 1.2.
 Sign-off's total for the workload is 49.59 mW (49.99 mW for 1.1), and the
 static drop stays at 2.07%.
 
@@ -565,10 +569,10 @@ leakage, block (sign-off)                           1.375 mW
 Power
 ~~~~~
 
-The bench runs at 1.052 ns. The project's power check read 13.829, 5.505 and
-1.344 mW of standard-cell power in the full, partial and idle windows, so
-partial load is 39.8% and idle 9.7% of full load. Sign-off's total for the
-workload is 55.63 mW, of which 48.71 mW are the macros with the grade's
+The bench runs at 1.052 ns. At TT the project's power check read 13.829,
+5.505 and 1.344 mW of standard-cell power in the full, partial and idle windows, so
+partial load is 39.8% and idle 9.7% of full load at TT (not yet measured at
+SS). Sign-off's total for the workload is 55.63 mW, of which 48.71 mW are the macros with the grade's
 SRAM powers (4.5 and 1.7 mW at full rate). The static drop is 2.32%
 (16.2 mV) on VDD and 2.25% on VSS, against 2.07% for 1.0.
 
@@ -650,10 +654,10 @@ static drop are 232 on VDD and 239 on VSS, at most 19.9 um apart along a
 strap (``signoff/bpu_if12.sources.toml``). With them the drop is 1.98%
 (13.8 mV) on VDD and 1.87% on VSS, which leaves 1.02% of the 3% rail budget
 to the core. Sign-off's total for the workload is 49.14 mW, of which
-43.41 mW are the macros, and the leakage at TT is 1.355 mW. The project's
-power check read 11.460, 4.572 and 1.111 mW of standard-cell power in the
+43.41 mW are the macros, and the leakage at TT is 1.355 mW. At TT the
+project's power check read 11.460, 4.572 and 1.111 mW of standard-cell power in the
 full, partial and idle windows, so partial load is 39.9% and idle 9.7% of
-full load.
+full load at TT (not yet measured at SS).
 
 Spare cells
 ~~~~~~~~~~~

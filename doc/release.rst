@@ -94,6 +94,10 @@ Known limits
   functional mode holds both at 0. No model of shift mode is delivered.
 * Macro power is not reported for the partial-load and idle windows, only
   for the whole workload.
+* Idle standard-cell power at SS is 18.4% of full load, over the
+  specification's 15% (run power-ss-1). Partial load at SS is 44.9%, within
+  45%. Both were measured after the release, and 1.1's ratios at SS have not
+  been measured.
 * Setup inside the block is met by 3.5 ps at SS. The worst path runs from
   ``redirect_tag_q[1]`` to the read address of a perceptron macro
   (``raddr_in[5]`` of ``u_perceptron.u_px_s2_b0``, run signoff-3). The
@@ -206,11 +210,12 @@ The figures come from run signoff-4 unless the row says otherwise.
        points a rail
      - run signoff-4
    * - idle and partial-load power
-     - at most 15% and 45% of full load
-     - idle 9.5%, partial load 39.7% (1.242 and 5.178 of 13.045 mW,
-       standard cells, TT, ``scripts/power_ratios.sh`` on the routed
-       netlist and SPEF)
-     - run signoff-4
+     - at most 15% and 45% of full load, at SS
+     - at SS, idle 18.4% (over the limit) and partial load 44.9% (2.161
+       and 5.281 of 11.768 mW), at TT idle 9.5% and partial load 39.7%
+       (1.242 and 5.178 of 13.045 mW), standard cells,
+       ``scripts/power_ratios.sh`` on the routed netlist and SPEF
+     - run power-ss-1 (SS), run signoff-4 (TT)
    * - mutants
      - 26 of 30, 14 of 20 in control logic
      - 29 of 30, 19 of 20
@@ -383,8 +388,8 @@ The ``hclk`` setup figures come from the flow's own extraction.
      - at most 3%
      - 2.07%
      - 2.07%
-   * - idle and partial-load power
-     - at most 15% and 45%
+   * - idle and partial-load power, measured at TT
+     - at most 15% and 45%, at SS
      - 9.5%, 39.7%
      - 9.5%, 39.7%
    * - cell area, placed cells
@@ -573,8 +578,8 @@ sign-off's at TT unless the row says otherwise.
      - at most 3%
      - 2.07%
      - 2.07%
-   * - idle and partial-load power
-     - at most 15% and 45%
+   * - idle and partial-load power, measured at TT
+     - at most 15% and 45%, at SS
      - 9.5%, 39.7%
      - 9.5%, 39.7% (1.170 and 4.864 of 12.266 mW)
    * - stage time
@@ -914,8 +919,8 @@ run, the row says so.
      - 49.99 mW
      - 49.59 mW
      - 55.63 mW, with the SRAM powers of the grade's limits
-   * - idle and partial-load power
-     - at most 15% and 45%
+   * - idle and partial-load power, measured at TT
+     - at most 15% and 45%, at SS
      - 9.5%, 39.7%
      - 9.5%, 39.7%
      - 9.5%, 39.7%
@@ -1270,8 +1275,8 @@ releases.
      - 49.99 mW
      - 49.59 mW
      - 49.14 mW
-   * - idle and partial-load power
-     - at most 15% and 45%
+   * - idle and partial-load power, measured at TT
+     - at most 15% and 45%, at SS
      - 9.5%, 39.7%
      - 9.5%, 39.7%
      - 9.7%, 39.9% (1.111 and 4.572 of 11.460 mW)

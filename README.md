@@ -58,6 +58,26 @@ integration notes give pins, clocks, resets, scan, supply and power.
 
 ### What is open
 
+* The sign-off configurations now take `hresetn` on the `reset` scheme, like
+  `rst_n`, and the power-ratio check judges the idle and partial-load ratios
+  at SS, the specification's corner, with TT beside them. Sign-off has not
+  run on any released block since these changes, and of the project's
+  checks only the power-ratio check has run, on 1.0 (run power-ss-1). The
+  verdicts in the table above are therefore those of the earlier
+  configurations, and the idle and partial-load figures of 1.1 to 1.4 are
+  at TT. Each of 1.0 to 1.4 needs `make signoff RECORD=1`
+  (1.0 to 1.2), `make signoff-g950 RECORD=1` and `make signoff-if12
+  RECORD=1` again.
+* **1.0 misses the idle-power limit at SS**: idle standard-cell power is
+  18.37% of full load (2.161 of 11.768 mW), over the 15% limit, and partial
+  load is 44.88%, within 45% by 0.12 points (run power-ss-1, on 1.0's block
+  rebuilt with release 1.0's DEF digest). Leakage at 100 C and the clock
+  tree that the idle window keeps running outweigh the full-load switching,
+  which falls at 0.63 V. The miss is listed in `signoff/pending`
+  (`power_ratios:bpu:idle`). No recovery has been tried on 1.0's routed
+  block. 1.1 has 1.0's cells and threshold mix, so it is expected to miss
+  in the same way, and the ratios at SS of 1.1, 1.2, the grade and 1.4 have
+  not been measured yet.
 * 1.0 to 1.2 keep the tool's cell mirroring (`optimize_mirroring`), whose net
   order follows memory addresses, so two of their runs could part as the
   grade's release runs signoff-7 and signoff-8 did. The grade mirrors in the
@@ -128,7 +148,7 @@ derivative's frozen start, with the digest of release run signoff-9's.
 | utilization by the floorplan check | | 55.7% | 55.7% | 55.5% |
 | SLVT share | at most 28% | 3.1% | 2.9% | 2.8% |
 | block leakage at TT (sign-off) | | not recorded | 1.369 mW | 1.355 mW |
-| idle, partial-load power | at most 15%, 45% | 9.5%, 39.7% | 9.5%, 39.7% | 9.7%, 39.9% |
+| idle, partial-load power | at most 15%, 45% at SS | SS: 18.4% (over), 44.9% (run power-ss-1); TT: 9.5%, 39.7% | TT: 9.5%, 39.7% (SS not measured) | TT: 9.7%, 39.9% (SS not measured) |
 | static IR drop | at most 3% | 2.07% | 2.07% | 1.98% |
 | spare cells | every cell within 25 um, at most 2% | none | none | 38 clusters, 1.19% of the cell area, farthest cell 19.8 um |
 

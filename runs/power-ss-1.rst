@@ -55,11 +55,23 @@ switching and whose cells leak as well. Full load falls by 1.28 mW because switc
 swapped 1.1's routed block towards RVT to cut leakage, and its ratios at SS
 have not been measured yet.
 
+Fabric reset crossing
+---------------------
+
+On the same block and the same clone, ``signoff run signoff/bpu.toml --only
+crossings,structure -v`` with ``hresetn`` on the ``reset`` scheme gave
+``SIGNOFF PARTIAL`` with both checks passed::
+
+   PASS  crossings    8 of 8 items passed, 92 s
+           pass reset/rst_n: 2 crossings
+           pass reset/hresetn: 2 crossings
+   PASS  structure    7 of 7 items passed, 57 s
+
 What was not run
 ----------------
 
-* Sign-off and the project's other checks were not run on this block after
-  the change to ``hresetn``'s crossing scheme.
+* A whole sign-off run and the project's other checks were not run on this
+  block after the change to ``hresetn``'s crossing scheme.
 * The ratios at SS of 1.1, 1.2, the grade and 1.4 were not measured. 1.4's
   rebuild reached its timing ECO stage, whose check of the spliced block was
   killed twice for lack of memory beside 1.0's detailed route, and the

@@ -61,8 +61,9 @@ integration notes give pins, clocks, resets, scan, supply and power.
 * The sign-off configurations now take `hresetn` on the `reset` scheme, like
   `rst_n`, and the power-ratio check judges the idle and partial-load ratios
   at SS, the specification's corner, with TT beside them. Sign-off has not
-  run on any released block since these changes, and of the project's
-  checks only the power-ratio check has run, on 1.0 (run power-ss-1). The
+  run whole on any released block since these changes. On 1.0's rebuilt
+  block, sign-off's `crossings` check passed with `hresetn` on the `reset`
+  scheme (2 crossings) and the power-ratio check ran (run power-ss-1). The
   verdicts in the table above are therefore those of the earlier
   configurations, and the idle and partial-load figures of 1.1 to 1.4 are
   at TT. Each of 1.0 to 1.4 needs `make signoff RECORD=1`

@@ -533,15 +533,20 @@ eco2: eco1
 	echo "eco2: stage done in $$(( $$(date +%s) - start )) s"
 
 # Standard-cell power of 1.1 and 1.2 in the bench's three windows
-# 1.1's runs from the start of the stage, beside the swap.
+# 1.1's runs from the start of the stage, beside the swap. A ratio of 1.1
+# over its limit is 1.1's miss, judged by 1.1's own sign-off, and is printed
+# without stopping the stage; a run that ends without its figures, or with a
+# window not annotated, stops it.
 .PHONY: eco2-power-before eco2-power-after
 eco2-power-before:
 	@mkdir -p $(ECO2)/logs
-	@env POWER_BENCH=$(ECO1)/src/tb/bpu_tb.sv POWER_WORK=build/powercheck-eco2-before \
+	@log=$(ECO2)/logs/eco2_power_before.log; \
+	env POWER_BENCH=$(ECO1)/src/tb/bpu_tb.sv POWER_WORK=build/powercheck-eco2-before \
 	  scripts/power_ratios.sh $(ECO1)/6_final.v $(ECO1)/6_final.odb $(ECO1)/6_final.spef \
-	  > $(ECO2)/logs/eco2_power_before.log 2>&1; status=$$?; \
-	grep "^power: \(PASS\|FAIL\)" $(ECO2)/logs/eco2_power_before.log | sed "s/^/1.1 /"; \
-	[ $$status -eq 0 ]
+	  > $$log 2>&1; status=$$?; \
+	grep "^power: \(PASS\|FAIL\)" $$log | sed "s/^/1.1 /"; \
+	grep "^power: [A-Z]* [a-z]* is .* over the" $$log | sed "s/^/1.1 /"; \
+	[ $$status -eq 0 ] || { grep -q "^power: done in" $$log && ! grep -q "activity is not annotated" $$log; }
 
 eco2-power-after:
 	@mkdir -p $(ECO2)/logs

@@ -602,7 +602,9 @@ views, ``leakage``       the hand-off views, and leakage by part, threshold and
                          unit at SS, TT and FF, of 1.2 and of 1.1
 ``eco2-residue``         the cells left on LVT and SLVT, sorted by what holds them
 ``eco2-power-before``,   ``scripts/power_ratios.sh`` on 1.1's block, from the start
-``eco2-power-after``     of the stage beside the swap, and on 1.2's after the GDS
+``eco2-power-after``     of the stage beside the swap, and on 1.2's after the GDS;
+                         a ratio of 1.1 over its limit is printed and does not
+                         stop the stage (1.1's sign-off judges it)
 ``eco2-summary``         ``reports/eco2_summary.rpt``: the stage's figures with
                          1.1's beside 1.2's
 =======================  ==========================================================

@@ -104,7 +104,7 @@ def join(classes_path, leakage_path):
 
 # Sum cells and microwatts by part, and the logic by threshold and unit
 def summarize(cells):
-    summary = {"part": {}, "threshold": {}, "unit": {}, "mix": {}}
+    summary = {"part": {}, "threshold": {}, "unit": {}, "mix": {}, "clock": {}}
 
     def add(table, key, microwatts):
         count, total = table.get(key, (0, 0.0))
@@ -113,6 +113,9 @@ def summarize(cells):
     for part, threshold, unit, microwatts in cells:
         add(summary["part"], part, microwatts)
         add(summary["part"], "total", microwatts)
+        if part == "clock":
+            add(summary["clock"], threshold, microwatts)
+            add(summary["clock"], "total", microwatts)
         if part != "logic":
             continue
         add(summary["threshold"], threshold, microwatts)
@@ -177,6 +180,14 @@ def report(cells):
         count, microwatts = figures(summary, "unit", unit)
         rows.append([label(unit), f"{count:,}", f"{microwatts:.3f}", share(microwatts, logic), mix(summary, unit)])
     table("Logic leakage by unit", ["unit", "cells", "leakage (uW)", "share of logic", "cells R/L/SL"], rows)
+
+    # The clock tree keeps its masters through the threshold swap
+    clock = figures(summary, "part", "clock")[1]
+    rows = []
+    for threshold in THRESHOLDS + ["total"]:
+        count, microwatts = figures(summary, "clock", threshold)
+        rows.append([threshold, f"{count:,}", f"{microwatts:.3f}", share(microwatts, clock)])
+    table("Clock-tree leakage by threshold", ["threshold", "cells", "leakage (uW)", "share of clock"], rows)
 
 
 def compare(before, after):

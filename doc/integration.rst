@@ -426,7 +426,9 @@ figure                         1.0 (run signoff-4)         1.1 (run signoff-5)
 Power did not move measurably. At TT the project's power check read 13.045,
 5.178 and 1.243 mW of standard-cell power in the full, partial and idle
 windows (1.242 mW idle for 1.0), and sign-off's total stayed at 49.99 mW.
-The static drop stayed at 2.07%. 1.1's ratios at SS have not been measured.
+The static drop stayed at 2.07%. At SS 1.1's idle power is 18.4% of full
+load (2.163 of 11.769 mW), over the 15% limit, and partial load 44.9% (run
+signoff-11).
 
 Changes in 1.2
 --------------
@@ -500,7 +502,11 @@ Power
 At TT the project's power check read 12.266, 4.864 and 1.170 mW of standard-cell
 power in the full, partial and idle windows (13.045, 5.178 and 1.243 mW
 for 1.1), so the idle and partial-load ratios stay at 9.5% and 39.7% at TT.
-The ratios at SS have not been measured on 1.2.
+At SS it read 10.461, 4.511 and 1.585 mW: partial load is 43.1% of full
+load, and idle power 15.15%, over the 15% limit by 0.15 points (run
+signoff-11). The swap keeps the clock tree's cells, whose 1,310 SLVT buffers
+and inverters leak 0.290 mW at SS, and the clock group is 1.062 of the
+1.585 mW idle.
 Sign-off's total for the workload is 49.59 mW (49.99 mW for 1.1), and the
 static drop stays at 2.07%.
 
@@ -657,7 +663,8 @@ to the core. Sign-off's total for the workload is 49.14 mW, of which
 43.41 mW are the macros, and the leakage at TT is 1.355 mW. At TT the
 project's power check read 11.460, 4.572 and 1.111 mW of standard-cell power in the
 full, partial and idle windows, so partial load is 39.9% and idle 9.7% of
-full load at TT (not yet measured at SS).
+full load at TT. At SS it read 9.729, 4.190 and 1.439 mW: partial load is
+43.1% and idle 14.8% of full load, within the limits (run signoff-11).
 
 Spare cells
 ~~~~~~~~~~~

@@ -95,9 +95,11 @@ Known limits
 * Macro power is not reported for the partial-load and idle windows, only
   for the whole workload.
 * Idle standard-cell power at SS is 18.4% of full load, over the
-  specification's 15% (run power-ss-1). Partial load at SS is 44.9%, within
-  45%. Both were measured after the release, and 1.1's ratios at SS have not
-  been measured.
+  specification's 15% (runs power-ss-1 and signoff-11). Partial load at SS
+  is 44.9%, within 45%. Both were measured after the release. The idle
+  window keeps leakage at 100 C and the clock tree, whose 1,310 SLVT
+  buffers and inverters leak 0.290 mW at SS, while full-load switching
+  falls at 0.63 V.
 * Setup inside the block is met by 3.5 ps at SS. The worst path runs from
   ``redirect_tag_q[1]`` to the read address of a perceptron macro
   (``raddr_in[5]`` of ``u_perceptron.u_px_s2_b0``, run signoff-3). The
@@ -215,7 +217,7 @@ The figures come from run signoff-4 unless the row says otherwise.
        and 5.281 of 11.768 mW), at TT idle 9.5% and partial load 39.7%
        (1.242 and 5.178 of 13.045 mW), standard cells,
        ``scripts/power_ratios.sh`` on the routed netlist and SPEF
-     - run power-ss-1 (SS), run signoff-4 (TT)
+     - runs power-ss-1 and signoff-11 (SS), run signoff-4 (TT)
    * - mutants
      - 26 of 30, 14 of 20 in control logic
      - 29 of 30, 19 of 20
@@ -311,7 +313,11 @@ SPEF, SDC                         ``bpu_ss.lib``, ``bpu_ff.lib``, ``bpu.v``,
 Known limits
 ~~~~~~~~~~~~
 
-The known limits of 1.0 hold for 1.1 as well, with this addition:
+The known limits of 1.0 hold for 1.1 as well, with these additions:
+
+* Idle standard-cell power at SS is 18.4% of full load (2.163 of 11.769
+  mW), over the specification's 15%, and partial load 44.9%, as on 1.0
+  (run signoff-11, after the release).
 
 * The ECO route holds every net that it does not route as special wiring,
   and the router does not judge corner spacing against special wiring. The
@@ -388,6 +394,10 @@ The ``hclk`` setup figures come from the flow's own extraction.
      - at most 3%
      - 2.07%
      - 2.07%
+   * - idle and partial-load power at SS
+     - at most 15% and 45%
+     - 18.4% (over), 44.9% (runs power-ss-1, signoff-11)
+     - 18.4% (over), 44.9% (run signoff-11)
    * - idle and partial-load power, measured at TT
      - at most 15% and 45%, at SS
      - 9.5%, 39.7%
@@ -482,6 +492,13 @@ The known limits of 1.1 hold for 1.2, with these additions:
 * The swap moved the clock arrival of swapped registers by their clock pin
   capacitance only. Setup at SS is +4.3 ps and hold at FF +5.8 ps, against
   +3.5 and +6.0 ps in 1.1.
+* Idle standard-cell power at SS is 15.15% of full load (1.585 of 10.461
+  mW), over the specification's 15% by 0.15 points, and partial load 43.1%
+  (run signoff-11, after the release). The swap keeps the clock tree's
+  masters, and the tree's 1,310 SLVT buffers and inverters leak 0.290 mW at
+  SS, most of its 1.062 mW in the idle window. Moving all of them to LVT
+  (run clock-vt-probe-1) gave 10.9% idle but 350.0 ps of ``clk`` insertion
+  delay at SS, failing its limit of 350 ps. No recovery has been made.
 
 Release run
 ~~~~~~~~~~~
@@ -578,6 +595,10 @@ sign-off's at TT unless the row says otherwise.
      - at most 3%
      - 2.07%
      - 2.07%
+   * - idle and partial-load power at SS
+     - at most 15% and 45%
+     - 18.4% (over), 44.9%
+     - 15.2% (over), 43.1% (1.585 and 4.511 of 10.461 mW, run signoff-11)
    * - idle and partial-load power, measured at TT
      - at most 15% and 45%, at SS
      - 9.5%, 39.7%
@@ -1150,6 +1171,10 @@ The known limits of 1.2 hold for the derivative, with these changes:
   signoff-10), so the rest of the layout is not checked for DRC.
 * The blocks of 1.0 to 1.3 rebuild as released on the derivative's flow
   (run rebuild-1, commit aa07a0a).
+* Idle standard-cell power at SS is 14.8% of full load (1.439 of 9.729 mW),
+  within the specification's 15% by 0.21 points, and partial load 43.1%
+  (run signoff-11, after the release), so 1.0's to 1.2's misses of the idle
+  limit do not hold for the derivative.
 
 Release run
 ~~~~~~~~~~~
@@ -1280,6 +1305,11 @@ releases.
      - 9.5%, 39.7%
      - 9.5%, 39.7%
      - 9.7%, 39.9% (1.111 and 4.572 of 11.460 mW)
+   * - idle and partial-load power at SS
+     - at most 15% and 45%
+     - 18.4% (over), 44.9%
+     - 15.2% (over), 43.1%
+     - 14.8%, 43.1% (1.439 and 4.190 of 9.729 mW, run signoff-11)
    * - static IR drop
      - at most 3%
      - 2.07%

@@ -63,3 +63,7 @@ signoff-10,groute,12,1.0,0.0,931.3,10.0,0,,,,,signoff-10.rst
 signoff-10,route,12,-5.6,,,7.3,,0,,,,signoff-10.rst
 signoff-10,eco,12,12.6,0.0,942.9,7.3,,0,,,,signoff-10.rst
 signoff-10,signoff,12,14.5,0.0,774.3,6.9,0,0,6626.0,40809,55.5,signoff-10.rst
+signoff-11,signoff,16,3.5,,,6.0,,0,7611.6,45582,55.7,signoff-11.rst
+signoff-11,eco1,16,3.5,,,6.0,,0,7618.4,45663,55.7,signoff-11.rst
+signoff-11,eco2,16,4.3,,,5.8,,0,7618.4,45663,55.7,signoff-11.rst
+signoff-11,signoff,12,14.5,,,6.9,,0,6626.0,40809,56.0,signoff-11.rst

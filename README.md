@@ -56,29 +56,53 @@ the views handed over, how to build them, the known limits, the figures
 against the specification and the history of its release runs. The
 integration notes give pins, clocks, resets, scan, supply and power.
 
+### Sign-off with the current configurations
+
+The sign-off configurations take `hresetn` on the `reset` scheme, like
+`rst_n`, and the project's power check judges the idle and partial-load
+ratios at SS, with TT beside them. Run signoff-11 signed off 1.0, 1.1, 1.2
+and 1.4 again under them, with `RECORD=1`, on blocks rebuilt on an Intel Xeon
+machine (15 cores, 47 GB) from clean clones of commit bd49c5a whose DEFs have
+the releases' SHA-256 digests (`runs/release.sha256`,
+`runs/release-g950.sha256`, `runs/release-if12.sha256`). `runs/signoff.csv`
+was rewritten unchanged. It is not a release run: the blocks were built
+in stages beside one another, and the sign-off scripts are those of
+commits 931a91f and 8ee39dd, which change no flow stage.
+
+| release | `signoff run` | project's checks | idle, partial load at SS | idle, partial load at TT |
+|---|---|---|---|---|
+| 1.0 | `SIGNOFF PASS`, 30 passed (`lock` among them), `reset/hresetn` 2 crossings | 5 of 6 passed; power fails on its listed idle miss | **18.37%** (over), 44.88% | 9.52%, 39.69% |
+| 1.1 | `SIGNOFF PASS`, 30 passed | 5 of 6 passed; power fails on its listed idle miss | **18.38%** (over), 44.88% | 9.53%, 39.70% |
+| 1.2 | `SIGNOFF PASS`, 30 passed | 5 of 6 passed; power fails on its listed idle miss | **15.15%** (over), 43.12% | 9.54%, 39.65% |
+| 1.3 | not run | not run | not measured | 9.7%, 39.8% (release run signoff-7) |
+| 1.4 | `SIGNOFF PASS`, 30 passed | 6 of 6 passed | 14.79%, 43.07% | 9.69%, 39.90% |
+
+Sign-off's recorded figures (among them setup and hold slack, cells and
+IR drop) did not change. The ratios are standard-cell power in
+the bench's full-load, partial-load and idle windows
+(`scripts/power_ratios.sh`); the limits are 15% and 45%.
+
 ### What is open
 
-* The sign-off configurations now take `hresetn` on the `reset` scheme, like
-  `rst_n`, and the power-ratio check judges the idle and partial-load ratios
-  at SS, the specification's corner, with TT beside them. Sign-off has not
-  run whole on any released block since these changes. On 1.0's rebuilt
-  block, sign-off's `crossings` check passed with `hresetn` on the `reset`
-  scheme (2 crossings) and the power-ratio check ran (run power-ss-1). The
-  verdicts in the table above are therefore those of the earlier
-  configurations, and the idle and partial-load figures of 1.1 to 1.4 are
-  at TT. Each of 1.0 to 1.4 needs `make signoff RECORD=1`
-  (1.0 to 1.2), `make signoff-g950 RECORD=1` and `make signoff-if12
-  RECORD=1` again.
-* **1.0 misses the idle-power limit at SS**: idle standard-cell power is
-  18.37% of full load (2.161 of 11.768 mW), over the 15% limit, and partial
-  load is 44.88%, within 45% by 0.12 points (run power-ss-1, on 1.0's block
-  rebuilt with release 1.0's DEF digest). Leakage at 100 C and the clock
-  tree that the idle window keeps running outweigh the full-load switching,
-  which falls at 0.63 V. The miss is listed in `signoff/pending`
-  (`power_ratios:bpu:idle`). No recovery has been tried on 1.0's routed
-  block. 1.1 has 1.0's cells and threshold mix, so it is expected to miss
-  in the same way, and the ratios at SS of 1.1, 1.2, the grade and 1.4 have
-  not been measured yet.
+* **1.0, 1.1 and 1.2 miss the idle-power limit at SS.** With the ratios
+  judged at SS (0.63 V, 100 C), the specification's corner, idle
+  standard-cell power is 18.37% of full load on 1.0, 18.38% on 1.1 and
+  15.15% on 1.2, over the 15% limit; partial load is 44.88%, 44.88% and
+  43.12%, within 45% (run signoff-11). The idle window keeps leakage at
+  100 C and the clock tree, while full-load switching falls at 0.63 V. The
+  threshold swap of 1.2 cut logic leakage but keeps the clock tree's cells,
+  and the tree's 1,310 SLVT buffers and inverters leak 0.290 mW at SS; in
+  1.2's idle window the clock group is 1.062 of 1.585 mW. Moving all of
+  them to LVT gave 10.90% idle but 350.0 ps of `clk` insertion delay at
+  SS, failing its 350 ps limit (run clock-vt-probe-1, a probe). No recovery
+  has been made on a routed block. The three misses are listed in
+  `signoff/pending` (`power_ratios:bpu:idle`, `power_ratios:bpu_eco1:idle`,
+  `power_ratios:bpu_eco2:idle`), so the project's power check fails on
+  each of these blocks, and `make eco2` stops on 1.2's ratio after building
+  1.2. 1.4 meets both limits at SS (idle 14.79%, partial 43.07%).
+* The grade (1.3) has not been signed off under the current
+  configurations, and its ratios at SS have not been measured: its rebuild
+  in run signoff-11 was still in its timing ECO stage.
 * 1.0 to 1.2 keep the tool's cell mirroring (`optimize_mirroring`), whose net
   order follows memory addresses, so two of their runs could part as the
   grade's release runs signoff-7 and signoff-8 did. The grade mirrors in the
@@ -149,7 +173,7 @@ derivative's frozen start, with the digest of release run signoff-9's.
 | utilization by the floorplan check | | 55.7% | 55.7% | 55.5% |
 | SLVT share | at most 28% | 3.1% | 2.9% | 2.8% |
 | block leakage at TT (sign-off) | | not recorded | 1.369 mW | 1.355 mW |
-| idle, partial-load power | at most 15%, 45% at SS | SS: 18.4% (over), 44.9% (run power-ss-1); TT: 9.5%, 39.7% | TT: 9.5%, 39.7% (SS not measured) | TT: 9.7%, 39.9% (SS not measured) |
+| idle, partial-load power | at most 15%, 45% at SS | SS: 18.4% (over), 44.9%; TT: 9.5%, 39.7% | SS: 15.2% (over), 43.1%; TT: 9.5%, 39.7% | SS: 14.8%, 43.1%; TT: 9.7%, 39.9% (run signoff-11) |
 | static IR drop | at most 3% | 2.07% | 2.07% | 1.98% |
 | spare cells | every cell within 25 um, at most 2% | none | none | 38 clusters, 1.19% of the cell area, farthest cell 19.8 um |
 

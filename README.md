@@ -94,8 +94,9 @@ the bench's full-load, partial-load and idle windows
   and the tree's 1,310 SLVT buffers and inverters leak 0.290 mW at SS; in
   1.2's idle window the clock group is 1.062 of 1.585 mW. Moving all of
   them to LVT gave 10.90% idle but 350.0 ps of `clk` insertion delay at
-  SS, failing its 350 ps limit (run clock-vt-probe-1, a probe). No recovery
-  has been made on a routed block. The three misses are listed in
+  SS, failing its 350 ps limit (run clock-vt-probe-1, a probe by
+  `scripts/clock_vt_probe.tcl` of commit a6e3b5c, outside the build and
+  CI). No recovery has been made on a routed block. The three misses are listed in
   `signoff/pending` (`power_ratios:bpu:idle`, `power_ratios:bpu_eco1:idle`,
   `power_ratios:bpu_eco2:idle`), so the project's power check fails on
   each of these blocks, and `make eco2` stops on 1.2's ratio after building
@@ -258,7 +259,10 @@ placed database of the derivative equals that of run if12-2's working build
 minutes (1,289 s) in the same way, with the machine otherwise idle (flow
 through placement 709 s, against 852 s for the whole of the run on
 e535b9f; the cause of the difference was not traced), and its three placed
-databases again have the digests of runs signoff-9 and signoff-10.
+databases again have the digests of runs signoff-9 and signoff-10. On commit
+b2ce13e, which records run signoff-11, all twenty passed in 31.0 minutes
+(1,861 s) in the same way, with the grade's timing ECO and threshold swap
+running beside it.
 
 `make g950` runs the grade's stages from synthesis to the timing ECO and
 final stage in `build/g950/` with the settings of `g950/config.mk`

@@ -749,6 +749,12 @@ The known limits of 1.2 hold for the grade, with these changes:
   its clock pin (``ECO_SKEW_PS``), because the tree builder had hung it on
   an upper tree net (36 ps ahead of the next sink in run g950-1). The tree
   stage itself does not yet keep sinks off upper nets.
+* Idle standard-cell power at SS is 15.21% of full load (1.794 of 11.800
+  mW, bench at 1.052 ns), over the specification's 15%, and partial load
+  43.1% (run signoff-11, after the release). As on 1.2, the swap keeps the
+  clock tree's masters; the tree's 1,335 SLVT buffers and inverters leak
+  0.289 mW at SS, and the clock group is 1.174 of the 1.794 mW idle. No
+  recovery has been made.
 
 Release run
 ~~~~~~~~~~~
@@ -946,6 +952,12 @@ run, the row says so.
      - 9.5%, 39.7%
      - 9.5%, 39.7%
      - 9.7%, 39.8% (1.344 and 5.505 of 13.829 mW, bench at 1.052 ns)
+   * - idle and partial-load power at SS
+     - at most 15% and 45%
+     - 18.4% (over), 44.9%
+     - 18.4% (over), 44.9%
+     - 15.2% (over), 43.1%
+     - 15.2% (over), 43.1% (1.794 and 5.090 of 11.800 mW, run signoff-11)
    * - static IR drop
      - at most 3%
      - 2.07%

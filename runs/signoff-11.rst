@@ -25,15 +25,20 @@ block    built                                 signed off with
                                                SIGNOFF_JOBS=8``, commit 8ee39dd
 1.2      ``make eco2``                         ``make signoff-eco2-only RECORD=1
                                                SIGNOFF_JOBS=8``, commit 8ee39dd
-1.3      ``make g950``                         ``make signoff-g950-only RECORD=1
-                                               SIGNOFF_JOBS=8``
+1.3      ``make g950``, commit 931a91f         ``make signoff-g950-only RECORD=1
+                                               SIGNOFF_JOBS=8``, commit 931a91f
+                                               (``signoff/pending`` of 1ee2550),
+                                               not completed
 1.4      ``make if12``                         ``make signoff-if12-only RECORD=1
                                                SIGNOFF_JOBS=8``, commit 931a91f
 =======  ====================================  =====================================
 
 Each block's DEF has its release's SHA-256 digest: ``sha256sum -c
 runs/release.sha256`` gave OK on all three lines (1.0, 1.1, 1.2), and
-``sha256sum -c runs/release-if12.sha256`` OK on 1.4's swapped DEF.
+``sha256sum -c runs/release-if12.sha256`` OK on 1.4's swapped DEF and
+``sha256sum -c runs/release-g950.sha256`` OK on the grade's swapped DEF. The
+grade's router passes were release run signoff-9's (18,018, 2,430, 1,500,
+43, 8, 7, 7 and 0 violations), in 9,284 s on this machine.
 In each clone ``runs/signoff.csv`` was rewritten unchanged (``git status``
 clean).
 
@@ -46,7 +51,7 @@ block    ``signoff run``                  project's checks            time of si
 1.0      ``SIGNOFF PASS``, 30 passed      5 passed, power failed      2,713 s
 1.1      ``SIGNOFF PASS``, 30 passed      5 passed, power failed      1,976 s
 1.2      ``SIGNOFF PASS``, 30 passed      5 passed, power failed      1,956 s
-1.3      not run                          not run
+1.3      not completed                    not completed
 1.4      ``SIGNOFF PASS``, 30 passed      6 passed                    2,228 s
 =======  ===============================  ==========================  ====================
 
@@ -75,23 +80,28 @@ block    SS full  SS part  SS idle  SS idle %   SS part %   TT full  TT part  TT
 1.0      11.768   5.281    2.161    **18.37**   44.88       13.045   5.178    1.242    9.52      39.69
 1.1      11.769   5.282    2.163    **18.38**   44.88       13.045   5.178    1.243    9.53      39.70
 1.2      10.461   4.511    1.585    **15.15**   43.12       12.266   4.864    1.170    9.54      39.65
-1.3      not measured
+1.3      11.800   5.090    1.794    **15.21**   43.14       13.829   5.505    1.344    9.72      39.81
 1.4      9.729    4.190    1.439    14.79       43.07       11.460   4.572    1.111    9.69      39.90
 =======  =======  =======  =======  ==========  ==========  =======  =======  =======  ========  ========
 
 Every window annotated all but two of the block's pins (100.00%). The
-limits are 15% idle and 45% partial load at SS. 1.0, 1.1 and 1.2 miss the
-idle limit and are listed in ``signoff/pending`` under the script's keys
+limits are 15% idle and 45% partial load at SS. 1.0, 1.1, 1.2 and the grade miss
+the idle limit and are listed in ``signoff/pending`` under the script's keys
 (``power_ratios:bpu:idle``, ``power_ratios:bpu_eco1:idle``,
-``power_ratios:bpu_eco2:idle``); ``scripts/signoff.sh`` printed each as
+``power_ratios:bpu_eco2:idle``, ``power_ratios:bpu_g950:idle``); ``scripts/signoff.sh`` printed each as
 listed and still failed the power check, as it is written to. The TT
 figures of 1.0 and 1.1 equal those of release runs signoff-4 and
-signoff-5, and 1.2's and 1.4's those of runs signoff-6 and signoff-10. The
+signoff-5, 1.2's and 1.4's those of runs signoff-6 and signoff-10, and
+the grade's those of run signoff-7 (bench at 1.052 ns). The grade's figures
+above come from ``scripts/power_ratios.sh`` run on its swapped block beside
+its sign-off (``POWER_SDC=g950/func.sdc``, ``POWER_PERIOD_NS=1.052``), because its
+sign-off did not complete: the machine was shut down while it ran, and its
+logs were lost with it. The
 threshold-swap stage's own power runs (``make eco2``) gave the same SS and
 TT figures for 1.1 and 1.2 as their sign-offs.
 
-Why 1.2 misses
---------------
+Why 1.2 and the grade miss
+--------------------------
 
 In 1.2's idle window at SS the clock group is 1.062 mW of the 1.585 mW
 (sequential 0.195, combinational 0.327 mW), the same clock figure as
@@ -101,7 +111,8 @@ leakage tables of 1.2's stage, with the clock tree split by threshold
 292.7 uW at SS to its 1,310 SLVT buffers and inverters. Run
 clock-vt-probe-1 moved all of them to LVT: idle 10.90% at SS, but 350.0 ps
 of ``clk`` insertion delay at SS, which fails its limit. No recovery was
-made.
+made. The grade's idle window at SS has a clock group of 1.174 of 1.794 mW,
+and its tree's 1,335 SLVT cells leak 289.2 of its 292.3 uW at SS.
 
 The stage
 ---------

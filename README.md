@@ -74,7 +74,7 @@ commits 931a91f and 8ee39dd, which change no flow stage.
 | 1.0 | `SIGNOFF PASS`, 30 passed (`lock` among them), `reset/hresetn` 2 crossings | 5 of 6 passed; power fails on its listed idle miss | **18.37%** (over), 44.88% | 9.52%, 39.69% |
 | 1.1 | `SIGNOFF PASS`, 30 passed | 5 of 6 passed; power fails on its listed idle miss | **18.38%** (over), 44.88% | 9.53%, 39.70% |
 | 1.2 | `SIGNOFF PASS`, 30 passed | 5 of 6 passed; power fails on its listed idle miss | **15.15%** (over), 43.12% | 9.54%, 39.65% |
-| 1.3 | not run | not run | not measured | 9.7%, 39.8% (release run signoff-7) |
+| 1.3 | not completed (machine shut down during the run) | not completed | **15.21%** (over), 43.14% | 9.72%, 39.81% |
 | 1.4 | `SIGNOFF PASS`, 30 passed | 6 of 6 passed | 14.79%, 43.07% | 9.69%, 39.90% |
 
 Sign-off's recorded figures (among them setup and hold slack, cells and
@@ -84,26 +84,28 @@ the bench's full-load, partial-load and idle windows
 
 ### What is open
 
-* **1.0, 1.1 and 1.2 miss the idle-power limit at SS.** With the ratios
-  judged at SS (0.63 V, 100 C), the specification's corner, idle
-  standard-cell power is 18.37% of full load on 1.0, 18.38% on 1.1 and
-  15.15% on 1.2, over the 15% limit; partial load is 44.88%, 44.88% and
-  43.12%, within 45% (run signoff-11). The idle window keeps leakage at
+* **1.0, 1.1, 1.2 and the grade (1.3) miss the idle-power limit at SS.**
+  With the ratios judged at SS (0.63 V, 100 C), the specification's corner,
+  idle standard-cell power is 18.37% of full load on 1.0, 18.38% on 1.1,
+  15.15% on 1.2 and 15.21% on the grade, over the 15% limit; partial load
+  is 44.88%, 44.88%, 43.12% and 43.14%, within 45% (run signoff-11). The idle window keeps leakage at
   100 C and the clock tree, while full-load switching falls at 0.63 V. The
-  threshold swap of 1.2 cut logic leakage but keeps the clock tree's cells,
-  and the tree's 1,310 SLVT buffers and inverters leak 0.290 mW at SS; in
-  1.2's idle window the clock group is 1.062 of 1.585 mW. Moving all of
+  threshold swap of 1.2 and of the grade cut logic leakage but keeps the
+  clock tree's cells, and 1.2's 1,310 SLVT tree buffers and inverters leak
+  0.290 mW at SS (the grade's 1,335 leak 0.289 mW); in 1.2's idle window
+  the clock group is 1.062 of 1.585 mW. Moving all of
   them to LVT gave 10.90% idle but 350.0 ps of `clk` insertion delay at
   SS, failing its 350 ps limit (run clock-vt-probe-1, a probe by
   `scripts/clock_vt_probe.tcl` of commit a6e3b5c, outside the build and
-  CI). No recovery has been made on a routed block. The three misses are listed in
+  CI). No recovery has been made on a routed block. The four misses are listed in
   `signoff/pending` (`power_ratios:bpu:idle`, `power_ratios:bpu_eco1:idle`,
-  `power_ratios:bpu_eco2:idle`), so the project's power check fails on
+  `power_ratios:bpu_eco2:idle`, `power_ratios:bpu_g950:idle`), so the project's power check fails on
   each of these blocks, and `make eco2` stops on 1.2's ratio after building
   1.2. 1.4 meets both limits at SS (idle 14.79%, partial 43.07%).
 * The grade (1.3) has not been signed off under the current
-  configurations, and its ratios at SS have not been measured: its rebuild
-  in run signoff-11 was still in its timing ECO stage.
+  configurations: its sign-off in run signoff-11 did not complete, because
+  the machine was shut down while it ran. Its ratios at SS above come from
+  the project's power script run on its rebuilt block beside that sign-off.
 * 1.0 to 1.2 keep the tool's cell mirroring (`optimize_mirroring`), whose net
   order follows memory addresses, so two of their runs could part as the
   grade's release runs signoff-7 and signoff-8 did. The grade mirrors in the

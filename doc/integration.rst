@@ -579,7 +579,7 @@ The bench runs at 1.052 ns. At TT the project's power check read 13.829,
 5.505 and 1.344 mW of standard-cell power in the full, partial and idle windows, so
 partial load is 39.8% and idle 9.7% of full load at TT. At SS it read
 11.800, 5.090 and 1.794 mW: partial load is 43.1% of full load, and idle
-power 15.21%, over the 15% limit (run signoff-11). Sign-off's total for the workload is 55.63 mW, of which 48.71 mW are the macros with the grade's
+power 15.21%, over the 15% limit (runs signoff-11 and signoff-12). Sign-off's total for the workload is 55.63 mW, of which 48.71 mW are the macros with the grade's
 SRAM powers (4.5 and 1.7 mW at full rate). The static drop is 2.32%
 (16.2 mV) on VDD and 2.25% on VSS, against 2.07% for 1.0.
 

@@ -751,7 +751,7 @@ The known limits of 1.2 hold for the grade, with these changes:
   stage itself does not yet keep sinks off upper nets.
 * Idle standard-cell power at SS is 15.21% of full load (1.794 of 11.800
   mW, bench at 1.052 ns), over the specification's 15%, and partial load
-  43.1% (run signoff-11, after the release). As on 1.2, the swap keeps the
+  43.1% (runs signoff-11 and signoff-12, after the release). As on 1.2, the swap keeps the
   clock tree's masters; the tree's 1,335 SLVT buffers and inverters leak
   0.289 mW at SS, and the clock group is 1.174 of the 1.794 mW idle. No
   recovery has been made.
@@ -957,7 +957,7 @@ run, the row says so.
      - 18.4% (over), 44.9%
      - 18.4% (over), 44.9%
      - 15.2% (over), 43.1%
-     - 15.2% (over), 43.1% (1.794 and 5.090 of 11.800 mW, run signoff-11)
+     - 15.2% (over), 43.1% (1.794 and 5.090 of 11.800 mW, runs signoff-11 and signoff-12)
    * - static IR drop
      - at most 3%
      - 2.07%

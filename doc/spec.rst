@@ -785,7 +785,7 @@ gives the macros a clock gate of their own (design review DR20). On the
 routed block of run signoff-2, standard-cell power at TT at partial load is
 39.6% of full load and idle power 9.5%, against 45% and 15%. The limits
 apply at SS, where idle power is 18.4% on 1.0 and 1.1, 15.15% on 1.2,
-15.21% on the grade and 14.8% on 1.4 (runs power-ss-1 and signoff-11). The scan netlist has 44,650 cells of 7,266.4 um2, and
+15.21% on the grade and 14.8% on 1.4 (runs power-ss-1, signoff-11 and signoff-12). The scan netlist has 44,650 cells of 7,266.4 um2, and
 the outline above is fixed in ``flow/config.mk``. After the freeze, an RTL
 change needs a reason from a report, a review or a failing test, and the
 change and its reason are recorded in the design review.

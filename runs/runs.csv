@@ -67,3 +67,6 @@ signoff-11,signoff,16,3.5,,,6.0,,0,7611.6,45582,55.7,signoff-11.rst
 signoff-11,eco1,16,3.5,,,6.0,,0,7618.4,45663,55.7,signoff-11.rst
 signoff-11,eco2,16,4.3,,,5.8,,0,7618.4,45663,55.7,signoff-11.rst
 signoff-11,signoff,12,14.5,,,6.9,,0,6626.0,40809,56.0,signoff-11.rst
+signoff-12,groute,16,-26.5,-26.5,884.0,10.0,0,,,,,signoff-12.rst
+signoff-12,eco,16,7.2,0.0,879.8,7.1,,,,,,signoff-12.rst
+signoff-12,signoff,16,7.5,0.0,718.4,9.4,0,0,7717.7,46278,56.1,signoff-12.rst

@@ -51,7 +51,7 @@ block    ``signoff run``                  project's checks            time of si
 1.0      ``SIGNOFF PASS``, 30 passed      5 passed, power failed      2,713 s
 1.1      ``SIGNOFF PASS``, 30 passed      5 passed, power failed      1,976 s
 1.2      ``SIGNOFF PASS``, 30 passed      5 passed, power failed      1,956 s
-1.3      not completed                    not completed
+1.3      not completed (run signoff-12)   not completed
 1.4      ``SIGNOFF PASS``, 30 passed      6 passed                    2,228 s
 =======  ===============================  ==========================  ====================
 
@@ -96,7 +96,8 @@ the grade's those of run signoff-7 (bench at 1.052 ns). The grade's figures
 above come from ``scripts/power_ratios.sh`` run on its swapped block beside
 its sign-off (``POWER_SDC=g950/func.sdc``, ``POWER_PERIOD_NS=1.052``), because its
 sign-off did not complete: the machine was shut down while it ran, and its
-logs were lost with it. The
+logs were lost with it. Run signoff-12 signed the grade off and gave the
+same figures from its sign-off's power check. The
 threshold-swap stage's own power runs (``make eco2``) gave the same SS and
 TT figures for 1.1 and 1.2 as their sign-offs.
 

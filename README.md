@@ -67,14 +67,18 @@ the releases' SHA-256 digests (`runs/release.sha256`,
 `runs/release-g950.sha256`, `runs/release-if12.sha256`). `runs/signoff.csv`
 was rewritten unchanged. It is not a release run: the blocks were built
 in stages beside one another, and the sign-off scripts are those of
-commits 931a91f and 8ee39dd, which change no flow stage.
+commits 931a91f and 8ee39dd, which change no flow stage. Run signoff-12
+signed off the grade (1.3) under the same configurations, with `RECORD=1`,
+from a clean clone of commit 1ee2550 on an AMD EPYC machine (15 cores,
+47 GB), in one `make signoff-g950` from an empty `build/`; its swapped DEF
+has release 1.3's digest, and `runs/signoff.csv` was rewritten unchanged.
 
 | release | `signoff run` | project's checks | idle, partial load at SS | idle, partial load at TT |
 |---|---|---|---|---|
 | 1.0 | `SIGNOFF PASS`, 30 passed (`lock` among them), `reset/hresetn` 2 crossings | 5 of 6 passed; power fails on its listed idle miss | **18.37%** (over), 44.88% | 9.52%, 39.69% |
 | 1.1 | `SIGNOFF PASS`, 30 passed | 5 of 6 passed; power fails on its listed idle miss | **18.38%** (over), 44.88% | 9.53%, 39.70% |
 | 1.2 | `SIGNOFF PASS`, 30 passed | 5 of 6 passed; power fails on its listed idle miss | **15.15%** (over), 43.12% | 9.54%, 39.65% |
-| 1.3 | not completed (machine shut down during the run) | not completed | **15.21%** (over), 43.14% | 9.72%, 39.81% |
+| 1.3 | `SIGNOFF PASS`, 30 passed (run signoff-12) | 5 of 6 passed; power fails on its listed idle miss | **15.21%** (over), 43.14% | 9.72%, 39.81% |
 | 1.4 | `SIGNOFF PASS`, 30 passed | 6 of 6 passed | 14.79%, 43.07% | 9.69%, 39.90% |
 
 Sign-off's recorded figures (among them setup and hold slack, cells and
@@ -88,7 +92,8 @@ the bench's full-load, partial-load and idle windows
   With the ratios judged at SS (0.63 V, 100 C), the specification's corner,
   idle standard-cell power is 18.37% of full load on 1.0, 18.38% on 1.1,
   15.15% on 1.2 and 15.21% on the grade, over the 15% limit; partial load
-  is 44.88%, 44.88%, 43.12% and 43.14%, within 45% (run signoff-11). The idle window keeps leakage at
+  is 44.88%, 44.88%, 43.12% and 43.14%, within 45% (runs signoff-11 and
+  signoff-12). The idle window keeps leakage at
   100 C and the clock tree, while full-load switching falls at 0.63 V. The
   threshold swap of 1.2 and of the grade cut logic leakage but keeps the
   clock tree's cells, and 1.2's 1,310 SLVT tree buffers and inverters leak
@@ -102,10 +107,6 @@ the bench's full-load, partial-load and idle windows
   `power_ratios:bpu_eco2:idle`, `power_ratios:bpu_g950:idle`), so the project's power check fails on
   each of these blocks, and `make eco2` stops on 1.2's ratio after building
   1.2. 1.4 meets both limits at SS (idle 14.79%, partial 43.07%).
-* The grade (1.3) has not been signed off under the current
-  configurations: its sign-off in run signoff-11 did not complete, because
-  the machine was shut down while it ran. Its ratios at SS above come from
-  the project's power script run on its rebuilt block beside that sign-off.
 * 1.0 to 1.2 keep the tool's cell mirroring (`optimize_mirroring`), whose net
   order follows memory addresses, so two of their runs could part as the
   grade's release runs signoff-7 and signoff-8 did. The grade mirrors in the
@@ -264,7 +265,9 @@ e535b9f; the cause of the difference was not traced), and its three placed
 databases again have the digests of runs signoff-9 and signoff-10. On commit
 b2ce13e, which records run signoff-11, all twenty passed in 31.0 minutes
 (1,861 s) in the same way, with the grade's timing ECO and threshold swap
-running beside it.
+running beside it. On commit 2c7ca33 all twenty passed in 22.1 minutes
+(1,325 s) in the same way, on an AMD EPYC machine (15 cores, 47 GB), with
+the grade's rebuild of run signoff-12 running beside it.
 
 `make g950` runs the grade's stages from synthesis to the timing ECO and
 final stage in `build/g950/` with the settings of `g950/config.mk`

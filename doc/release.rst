@@ -753,8 +753,11 @@ The known limits of 1.2 hold for the grade, with these changes:
   mW, bench at 1.052 ns), over the specification's 15%, and partial load
   43.1% (runs signoff-11 and signoff-12, after the release). As on 1.2, the swap keeps the
   clock tree's masters; the tree's 1,335 SLVT buffers and inverters leak
-  0.289 mW at SS, and the clock group is 1.174 of the 1.794 mW idle. No
-  recovery has been made.
+  0.289 mW at SS, and the clock group is 1.174 of the 1.794 mW idle.
+  Moving the 251 of them that drive flip-flops with at least 20 ps of
+  margin to LVT gave 14.68% idle at SS, with the clock check and sign-off's
+  timing checks passing (run clock-vt-probe-2, a probe). No recovery has
+  been made.
 
 Release run
 ~~~~~~~~~~~

@@ -102,7 +102,13 @@ the bench's full-load, partial-load and idle windows
   them to LVT gave 10.90% idle but 350.0 ps of `clk` insertion delay at
   SS, failing its 350 ps limit (run clock-vt-probe-1, a probe by
   `scripts/clock_vt_probe.tcl` of commit a6e3b5c, outside the build and
-  CI). No recovery has been made on a routed block. The four misses are listed in
+  CI). Moving only the 251 SLVT leaf drivers of the grade whose flip-flops
+  have at least 20 ps of margin gave 14.68% idle at SS, with the clock
+  check and sign-off's timing checks passing (run clock-vt-probe-2, a probe
+  by `scripts/clock_leaf_vt_probe.tcl` of commit d43c33e, outside the build
+  and CI). No recovery has been made on a routed block: no stage makes
+  that move, and no changed block has been built, signed off or released.
+  The four misses are listed in
   `signoff/pending` (`power_ratios:bpu:idle`, `power_ratios:bpu_eco1:idle`,
   `power_ratios:bpu_eco2:idle`, `power_ratios:bpu_g950:idle`), so the project's power check fails on
   each of these blocks, and `make eco2` stops on 1.2's ratio after building

@@ -93,3 +93,30 @@ out moves that cost slack, as the threshold swap of 1.2 does for logic
 cells, and then rebuild the GDS, views and the full sign-off of the
 changed block. No such stage has been written, and the block has not been
 released.
+
+1.2
+---
+
+The same probe then ran on 1.2's routed block, rebuilt by ``make eco2``
+from a clean clone of commit d494755 on the same machine (``sha256sum -c
+runs/release.sha256`` OK on all three lines; the stage stopped at its end
+on 1.2's listed ratio, 15.15% at SS, as in run signoff-11), with
+``constraints/func.sdc``, steps 1, 3 and 4 only: 381 SLVT leaf drivers,
+252 moved at 20 ps of margin; worst setup and hold in the probe's session
++4.3 and +5.8 ps before and after.
+
+=====================================  ==================  ==================
+figure                                 1.2                 probe
+=====================================  ==================  ==================
+SS full load, standard cells           10.461 mW           10.314 mW
+SS partial load                        4.511 mW, 43.12%    4.410 mW, 42.76%
+SS idle                                1.585 mW, **15.15%**  1.501 mW, 14.55%
+``clk`` insertion delay, skew at SS    306.3, 52.4 ps      318.2, 64.3 ps
+``clk`` insertion delay, skew at FF    (not rerun)         201.0, 46.2 ps
+=====================================  ==================  ==================
+
+1.2's power figures are those of its stage in this rebuild (equal to run
+signoff-11's), its clock figures those of run signoff-6. The clock check
+passed every corner and mode and the power check passed. Sign-off's checks
+and the timing sessions of step 2 were not run on 1.2's probe, so its
+sign-off slack after the move is not known.

@@ -104,7 +104,8 @@ the bench's full-load, partial-load and idle windows
   `scripts/clock_vt_probe.tcl` of commit a6e3b5c, outside the build and
   CI). Moving only the 251 SLVT leaf drivers of the grade whose flip-flops
   have at least 20 ps of margin gave 14.68% idle at SS, with the clock
-  check and sign-off's timing checks passing (run clock-vt-probe-2, a probe
+  check and sign-off's timing checks passing, and 252 such drivers of 1.2
+  gave 14.55%, with the clock check passing (run clock-vt-probe-2, a probe
   by `scripts/clock_leaf_vt_probe.tcl` of commit d43c33e, outside the build
   and CI). No recovery has been made on a routed block: no stage makes
   that move, and no changed block has been built, signed off or released.

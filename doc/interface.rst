@@ -396,10 +396,11 @@ Throughput and latency
 
 With ``fetch_ready`` high in every cycle, no redirect, and updates returned
 within the window below, the block delivers one record per cycle, which is
-1,000 records in 1,000 cycles. Training never costs a prediction cycle. An
-update that writes the block table holds retirement for three cycles, so the
-full rate needs at most one such update in three, and when every update
-writes the table one block is predicted every three cycles.
+1,000 records in 1,000 cycles. Training never costs a prediction cycle.
+Block-table writes are at least three cycles apart, and no block retires while
+an update waits to write the table, so the full rate needs at most one such
+update in three, and when every update writes the table one block is predicted
+every three cycles.
 
 The block stops starting new blocks while ``IN_FLIGHT`` - 1 blocks are in
 flight, and continues as soon as the oldest retires. At one block per cycle

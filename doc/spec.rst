@@ -490,10 +490,10 @@ Throughput
 
 With fetch ready every cycle, updates returned within the window and no
 redirect, one block is predicted every cycle: 1,000 records in 1,000 cycles.
-Training never costs a prediction cycle. An update that writes the block
-table holds retirement for three cycles, so the full rate needs at most one
-such update in three, and when every update writes the table one block is
-predicted every three cycles.
+Training never costs a prediction cycle. Block-table writes are at least three
+cycles apart, and no block retires while an update waits to write the table, so
+the full rate needs at most one such update in three, and when every update
+writes the table one block is predicted every three cycles.
 
 Configuration registers
 -----------------------
